@@ -1,0 +1,178 @@
+Feldspar-DPD design review
+==========================
+
+The plan was reviewed twice, each time by working concrete cases through it
+on paper. Nothing was simulated, synthesized or placed for either review.
+The first review gave DR-1 to DR-10 and the second SR-1 to SR-5. Each fix
+below is part of the specification, and no requirement was eased.
+
+None of the tests and runs in the last column has been made yet. The table
+is kept true as they land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - z and y were both counted from the command. With a feedback pop at
+       cycle 3 and z at cycle 5, a start at cycle 0 paired that pop with
+       z(0) and a start at cycle 4 paired the next one, so for some start
+       cycles all 1,024 pairs slipped by one. No check failed, and the fit
+       moved the main tap.
+     - Serious
+     - Pairs counted from z(0) with FB_PHASE and FB_ALIGN. FIFO drained
+       continuously. Alignment check at lags -1, 0 and +1 ends the update
+       with reason 1.
+     - align (start swept over 16 cycles, ``fb_clk`` phase over one sample
+       period, and a one-sample slip), model/test_model.py
+   * - DR-2
+     - A 4,500-cell lane needs 400 to 830 um2, while a channel beside a
+       capture macro offered 420 um2 and also had to hold the macros'
+       interface. The two mirrored pairs took 99 um, more than the eastern
+       half of the core.
+     - Serious
+     - Channels of about 10 um hold only the macro interface. Read
+       sequencer, basis generator and lanes sit in a band north of the
+       capture row, which takes about 91 um.
+     - Placement run (density map, picture and the floorplan check)
+   * - DR-3
+     - 54,000 cells before scan, plus about 2,000 hold buffers, clock and
+       port buffers and repair, came to 58,000 to 65,000 as placed against
+       about 50,000. Every convolver multiplier was idle every other cycle.
+     - Serious
+     - Convolver folded by two, for about 9,500 fewer cells and a latency
+       of 13 of the 14 cycles. Folding the basis generator was rejected,
+       because it would cost two more cycles.
+     - First synthesis and placement run (cell counts by unit, the
+       ``NUM_LANES`` decision), workload (latency)
+   * - DR-4
+     - The setup budget took 60 ps clock to output, which only an SLVT scan
+       flop reaches at SS. An LVT flop gives about 84 ps, and the derate
+       also applies to the unshared clock path. The ECO's flop swap and
+       capacitance raise (40 to 60 ps) then overran a 20 ps margin.
+     - Serious
+     - Flops and clock gates LVT, a stage budget of 800 ps, and at least
+       30 ps of setup slack kept at SS. Keeping the banned AOI and OAI cells
+       out from the start was rejected, because the kit update is taken by
+       ECO after the first closure.
+     - Placement run and sign-off run (setup at SS), ECO sign-off run (WNS
+       before and after)
+   * - DR-5
+     - The clock gates of the active sets and of the pipeline stages open
+       only on function, so they stay shut during reset. The flops behind
+       them keep random values, and ``m_axis_tvalid`` can be high or
+       unknown after reset.
+     - Serious
+     - Every clock-gate enable is ORed with the domain's reset.
+     - reset_core, reset_fb and reset_both from a random start at the
+       minimum length, on RTL and netlist, and the four-state reset
+       simulation
+   * - DR-6
+     - With zero feedback, R and r are zero and the solution is an all-zero
+       set that passes every check. After the swap the probe sends zeros, so
+       every later update keeps it muted.
+     - Serious
+     - The update fails when the feedback energy is below ENERGY_FLOOR
+       (reason 4) or ``|a0|^2`` is outside TAP0_MIN to TAP0_MAX (reason 5).
+     - faults (zero feedback, another probe's feedback), model/test_model.py
+   * - DR-7
+     - After ``fb_rst_n`` rose, the core's copy released up to 24 ns before
+       the feedback side. An update started in that time counted samples
+       that the feedback side still dropped.
+     - Moderate
+     - ``fb_live`` comes from the feedback side's own released reset,
+       synchronized back. UPDATE and ALIGN_CHECK are refused until it is
+       set (CMD_ERROR reason 6).
+     - reset_fb and reset_both (UPDATE in the first cycle in which
+       ``s_axis_tready`` is high after each reset)
+   * - DR-8
+     - With ``s_axis_tready`` registered and reset synchronously, a beat
+       offered while ``rst_n`` fell completed its handshake, and the input
+       register, already in reset, dropped it.
+     - Moderate
+     - First fixed by ANDing ``s_axis_tready`` with the released reset.
+       That fix was replaced by the one of SR-4.
+     - reset_core (``rst_n`` falling in mid-cycle with ``tvalid`` high,
+       handshakes counted on both sides)
+   * - DR-9
+     - With ``scan_en`` held at 1, the timer passed no clock edge through
+       the clock gates, so the flow never timed the shift paths or repaired
+       their hold. Stitching by location links flops with up to 110 ps of
+       skew against about 40 ps clock to output at FF.
+     - Moderate
+     - The flow's own constraints leave ``scan_en`` and ``test_mode`` free.
+       Only the sign-off modes hold them by case analysis.
+     - Sign-off run (hold in shift at FF), scan shift simulation through
+       every chain
+   * - DR-10
+     - The order-3 diagonal of R is about 6 sigma^4 times the order-1
+       diagonal. One common shift left the order-3 pivots 11 to 15 bits
+       down, and one loading value shrank the cubic coefficients by 30% or
+       more at low levels.
+     - Moderate
+     - Each column is scaled by a power of two from its diagonal, the
+       loading is a fraction of the scaled diagonal, and the scaling is
+       undone before the 14-bit rounding.
+     - model/test_solver.py and model/test_model.py (rms 0.25, 0.1 and 0.05
+       against double precision), extremes (an update at the low level)
+   * - SR-1
+     - ``fb_valid`` low for one ``fb_clk`` cycle at y(800). Only valid
+       samples are counted, so pairs 800 to 1023 hold y(n+1) against z(n).
+       The check over pairs 3 to 258 still finds lag 0, and the fit (about
+       0.78 on tap 0 and 0.22 on tap 1) passes every acceptance check.
+     - Serious
+     - A gap flag travels through the FIFO with the next valid sample. A
+       gap between y(0) and the last captured pair ends the capture with
+       reason 7.
+     - faults (a one-cycle gap at y(800)), model/test_model.py
+   * - SR-2
+     - The capture had no time limit. Missing feedback or a stopped
+       transmit stream held the single update sequencer for good, with no
+       status.
+     - Moderate
+     - The capture times out 16,384 core cycles after the command with
+       reason 8. The coefficients are kept and the sequencer is freed.
+     - faults (feedback held invalid, transmit stream stopped),
+       model/test_model.py
+   * - SR-3
+     - Each configuration beat before the command takes an input slot and
+       delays z(0) against the DAC's grid. With 8.48 million spare slots a
+       second, each beat takes about 118 cycles to drain. The FB_PHASE
+       calibration then no longer holds, and every pair is off by one.
+     - Serious
+     - z(0) is taken only after 1,024 core cycles with no configuration
+       beat, for ALIGN_CHECK and UPDATE alike. The update budget grows by
+       1,024 cycles. The wait drains at most eight beats, which the
+       specification states as a rule for the host.
+     - config (beats before the command and during the wait), align,
+       workload (update cycles)
+   * - SR-4
+     - The plan's AND gate put a reset path in front of ``s_axis_tready``.
+       With ``rst_n`` allowed 400 ps after the edge and 550 ps kept outside
+       the port, 20 ps remained for the route, the synchronizer, the gate
+       and the output buffer. The path could not close, and a fabric could
+       see a beat taken during reset.
+     - Serious
+     - Both edges of each reset pass a two-flop synchronizer, so no flop
+       has an asynchronous reset. ``s_axis_tready`` is a plain register,
+       cleared one cycle before the internal reset takes effect, and the AND
+       gate is removed.
+     - reset_core (``rst_n`` falling in each cycle of a beat), sign-off run
+       (budget of ``s_axis_tready``)
+   * - SR-5
+     - ``fb_rst_n`` cleared core logic asynchronously while it ran. The
+       core's copy changed at once, and the read pointer's flops could
+       disagree or go metastable, which left the sequencer in an illegal
+       state.
+     - Serious
+     - Where a reset enters the other, running domain, both of its edges
+       pass a two-flop synchronizer, and only that output clears the FIFO's
+       read side and ends the capture.
+     - reset_fb and reset_both (``fb_rst_n`` in each cycle of a FIFO
+       transfer, at the minimum length), sign-off run (clock-domain
+       crossings)

@@ -1,0 +1,667 @@
+Feldspar-DPD specification
+==========================
+
+Feldspar-DPD is one partition of an over-the-air test emulator. Four
+instances drive the chamber's 16 probes, and each predistorts four
+interleaved probe streams ahead of the DAC interface. The predistorter is a
+memory polynomial of orders 1 and 3 with memory taps 0 to 3, so each probe
+has eight complex coefficients. One probe at a time is retrained by indirect
+learning from the observation receiver. The ports, registers and packets are
+specified in the Feldspar-DPD interface.
+
+The block is closed flat as one level, ``feldspar_dpd``, at 1.0 GHz at the
+slow corner (SS, 0.63 V, 100 C). It contains no hardened partition, so timing
+across a hierarchy does not apply to it.
+
+No synthesis or layout run has been made yet. Sizes, delays, cell counts and
+cycle counts below are estimates from the plan, except the macro sizes and
+SRAM timing, which are read from the kit's LEF and Liberty views. Each figure
+will name the run that measures it once that run exists.
+
+Arithmetic
+----------
+
+All values are two's complement integers, and each format below gives the
+scale. ``floor`` is an arithmetic right shift. ``sat16`` clamps to -32768 to
+32767.
+
+Basis terms
+~~~~~~~~~~~
+
+For a sample ``x = I + jQ`` (Q1.15):
+
+* ``m = min(32767, (I*I + Q*Q + 2^14) >> 15)``, the squared magnitude in
+  Q1.15, rounded half up and saturated below 1.0.
+* ``c = sat16((I*m + 2^14) >> 15) + j sat16((Q*m + 2^14) >> 15)``, the cubic
+  term ``x |x|^2`` in Q1.15.
+
+The eight basis terms of sample n of a probe are
+``phi_k(n) = x(n-k)`` and ``phi_(4+k)(n) = c(n-k)`` for k = 0 to 3, where
+``x(n-k)`` is the probe's own k-th earlier sample. After reset the delay line
+of every probe holds zeros.
+
+Predistortion
+~~~~~~~~~~~~~
+
+Coefficients ``a_j`` are complex Q2.12 with 14-bit parts. The output is
+
+``acc = sum_(j=0..7) a_j * phi_j`` (complex products, exact, 34 bits a part)
+
+``z = sat16((Re acc + 2^11) >> 12) + j sat16((Im acc + 2^11) >> 12)``
+
+With the identity set (``a_0 = 4096``, all others zero) ``z = x`` exactly.
+
+Correlation sums
+~~~~~~~~~~~~~~~~
+
+For the captured pairs (z(n), y(n)), n = 0 to 1023, the feedback basis
+``phi_j(n)`` is formed from y exactly as the forward basis is formed from x.
+For n = 3 to 1023 (1,021 pairs):
+
+``R_ij = sum_n conj(phi_i(n)) * phi_j(n)`` for 0 <= i <= j <= 7
+
+``r_i = sum_n conj(phi_i(n)) * z(n)``
+
+Each part of each product is the exact sum of two 16 x 16 products, and each
+sum is exact in 48 bits. The diagonal ``R_ii`` is real.
+
+Alignment check
+~~~~~~~~~~~~~~~
+
+``C_k = sum_(n=3..258) conj(z(n)) * y(n+k)`` for k = -1, 0, +1, each part
+exact in 48 bits, and ``M_k = |Re C_k| + |Im C_k|``. The pairs are aligned
+when ``M_0 >= M_-1`` and ``M_0 >= M_+1``. Otherwise the measured lag is -1
+when ``M_-1 > M_+1``, else +1.
+
+Sums memory map
+~~~~~~~~~~~~~~~
+
+Each sum is stored sign-extended to 64 bits, the real part and the imaginary
+part in words of their own. The upper-triangle entry (i, j) has the index
+``t = 8i - i(i-1)/2 + (j - i)`` (0 to 35); its real part is at word ``2t``
+and its imaginary part at ``2t + 1``. ``r_i`` is at words ``72 + 2i`` and
+``73 + 2i``. Words 88 to 127 are working storage of the solver.
+
+Solver
+~~~~~~
+
+The solver is specified in the solver arithmetic description.
+
+Forward path
+------------
+
+Samples of all four probes share one pipeline. The per-probe state (the
+delay line and the active coefficient set) is indexed by the probe number
+that travels with the sample. No stage depends on the probe, so every probe
+has the same latency. A sample is loaded into the input register (stage 0)
+and reaches the output register (stage 13) 13 cycles later. The
+specification's limit is 14 cycles, which leaves one cycle for a later timing
+fix.
+
+======  ==================================================================
+Stage   Work
+======  ==================================================================
+0       Input register. Configuration beats go on to the packet decoder
+1, 2    ``I*I + Q*Q``, partial products and then the carry-propagate add
+3       Round and saturate the magnitude ``m``
+4, 5    Cubic term ``I*m`` and ``Q*m``, two multiplier stages
+6       Round the cubic term. Read and shift the probe's delay line (taps 1
+        to 3). Copy the probe's active set into the coefficient register
+7, 8    First half, ``a_k * x(n-k)`` for k = 0 to 3, in carry-save form
+8, 9    Second half, ``a_(4+k) * c(n-k)``, on the same multipliers
+10, 11  Real and imaginary sums over both halves
+12      Round and saturate to 16 bits
+13      Output register, which carries a status beat in a cycle with no
+        sample
+======  ==================================================================
+
+Samples are at least two cycles apart, so the convolver is folded by two. It
+has four complex multipliers of four real 16 x 14 products each. Multiplier k
+forms ``a_k * x(n-k)`` in the first cycle of a sample and
+``a_(4+k) * c(n-k)`` in the second, and the sum tree adds the two halves. A
+16 x 14 product does not fit one cycle at SS, so every multiplier has two
+stages. The basis generator is not folded, because that would cost two more
+cycles.
+
+The active sets (4 x 8 x 28 bits) are flops on the west side of the
+convolver, next to the probe select. At stage 6 the sample's set is copied
+into the coefficient register, which is duplicated so that no flop drives
+more than one multiplier. The fold then selects between the two halves of the
+register. The wide fanout of the active flops ends at the select.
+
+A set change (COMMIT, REVERT or the swap that ends an update) loads all eight
+coefficients of one probe into the active flops at one edge, and stage 6
+copies all eight at one edge. A sample therefore uses one whole set, and
+which set it uses follows the rule of the Feldspar-DPD interface (Coefficient
+sets). Because the samples of a probe are at least two cycles apart, a set
+changes only between two samples of its own probe.
+
+Update
+------
+
+You start an update of probe p with the UPDATE command. One sequencer in the
+update controller runs the phases below in order, shows the running phase in
+``STATE.phase`` and ends the update with UPDATE_DONE or UPDATE_FAIL. After a
+failure the coefficients are as they were, and the sequencer is free for the
+next command. ALIGN_CHECK runs the quiet wait, a capture of 260 pairs and the
+alignment check, and changes no set. The reason codes below are the
+UPDATE_FAIL reasons of the Feldspar-DPD interface.
+
+=====  ===============  =================================================
+Phase  Name             Ends when
+=====  ===============  =================================================
+1      Quiet wait       1,024 cycles have passed with no configuration beat
+2      Capture          The last pair is written, or with reason 6, 7 or 8
+3      Alignment check  The lag is measured, with reason 1 if it is not 0
+4      Accumulation     The 88 sum words are written
+5      Solve            The new set is ready, or with reasons 2 to 5
+6      Swap             The new set is active, and UPDATE_DONE is sent
+=====  ===============  =================================================
+
+Quiet wait
+~~~~~~~~~~
+
+The input takes at most one beat every two cycles (500 million a second),
+and the four probes fill 491.52 million of those slots, so 8.48 million are
+spare, one in every 118 cycles. A configuration beat takes a slot. It delays
+every later sample by one slot against the DAC's 122.88 MHz grid, until a
+spare slot absorbs the delay about 118 cycles later. FB_PHASE is calibrated
+without such a delay, so z(0) is taken only after 1,024 cycles in which no
+configuration beat was taken. Every configuration beat restarts the wait. The
+wait applies to ALIGN_CHECK as well as to UPDATE.
+
+The wait absorbs the delay of eight beats (1,024 / 118 = 8.7). A burst of up
+to four configuration packets, the command included, has therefore drained
+when the capture starts. A longer burst just before the command leaves z(0)
+late, which the alignment check reports as a lag, so after such a burst you
+should wait about 118 cycles for each beat beyond eight before you send the
+command.
+
+Capture
+~~~~~~~
+
+z(0) is the first sample of probe p that is in the output register in or
+after the cycle in which the capture starts, and z(n) is the n-th sample of
+probe p after it. The FIFO's read side takes every entry as soon as the
+synchronized write pointer shows it, whether a capture runs or not, so no
+stale sample waits in the FIFO to be counted. The feedback samples are
+numbered from the phase point. f(0) is the first that leaves the FIFO at
+least FB_PHASE cycles after z(0) was in the output register, and f(1), f(2)
+and so on follow it. The pairs are
+
+``y(n) = f(FB_ALIGN + n)`` for n = 0 to 1023, or 0 to 259 for ALIGN_CHECK.
+
+Both streams are counted from z(0), never from the command, so the pairs do
+not depend on the cycle in which the command arrived. Configuration beats
+after z(0) move later samples in time but not in count, so they do not change
+the pairs.
+
+The capture ends early in three cases:
+
+* Gap (reason 7). The feedback side sets a gap flag in every ``fb_clk`` cycle
+  in which ``fb_valid`` is low and writes it into the FIFO with the next valid
+  sample, so an entry is 33 bits. When y(n) with n of 1 or more carries the
+  flag, every pair from n on has slipped by a sample, and the update ends
+  with n as the data word. This matters after pair 258, where the alignment
+  check cannot see the slip. A gap between the phase point and y(0) slips
+  every pair, which the alignment check reports as a lag.
+* Timeout (reason 8). The capture must be complete 16,384 cycles after the
+  command, the quiet wait included. Otherwise the update ends with the number
+  of pairs captured as the data word, and the coefficients are kept. Missing
+  feedback and a stopped transmit stream end this way. The quiet wait and the
+  capture take at most 11,459 cycles (see `Cycle budget`_), so only
+  configuration beats more than 4,925 cycles after the command can make a
+  healthy capture time out.
+* Feedback reset (reason 6). The core's synchronized copy of ``fb_rst_n``
+  ends the capture. A new UPDATE or ALIGN_CHECK is refused until
+  ``STATE.fb_live`` is set again.
+
+The pairs are stored as given in `Memories`_.
+
+To calibrate FB_PHASE, you run ALIGN_CHECK for every FB_PHASE from 0 to 15
+with FB_ALIGN fixed. Feedback samples leave the FIFO every 8.14 cycles with
+one cycle of synchronizer jitter, and the reported lag steps by one where
+the phase point passes a feedback sample. Set FB_PHASE in the middle of the
+widest range of values that give the same lag, so that the jitter never
+moves f(0), and then set FB_ALIGN so that the lag is 0.
+
+Alignment check
+~~~~~~~~~~~~~~~
+
+The correlator computes ``C_k`` for the lags -1, 0 and +1 over pairs 3 to 258
+(Arithmetic, Alignment check), one lag per pass of a lane. If lag 0 is not
+the peak, UPDATE ends with reason 1 and the measured lag, and the
+coefficients are kept. ALIGN_CHECK reports the result in ALIGN_RESULT in
+every case. With the gap rule of the capture, a slip of one sample is
+therefore never fitted as a shift of the main tap.
+
+Accumulation
+~~~~~~~~~~~~
+
+R has 36 entries in its upper triangle and r has 8. A lane computes one entry
+in a pass. It streams pairs 0 to 1023 and accumulates the products of pairs 3
+to 1023 in 48-bit flops, with the add in one cycle. The eight diagonal
+entries are real, so a lane forms two of them in one pass, and one lane needs
+4 + 28 + 8 = 40 passes.
+
+The lanes run in lockstep on one read stream. One read of ``cap_z`` and
+``cap_y`` every two cycles gives two pairs to every lane, the feedback basis
+generator forms ``phi_j(n)`` once for all lanes, and each lane works on its
+own entry. The sums are therefore the same for any lane count. Each finished
+entry is written to ``sums`` as a real word and an imaginary word (88 words,
+map in Arithmetic).
+
+Solve
+~~~~~
+
+The solver works in place in ``sums`` as the Feldspar-DPD solver arithmetic
+specifies, and takes at most 3,000 cycles. It ends the update with one of the
+reasons 2 to 5, or hands the eight new coefficients to the update
+controller.
+
+Swap
+~~~~
+
+The new set is written to the shadow set of probe p in ``coef``. Then, as for
+COMMIT, the active set is copied to the last-good set, the shadow set is read
+into the staging register, and the staging register is loaded into the
+active flops at one edge. UPDATE_DONE follows. The swap takes about 40
+cycles.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A probe's samples and the feedback samples both come every 8.14 cycles
+(1,000 / 122.88). In the worst case the capture waits one period for z(0),
+15 cycles (the largest FB_PHASE) for the phase point, and 1,279 periods for
+f(0) to f(1278), which is y(1023) when FB_ALIGN is 255. It takes one more
+cycle to write the last pair. A pass of the correlator takes one cycle per
+pair, and 16 cycles to fill the basis window and the read and multiply
+pipeline and to write the sum.
+
+===============  ========  =========  ====================================
+Phase            One lane  Two lanes  Cycles
+===============  ========  =========  ====================================
+Quiet wait       1,024     1,024      With no configuration beat
+Capture          10,435    10,435     (1 + 1,279) x 8.14 + 15 + 1
+Alignment check  816       544        3 or 2 passes of (256 + 16)
+Accumulation     41,480    20,740     40 or 20 passes of (1,021 + 16)
+Solve            3,000     3,000      At most
+Swap             40        40         About
+Total            56,795    35,783
+===============  ========  =========  ====================================
+
+With one lane the update leaves 3,205 cycles (5.3%) of the specification's
+60,000. More lanes shorten only the check and the accumulation. ``NUM_LANES``
+is 1 for now. It is set once, after the first synthesis, from the cell
+counts by unit, and the decision is recorded with the run that made it. The
+workload run of the testbench measures the update time (the data word of
+UPDATE_DONE, from the command to the swap).
+
+Memories
+--------
+
+===============  ===============  =============  ==========================================
+Instance         Macro            Size (um)      Contents
+===============  ===============  =============  ==========================================
+cap_z0, cap_z1   fakeram_256x64   16.72 x 42.00  z of pairs 0 to 511, and of 512 to 1023
+cap_y0, cap_y1   fakeram_256x64   16.72 x 42.00  y of pairs 0 to 511, and of 512 to 1023
+sums             fakeram7_128x64  16.72 x 21.60  Correlation sums, then the factorization
+coef             fakeram7_64x28   14.63 x 6.00   Shadow and last-good sets of every probe
+===============  ===============  =============  ==========================================
+
+=========  ===================================  ======================================
+Memory     Address                              Word
+=========  ===================================  ======================================
+Capture    Pair n in macro pair ``n[9]``, word  Even pair in [31:0], odd pair in
+           ``n[8:1]``                           [63:32], each ``{I, Q}``
+sums       Arithmetic, Sums memory map          One part of one sum, sign-extended
+coef       ``{probe[1:0], set, index[2:0]}``    ``{re[13:0], im[13:0]}``
+=========  ===================================  ======================================
+
+In ``coef`` set 0 is the shadow set and set 1 the last-good set. The active
+sets are flops. Every macro is single-port and is reached only through its
+wrapper, which registers the read data beside the macro, so read data is
+ready two cycles after the read. The capture macros are written only during
+the capture and read only during the check and the accumulation. ``sums`` is
+used by the correlator and then by the solver, and ``coef`` only by the
+update controller, which serves commands and the swap one at a time. No macro
+therefore has two users at once.
+
+The macros' Liberty views are typical only (0.70 V, 25 C). Every timing
+figure through a macro (218 ps read, 50 ps setup and hold) is therefore an
+estimate, and the constraints derate the macros by 10%. The kit ships no
+simulation model for fakeram7_128x64 and fakeram7_64x28, so the project has
+behavioural models of its own with the macros' pin names. It also models
+fakeram_256x64 itself, because the kit's model ORs the write data into the
+stored word, where the project's model writes it plainly. Note that the
+project's models, unlike the kit's, do not corrupt the array when the address
+or the write enable is unknown, so a simulation does not flag such an access.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` (1.0 GHz) and ``fb_clk`` (122.88 MHz, 8.138 ns) are asynchronous.
+Both run at 100 MHz in scan shift. ``fb_clk`` clocks only the feedback side:
+the input register with the gap flag, the FIFO's storage and write pointer,
+and its synchronizers.
+
+===============================  =============  ==========================================
+Signal                           Direction      Structure
+===============================  =============  ==========================================
+FIFO write pointer               fb_clk to clk  4-bit Gray code, ``sync_bits``
+FIFO read pointer                clk to fb_clk  4-bit Gray code, ``sync_bits``
+FIFO data, 8 x 33 flops          fb_clk to clk  Read only where the synchronized write
+                                                pointer shows the entry written
+``rst_n``                        Port to both   ``reset_sync`` in each domain
+``fb_rst_n``                     Port to both   ``reset_sync`` in each domain
+Feedback side's released reset   fb_clk to clk  ``sync_bits``, then ``fb_live``
+===============================  =============  ==========================================
+
+Nothing else crosses. The alignment registers are held and read in the core
+domain.
+
+Every crossing, and every path from a reset port into the first stage of a
+synchronizer, has ``set_max_delay -ignore_clock_latency`` of one core period
+(1.0 ns) with ``set_false_path -hold``. The bound keeps consecutive values of
+a Gray pointer apart at its synchronizer, and makes an entry's data settle at
+least a core cycle before the read side can select it, since the pointer
+needs two more core edges. The hold check is dropped because the two clocks
+have no fixed phase. No clock groups are set, so any other path between the
+clocks is timed at the worst phase and shows up as a violation.
+
+Resets
+~~~~~~
+
+Both resets are active low. Each is synchronized on both edges into each
+clock domain by a ``reset_sync``, a two-flop synchronizer followed by one
+more flop. The last flop gives the domain's reset, and the second gives an
+early copy one cycle ahead. No flop has an asynchronous reset, since the
+kit's scan flops have none.
+
+=================  ============  ==========  =========================================
+Synchronizer       Reset         Clock       Output and use
+=================  ============  ==========  =========================================
+``u_rst_core``     ``rst_n``     clk         ``rst`` for the core, and the early copy,
+                                             which clears ``s_axis_tready``
+``u_fb_rst_core``  ``fb_rst_n``  clk         ``fb_rst_core``, which holds the FIFO's
+                                             read side, ends a capture and masks
+                                             ``fb_live``
+``u_fb_rst_fb``    ``fb_rst_n``  fb_clk      Feedback side
+``u_rst_fb``       ``rst_n``     fb_clk      Feedback side
+=================  ============  ==========  =========================================
+
+The feedback side's reset ``fb_rst`` is the OR of the last two, registered.
+It also holds the FIFO's write side. Its release is synchronized back into
+the core and, while ``fb_rst_core`` is low, shown as ``STATE.fb_live``. The
+FIFO's read side is held by ``rst`` or ``fb_rst_core``.
+
+``s_axis_tready`` is a plain register, cleared by the early copy of the core
+reset one cycle before ``rst`` takes effect. No beat is taken into a register
+in reset, and no reset path reaches the port.
+
+The synchronizers give these latencies. The later edge applies when the
+port changes within the first edge's setup window and the first flop
+resolves to the old value.
+
+==========================  ===========================  ===================
+Signal                      Follows the port after the   Time after the port
+==========================  ===========================  ===================
+Early copy of ``rst``       2nd or 3rd ``clk`` edge      1 to 2 ns
+``rst``, ``fb_rst_core``    3rd or 4th ``clk`` edge      2 to 3 ns
+``fb_rst``                  4th or 5th ``fb_clk`` edge   24.4 to 32.6 ns
+==========================  ===========================  ===================
+
+A reset held alone or together with the other has these effects. What they
+show at the ports is given in the Feldspar-DPD interface (Resets).
+
+=============  ==========================================================
+Reset held     Effect
+=============  ==========================================================
+``rst_n``      Every core register that has a reset takes its reset
+               value, including the pipeline's valid flags, the status
+               queue, the configuration registers, the active sets and the
+               update sequencer. The feedback side is held too, so the FIFO
+               is cleared on both sides and ``fb_live`` falls
+``fb_rst_n``   The feedback side and the FIFO's read side are held, so the
+               FIFO is cleared on both sides and ``fb_live`` falls. A
+               capture in progress ends with reason 6. The later update
+               phases and the forward path go on
+Both           As ``rst_n``. After the release, updates are accepted once
+               ``fb_live`` is set, which needs both resets released
+=============  ==========================================================
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must last long enough for three things. Each synchronizer must see
+it, which any pulse longer than a period of its clock ensures. Each register
+with a reset must take it, which happens at the first edge of the domain's
+reset, because the clock gates are open during reset. And the FIFO's two
+pointers must be cleared together, which sets the figure.
+
+The read side enters reset 2 to 3 ns after a reset port falls, and the write
+side 24.4 to 32.6 ns after, so the read side is always first. The read side
+is also held while ``fb_live`` is low, that is, from the time the core sees
+the feedback side enter reset until it sees it leave. Once ``fb_live`` has
+fallen, the read side can restart only against a write pointer that was
+cleared, so both pointers start together.
+
+The reset must therefore last until ``fb_live`` has fallen, or the read side
+could leave reset for a few cycles against the old write pointer, take stale
+entries, and accept an UPDATE that the feedback side then breaks off. The
+write side holds pointer zero one ``fb_clk`` edge after ``fb_rst`` rises, at
+most 5 x 8.138 = 40.7 ns after the port fell, and ``fb_live`` falls within
+three more ``clk`` edges, by 43.7 ns. The core leaves reset at least 2.0 ns
+after the port rises. For a reset held low for L the condition is
+
+``L + 2.0 >= 43.7``, so ``L >= 41.7 ns``.
+
+The same condition holds for ``fb_rst_n``, whose core copy follows the port
+with the same 2 to 3 ns.
+
+============  ======================  ========  ============================
+Reset         Minimum length          Time      The other domain sees
+============  ======================  ========  ============================
+``rst_n``     48 ``clk`` cycles       48.0 ns   5 or 6 ``fb_clk`` edges
+``fb_rst_n``  6 ``fb_clk`` cycles     48.8 ns   48 or 49 ``clk`` edges
+============  ======================  ========  ============================
+
+Both leave about 6 ns of margin. Five ``fb_clk`` cycles (40.7 ns) would
+not be enough. The condition also holds for the two resets together,
+because the read side is held while either core copy is asserted and the
+write side while either feedback copy is.
+
+In ``test_mode`` each ``reset_sync`` passes its port straight to both of its
+outputs, so that the tester controls reset. ``fb_rst`` still passes its one
+register.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. The chains are stitched by location after global
+placement into 16 chains of at most 700 flops. Chains 0 to 14 hold the
+``clk`` flops, up to 10,500. Chain 15 holds only the ``fb_clk`` flops, about
+320 (the FIFO's 8 x 33, the input register, the pointers and the
+synchronizers), so no chain crosses between the clocks. No chain ends on the
+first stage of a synchronizer, because that flop would then drive the route
+to a ``scan_out`` pin and lose resolution time. Shift runs at 100 MHz on both
+clocks.
+
+Clocks are gated through the ``clock_gate`` wrapper around the kit's LVT
+integrated clock gate, with its test enable on ``scan_en``, so every gate is
+open in shift. Each functional enable is ORed with the domain's reset, so
+that the flops behind a gate take the synchronous reset even when their
+function would keep the gate shut. Gates cover the forward pipeline stages,
+which load once a sample, the delay lines and the active sets, the capture,
+each correlator lane and the solver.
+
+The flow's own constraints leave ``scan_en`` and ``test_mode`` free. The
+timer then passes clock edges through the gates, so that the flow times the
+shift paths and repairs their hold. Only the sign-off modes hold the two by
+case analysis (0 in func, 1 in shift). Note that the flow then also times the
+path from ``rst_n`` through the synchronizers' bypass to every reset input at
+the core period, which sign-off never does, and may add buffers to the reset
+tree for it.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.3:1, width to height. It is sized so that the
+standard cells of the scan netlist and the macros fill 56% of it, with each
+flop counted at the size of its scan flop. From the plan's estimate:
+
+============================================  ===========
+Item                                          Area (um2)
+============================================  ===========
+Standard cells, scan netlist (estimate)       6,500
+4 x fakeram_256x64, 16.72 x 42.00 um          2,809
+fakeram7_128x64, 16.72 x 21.60 um             361
+fakeram7_64x28, 14.63 x 6.00 um               88
+Total                                         9,758
+Core at 56%                                   17,425
+============================================  ===========
+
+The core is then about 150.5 x 115.8 um (``sqrt(1.3 x 17,425)`` wide). A die
+margin of 2.16 um on every side, eight rows and 45 M4 tracks, keeps the pins
+of macros placed flush with the core edge on track. These sizes are
+estimates from the plan. The first synthesis replaces them with its own, and
+the outline is fixed at RTL freeze.
+
+Macros
+~~~~~~
+
+The macros' pins are on their west edge, on M4, so a macro is placed R0
+(pins west) or MY (pins east) and never rotated. All six stand on the south
+edge, placed flush with the core edge. From west to east:
+
+==========  ======  ==========================================================
+Instance    Orient  Place
+==========  ======  ==========================================================
+``coef``    MY      South-west corner, next to the update controller
+(solver)            About 10 um between ``coef`` and ``sums``, which face it
+``sums``    R0      East of the solver
+(FIFO)              The FIFO and the ``fb_`` pins, west of the capture row
+``cap_z0``  MY      West end of the capture row
+``cap_y0``  R0      Across a 10 um channel from ``cap_z0``
+``cap_z1``  MY      Halo to halo with ``cap_y0``
+``cap_y1``  R0      Across a 10 um channel from ``cap_z1``, on the east edge
+==========  ======  ==========================================================
+
+The capture row takes 4 x 16.72 + 2 x 10 + 2 x 2 = 90.9 um of the width
+and 42 um, plus its halo, of the height. Each channel (10 x 42 = 420 um2)
+holds only the interface of the two macros that face it, namely 128 read
+register flops and the hold buffers of 148 inputs, about 740 at five an
+input. At the kit's SDFHx1 and BUFx2 sizes that is about 100 um2, a quarter
+of the channel. Along the south edge the west part then
+has 150.5 - 90.9 - 2 - 14.63 - 10 - 16.72 - 2 = 14.3 um left for the FIFO and
+the 35 ``fb_`` pins.
+
+The read sequencer, the feedback basis generator and the lanes sit in a band
+just north of the capture row. At the plan's average of 0.13 um2 a cell
+(6,500 um2 for about 50,000 cells), the correlator's 7,500 cells with one
+lane need about 1,740 um2 at 56%, a band about 19 um deep over the row
+(about 30 um with two lanes). The forward path runs west to east across the north
+part of the core, from the input register at the west pins to the output
+register at the east pins, with the convolver in the middle. The solver
+extends north from between ``coef`` and ``sums``, and the configuration
+registers and the update controller sit in the south-west corner.
+
+Every macro has a 2 um halo. Flush placement leaves no short row beside a
+macro on the core edge. A soft blockage over the top 8 um of each channel
+keeps general logic out of the channel's mouth, while the interface cells can
+still be placed there.
+
+Pins
+~~~~
+
+======  =====  ==========================================================
+Edge    Pins   Ports
+======  =====  ==========================================================
+West    38     ``s_axis_*``, in the north half
+East    37     ``m_axis_*``, in the north half, above the capture row
+South   35     ``fb_*``, between ``sums`` and the capture row
+North   36     ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+               ``scan_in``, ``scan_out``
+======  =====  ==========================================================
+
+Power and layers
+----------------
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps across the
+core, M7 straps sparse enough to leave most M7 tracks to signals, and an M8
+and M9 mesh. The supply pins of the block are on M9. The macros' M4 power
+pins are joined by M5 straps over each macro. The strap pitches are set in
+the power grid script and are checked by the static IR analysis.
+
+Static IR drop is at most 2% of the supply on each rail, which is 14 mV at
+the typical corner (0.70 V) where the grid is analyzed. The limit is the
+block's own share, since the chip adds its own drop above the M9 pins. The
+macros are taken at 3 mW each, 18 mW or 25.7 mA in all. The standard cells'
+share comes from the activity of the workload run, which has not been made
+yet.
+
+Signals use M1 to M7, and the router starts at M2. The clock uses M4 to M7.
+M8 and M9 carry only power. The macros block M1 to M4, so signals cross them
+on M5 to M7 between the straps.
+
+Timing budget at SS
+-------------------
+
+A register-to-register stage at SS has about 800 ps for logic and wire:
+
+==============================================  =======
+Item                                            ps
+==============================================  =======
+Clock period                                    1,000
+Setup uncertainty                               -30
+Setup of the capturing flop                     -25
+Clock to output of an LVT scan flop             -84
+5% derate, data path and unshared clock path    -60
+Logic and wire                                  800
+==============================================  =======
+
+The clock-to-output and derate figures are approximate, the first taken at
+the clock slew that the tree gives at SS. Every multiplier has two stages. An SRAM read (218 ps in the typical view,
+240 ps with the 10% derate) is registered next to the macro. Each SRAM input
+needs about 50 ps of hold delay at every corner. That comes to about 2,000
+hold buffers, about five for each of the 405 macro inputs (74 on each
+capture macro, 73 on ``sums`` and 36 on ``coef``). The original closure keeps
+at least 30 ps of setup slack at SS, for the late kit update.
+
+The ports are budgeted from the mean clock arrival at their registers, and
+the port registers stay within 30 ps of it.
+
+======================================  ==========================  ======
+Port path                               Budget                      ps
+======================================  ==========================  ======
+Transmit in, pin to register            1,000 - 400 - 30 - 25       545
+``s_axis_tready`` and transmit out      1,000 - 550 - 30 - 84       336
+Feedback in, pin to register            8,138 - 3,700 - 250 - 25    4,163
+======================================  ==========================  ======
+
+The output budget runs from the register's clock pin to the port and
+includes its clock to output. These are before derate. The transmit ports have no logic between pin and
+register, so the budgets hold only the buffers and the route.
+
+Flops and clock gates are LVT, for hold and leakage. SLVT is used only for
+combinational cells on critical paths, and for at most 35% of the cells. All
+other cells are LVT.
+
+Late kit update
+---------------
+
+After the first closure the kit's late update is taken by ECO. A build-time
+script copies the installed kit and changes the copy. It removes every SLVT
+sequential cell, and every AOI and OAI cell with a three-input stack in every
+Vt, from the Liberty and LEF views. It scales the layer RC and the extraction
+rules by 1.10 on M1 to M3 and by 1.06 on M4 to M7.
+
+The ECO works on the routed database of the first closure, whose RTL and
+scripts stay as they are. It replaces or restructures each banned instance
+and repairs timing under the raised capacitance, and it keeps the outline,
+macros, pins and power grid unchanged. Flops and clock gates are LVT from
+the start, so the ban on SLVT sequential cells should find no instance. The
+30 ps of setup slack kept at SS is for the capacitance and the restructured
+cells. The ECO has its own sign-off configuration with the same limits, and
+its run record lists the changed instances and the WNS before and after.

@@ -1,0 +1,35 @@
+// Single-port SRAM, 128x64
+
+module sram_128x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] rd_out;
+  logic        rd_pending;
+
+  fakeram7_128x64 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rd_out)
+  );
+
+  // Register the read data beside the macro
+  always_ff @(posedge clk) begin
+    rd_pending <= ce & ~we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_pending) begin
+      rdata <= rd_out;
+    end
+  end
+
+endmodule
