@@ -130,7 +130,7 @@ Address  Name          Bit  Access  Reset        Function
 0x0000   ID            32   RO      0xFD500001   Block and revision
 0x0001   FB_ALIGN      8    RW      0            Feedback samples dropped after the phase point
 0x0002   FB_PHASE      4    RW      4            Core cycles from z(0) to the first usable feedback sample
-0x0003   LOADING       16   RW      0x0100       Diagonal loading, as a fraction of the scaled diagonal (Q0.16)
+0x0003   LOADING       16   RW      0x0001       Diagonal loading, as a fraction of the scaled diagonal (Q0.16)
 0x0004   ENERGY_FLOOR  32   RW      0x00000400   Least feedback energy for an update
 0x0005   TAP0_MIN      16   RW      0x0400       Least ``|a0|^2`` of a new set, Q4.12
 0x0006   TAP0_MAX      16   RW      0x4000       Largest ``|a0|^2`` of a new set, Q4.12

@@ -24,10 +24,7 @@ WINDOW_FIRST = 1100
 WINDOW_LAST = 8000
 WINDOW_STEP = 1
 
-# Take the least nonzero LOADING below rms 0.25. At the reset value every
-# window at rms 0.05 overflows a4, and at rms 0.10 a4 spreads over 1,400 LSB.
-LEVEL_REGISTERS = {"rms25": Registers(), "rms10": Registers(loading=0x0001),
-                   "rms05": Registers(loading=0x0001)}
+LEVEL_REGISTERS = {"rms25": Registers(), "rms10": Registers(), "rms05": Registers()}
 
 FORWARD_SETS = [
     # Set 0: close to a real correction (a0 = 1.25, some cubic and memory)

@@ -536,13 +536,7 @@ def double_solve(words, loading):
     return np.linalg.solve(loaded, vector) * 4096, np.linalg.solve(matrix, vector) * 4096
 
 
-LOADING_MISS = ("the reset value of LOADING (0x0100) moves the cubic taps by 50% at "
-                "rms 0.25 and more at lower levels, and overflows a4 at rms 0.05")
-
-
-@pytest.mark.parametrize("loading", [
-    0x0001,
-    pytest.param(0x0100, marks=pytest.mark.xfail(strict=True, reason=LOADING_MISS))])
+@pytest.mark.parametrize("loading", [0x0001])
 @pytest.mark.parametrize("level", ["rms25", "rms10", "rms05"])
 def test_solution_against_double_precision(level, loading):
     loop, registers = stimulus_loop(level)

@@ -16,7 +16,7 @@ REASON_MISALIGNED = 1
 class Registers:
     fb_align: int = 0
     fb_phase: int = 4
-    loading: int = 0x0100
+    loading: int = 0x0001
     energy_floor: int = 0x00000400
     tap0_min: int = 0x0400
     tap0_max: int = 0x4000

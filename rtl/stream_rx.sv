@@ -283,7 +283,7 @@ module stream_rx (
 
   always_ff @(posedge write_clk[2]) begin
     if (rst) begin
-      loading <= 16'h0100;
+      loading <= 16'h0001;
     end else begin
       loading <= in_data[15:0];
     end
