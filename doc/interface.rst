@@ -231,7 +231,7 @@ no set changes. The detailed timing is in the plan. In outline:
 1. Quiet wait. The capture starts once 1,024 core cycles have passed with no
    configuration beat taken.
 2. Capture. z(0) is the first sample of probe p that is in the output
-   register in a cycle after the capture starts (cycle t0). Number f(0),
+   register in the cycle in which the capture starts or later (cycle t0). Number f(0),
    f(1), ... the feedback samples that leave the feedback FIFO in cycle
    t0 + ``FB_PHASE`` or later. Then y(n) = f(``FB_ALIGN`` + n), so with
    ``FB_ALIGN`` = 0 the first of them is y(0). The capture fails (reason 8)
