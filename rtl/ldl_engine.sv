@@ -425,7 +425,14 @@ module ldl_engine (
 
   always_ff @(posedge clk) begin
     if (diag_capture) begin
-      col_shift[active_dest[2:0] * 5 +: 5] <= diag_shift;
+      // Write each column at a constant offset. Synthesis turns a write at a
+      // variable offset into a select that starts below bit 0 in its written
+      // netlist, and the simulator reads such a select as all zero.
+      for (int column = 0; column < 8; column++) begin
+        if (active_dest[2:0] == 3'(column)) begin
+          col_shift[column * 5 +: 5] <= diag_shift;
+        end
+      end
       if (active_first) begin
         top_shift <= diag_shift;
         diag_bad <= ~diag_positive;
