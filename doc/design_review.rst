@@ -6,8 +6,13 @@ on paper. Nothing was simulated, synthesized or placed for either review.
 The first review gave DR-1 to DR-10 and the second SR-1 to SR-5. Each fix
 below is part of the specification, and no requirement was eased.
 
-None of the tests and runs in the last column has been made yet. The table
-is kept true as they land.
+The last column says which tests and runs cover each finding, and which of
+them have been run. The nine testbench runs on the RTL, the model tests, the
+solver unit testbench and the four-state reset check have been run and pass.
+The four-state check also fails, as it must, on a copy of the RTL whose
+status queue has lost its reset. Nothing has been synthesized, placed or
+signed off yet, and no netlist has been simulated. The table is kept true as
+further runs are made.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +33,10 @@ is kept true as they land.
      - Pairs counted from z(0) with FB_PHASE and FB_ALIGN. FIFO drained
        continuously. Alignment check at lags -1, 0 and +1 ends the update
        with reason 1.
-     - align (start swept over 16 cycles, ``fb_clk`` phase over one sample
-       period, and a one-sample slip), model/test_model.py
+     - Run: align (sixteen input slots with ``fb_clk`` moved over one
+       sample period, and a one-sample slip), model/test_model.py (start
+       over 16 cycles). Sixteen consecutive start cycles are not covered
+       at the ports, because the input takes a beat only every other cycle
    * - DR-2
      - A 4,500-cell lane needs 400 to 830 um2, while a channel beside a
        capture macro offered 420 um2 and also had to hold the macros'
@@ -39,7 +46,8 @@ is kept true as they land.
      - Channels of about 10 um hold only the macro interface. Read
        sequencer, basis generator and lanes sit in a band north of the
        capture row, which takes about 91 um.
-     - Placement run (density map, picture and the floorplan check)
+     - Not yet run: placement run (density map, picture and the
+       floorplan check)
    * - DR-3
      - 54,000 cells before scan, plus about 2,000 hold buffers, clock and
        port buffers and repair, came to 58,000 to 65,000 as placed against
@@ -48,8 +56,9 @@ is kept true as they land.
      - Convolver folded by two, for about 9,500 fewer cells and a latency
        of 13 of the 14 cycles. Folding the basis generator was rejected,
        because it would cost two more cycles.
-     - First synthesis and placement run (cell counts by unit, the
-       ``NUM_LANES`` decision), workload (latency)
+     - Run: workload (latency 13 cycles). Not yet run: first synthesis
+       and placement run (cell counts by unit, the ``NUM_LANES``
+       decision)
    * - DR-4
      - The setup budget took 60 ps clock to output, which only an SLVT scan
        flop reaches at SS. An LVT flop gives about 84 ps, and the derate
@@ -60,8 +69,8 @@ is kept true as they land.
        30 ps of setup slack kept at SS. Keeping the banned AOI and OAI cells
        out from the start was rejected, because the kit update is taken by
        ECO after the first closure.
-     - Placement run and sign-off run (setup at SS), ECO sign-off run (WNS
-       before and after)
+     - Not yet run: placement run and sign-off run (setup at SS), ECO
+       sign-off run (WNS before and after)
    * - DR-5
      - The clock gates of the active sets and of the pipeline stages open
        only on function, so they stay shut during reset. The flops behind
@@ -69,9 +78,10 @@ is kept true as they land.
        unknown after reset.
      - Serious
      - Every clock-gate enable is ORed with the domain's reset.
-     - reset_core, reset_fb and reset_both from a random start at the
-       minimum length, on RTL and netlist, and the four-state reset
-       simulation
+     - Run: the four-state reset check (both resets for 48 cycles from
+       an unknown state), reset_core, reset_fb and reset_both at the
+       minimum lengths on the RTL from the simulator's initial values.
+       Not yet run: the same runs from a random start and on the netlist
    * - DR-6
      - With zero feedback, R and r are zero and the solution is an all-zero
        set that passes every check. After the swap the probe sends zeros, so
@@ -79,7 +89,8 @@ is kept true as they land.
      - Serious
      - The update fails when the feedback energy is below ENERGY_FLOOR
        (reason 4) or ``|a0|^2`` is outside TAP0_MIN to TAP0_MAX (reason 5).
-     - faults (zero feedback, another probe's feedback), model/test_model.py
+     - Run: faults (zero feedback, another probe's feedback),
+       model/test_model.py, model/test_solver.py
    * - DR-7
      - After ``fb_rst_n`` rose, the core's copy released up to 24 ns before
        the feedback side. An update started in that time counted samples
@@ -88,8 +99,9 @@ is kept true as they land.
      - ``fb_live`` comes from the feedback side's own released reset,
        synchronized back. UPDATE and ALIGN_CHECK are refused until it is
        set (CMD_ERROR reason 6).
-     - reset_fb and reset_both (UPDATE in the first cycle in which
-       ``s_axis_tready`` is high after each reset)
+     - Run: reset_fb (UPDATE in the first cycle after each reset,
+       refused with reason 6), reset_both (ALIGN_CHECK after
+       ``fb_rst_n`` at eight positions in a feedback period)
    * - DR-8
      - With ``s_axis_tready`` registered and reset synchronously, a beat
        offered while ``rst_n`` fell completed its handshake, and the input
@@ -97,8 +109,10 @@ is kept true as they land.
      - Moderate
      - First fixed by ANDing ``s_axis_tready`` with the released reset.
        That fix was replaced by the one of SR-4.
-     - reset_core (``rst_n`` falling in mid-cycle with ``tvalid`` high,
-       handshakes counted on both sides)
+     - Run: reset_core (``rst_n`` falling twice in mid-traffic,
+       handshakes counted on both sides). A beat lost at the falling
+       edge looks the same at the ports as one that the reset clears, so
+       only the bound on ``s_axis_tready`` shows this finding
    * - DR-9
      - With ``scan_en`` held at 1, the timer passed no clock edge through
        the clock gates, so the flow never timed the shift paths or repaired
@@ -107,8 +121,8 @@ is kept true as they land.
      - Moderate
      - The flow's own constraints leave ``scan_en`` and ``test_mode`` free.
        Only the sign-off modes hold them by case analysis.
-     - Sign-off run (hold in shift at FF), scan shift simulation through
-       every chain
+     - Not yet run: sign-off run (hold in shift at FF), scan shift
+       simulation through every chain
    * - DR-10
      - The order-3 diagonal of R is about 6 sigma^4 times the order-1
        diagonal. One common shift left the order-3 pivots 11 to 15 bits
@@ -118,8 +132,9 @@ is kept true as they land.
      - Each column is scaled by a power of two from its diagonal, the
        loading is a fraction of the scaled diagonal, and the scaling is
        undone before the 14-bit rounding.
-     - model/test_solver.py and model/test_model.py (rms 0.25, 0.1 and 0.05
-       against double precision), extremes (an update at the low level)
+     - Run: model/test_solver.py and model/test_model.py (rms 0.25, 0.1
+       and 0.05 against double precision), the solver unit testbench
+       (bit for bit against the model), extremes (an update at rms 0.05)
    * - SR-1
      - ``fb_valid`` low for one ``fb_clk`` cycle at y(800). Only valid
        samples are counted, so pairs 800 to 1023 hold y(n+1) against z(n).
@@ -129,7 +144,9 @@ is kept true as they land.
      - A gap flag travels through the FIFO with the next valid sample. A
        gap between y(0) and the last captured pair ends the capture with
        reason 7.
-     - faults (a one-cycle gap at y(800)), model/test_model.py
+     - Run: faults (a one-cycle gap in the capture of an ALIGN_CHECK, and
+       of an UPDATE at a random pair from 600 to 999), model/test_model.py
+       (a gap at y(800)). A gap at y(800) itself is not sent at the ports
    * - SR-2
      - The capture had no time limit. Missing feedback or a stopped
        transmit stream held the single update sequencer for good, with no
@@ -137,8 +154,9 @@ is kept true as they land.
      - Moderate
      - The capture times out 16,384 core cycles after the command with
        reason 8. The coefficients are kept and the sequencer is freed.
-     - faults (feedback held invalid, transmit stream stopped),
-       model/test_model.py
+     - Run: faults (no feedback, reason 8 after 16,384 cycles),
+       model/test_model.py (the timeout). Not covered: a stopped
+       transmit stream
    * - SR-3
      - Each configuration beat before the command takes an input slot and
        delays z(0) against the DAC's grid. With 8.48 million spare slots a
@@ -149,8 +167,9 @@ is kept true as they land.
        beat, for ALIGN_CHECK and UPDATE alike. The update budget grows by
        1,024 cycles. The wait drains at most eight beats, which the
        specification states as a rule for the host.
-     - config (beats before the command and during the wait), align,
-       workload (update cycles)
+     - Run: config (``STATE.phase`` in the quiet wait), pacing (the wait
+       started again by a configuration beat), align, workload (update
+       cycles)
    * - SR-4
      - The plan's AND gate put a reset path in front of ``s_axis_tready``.
        With ``rst_n`` allowed 400 ps after the edge and 550 ps kept outside
@@ -162,8 +181,10 @@ is kept true as they land.
        has an asynchronous reset. ``s_axis_tready`` is a plain register,
        cleared one cycle before the internal reset takes effect, and the AND
        gate is removed.
-     - reset_core (``rst_n`` falling in each cycle of a beat), sign-off run
-       (budget of ``s_axis_tready``)
+     - Run: reset_core (``rst_n`` falling twice in mid-traffic,
+       ``s_axis_tready`` low from the fourth cycle). Not covered:
+       ``rst_n`` falling in each cycle of a beat. Not yet run: sign-off
+       run (budget of ``s_axis_tready``)
    * - SR-5
      - ``fb_rst_n`` cleared core logic asynchronously while it ran. The
        core's copy changed at once, and the read pointer's flops could
@@ -173,6 +194,6 @@ is kept true as they land.
      - Where a reset enters the other, running domain, both of its edges
        pass a two-flop synchronizer, and only that output clears the FIFO's
        read side and ends the capture.
-     - reset_fb and reset_both (``fb_rst_n`` in each cycle of a FIFO
-       transfer, at the minimum length), sign-off run (clock-domain
-       crossings)
+     - Run: reset_fb, and reset_both (``fb_rst_n`` at eight positions
+       across a feedback period, at the minimum length). Not yet run:
+       sign-off run (clock-domain crossings)

@@ -41,10 +41,22 @@ scale is -1.0 to 1 - 2^-15).
 Transmit input
 --------------
 
-``s_axis_tready`` is registered. After each beat that it takes, it is low for
-at least one cycle, so the block takes at most one beat every two cycles. It
-is also low while a configuration command waits for the update controller,
-and while the core is in reset (see `Resets`_).
+``s_axis_tready`` is registered and does not depend on ``s_axis_tvalid``.
+When nothing holds it low, it is high in every other cycle, whether a beat is
+offered or not. A source therefore sees a beat taken only at alternate edges,
+and the block takes at most one beat every two cycles. A beat offered while
+``tready`` is low is taken at the next edge at which it is high.
+
+``tready`` is also held low in two cases:
+
+* After the argument beat of a command for the update controller (operation
+  codes 0x03 to 0x08), until the controller takes the command. If the
+  argument beat is taken at edge a and no command is ahead of it, ``tready``
+  is low in the three cycles after edge a and high again from edge a + 3,
+  so the next beat can be taken at edge a + 4. The edge from which
+  ``tready`` is high again is called edge r below. A command that must wait
+  for an earlier one keeps ``tready`` low longer.
+* While either internal copy of the core reset is asserted (see `Resets`_).
 
 A beat with ``tuser[2]`` low is a sample of probe ``tuser[1:0]``. Samples of
 the four probes may arrive in any order. ``tlast`` is carried to the output
@@ -59,14 +71,19 @@ probe. ``m_axis_tuser[1:0]`` and ``m_axis_tlast`` are those of the sample.
 
 Status packets use the cycles in which no sample leaves. A status packet is
 two beats with ``tuser[2]`` high, a head word and a data word, with ``tlast``
-on the data word. A sample may fall between the two beats of a status packet,
-and status beats may fall between the samples of a frame. A receiver separates
-the two streams by ``tuser[2]``. Status packets leave in the order in which
-they were raised. The status queue holds four packets. If it is full, a new
-packet is dropped and the ``STATE`` register's ``dropped`` bit is set until
-the next reset. With the input pacing, at most one packet is raised in any
-four cycles and at least every second output cycle is free, so the queue
-does not fill in normal operation.
+on the data word. On both beats ``m_axis_tuser[1:0]`` carries the probe field
+of the head. A sample may fall between the two beats of a status packet, and
+status beats may fall between the samples of a frame. A receiver separates
+the two streams by ``tuser[2]``.
+
+Status packets leave in the order in which they were raised. A packet raised
+at edge X enters the status queue at edge X + 1, and its head can be loaded
+into the output register at edge X + 2 at the earliest. The queue holds four
+packets. If it is full, a new packet is dropped and the ``STATE`` register's
+``dropped`` bit is set until the next reset. Each configuration beat raises
+at most one status and takes an input slot that a sample would otherwise
+use, which frees an output cycle, so the queue does not fill in normal
+operation.
 
 Configuration packets
 ---------------------
@@ -82,7 +99,7 @@ Bits     Field   Meaning
 =======  ======  =============================================
 [31:24]  op      Operation code
 [23:22]  probe   Probe addressed by coefficient and update operations
-[21:16]  -       Zero
+[21:16]  -       Zero. Not checked
 [15:0]   addr    Register address, or coefficient address
 =======  ======  =============================================
 
@@ -92,11 +109,13 @@ take no data.
 ======  =============  ==================================================================
 op      Name           Action
 ======  =============  ==================================================================
-0x01    REG_WRITE      Write register ``addr`` with the argument
+0x01    REG_WRITE      Write register ``addr`` with the argument. No status is sent
 0x02    REG_READ       Return register ``addr`` in a ``REG_DATA`` status
-0x03    COEF_WRITE     Write coefficient ``addr[2:0]`` of the probe's shadow set
+0x03    COEF_WRITE     Write coefficient ``addr[2:0]`` of the probe's shadow set. No
+                       status is sent
 0x04    COEF_READ      Return one coefficient in a ``COEF_DATA`` status. ``addr[4:3]``
-                       selects the set: 0 shadow, 1 last-good, 2 active
+                       selects the set: 0 shadow, 1 last-good, 2 active. Set 3 is
+                       refused with reason 3
 0x05    COMMIT         Make the probe's shadow set active (see `Coefficient sets`_)
 0x06    REVERT         Make the probe's last-good set active
 0x07    UPDATE         Start an update of the probe (see `Update`_)
@@ -107,19 +126,40 @@ A coefficient word is ``{re[13:0], im[13:0]}`` in bits [27:0], Q2.12, and bits
 [31:28] of the argument are ignored. COEF_DATA returns it in [27:0] with
 [31:28] zero.
 
+Operations use only the address bits named above. COEF_WRITE ignores
+``addr[15:3]``, so it always writes the shadow set, and COEF_READ ignores
+``addr[15:5]``. COMMIT, REVERT, UPDATE and ALIGN_CHECK ignore the whole
+address, and REG_WRITE and REG_READ ignore the probe field. A register
+address is compared in all 16 bits. The status head returns the ignored
+fields as they were sent (see `Status packets`_).
+
+The packet decoder serves REG_WRITE and REG_READ itself, in the cycle after
+the argument beat. It hands the other operations to the update controller,
+which serves them one at a time.
+
 A packet is rejected with a ``CMD_ERROR`` status, and has no other effect,
 when:
 
 * ``tlast`` comes on the command beat (reason 1, malformed). The beat is
-  dropped.
-* the argument beat has no ``tlast`` (reason 1, malformed). Every further
-  configuration beat up to and including the next ``tlast`` is dropped.
+  dropped, and the status reports the beat itself.
+* the argument beat has no ``tlast`` (reason 1, malformed). This beat and
+  every later configuration beat up to and including the next configuration
+  beat with ``tlast`` are dropped, with no further status. Samples in between
+  are processed as usual, and the ``tlast`` of a sample does not end the
+  dropping.
 * a sample beat arrives between the command beat and the argument beat
   (reason 2, interrupted). The sample is processed as usual, and the next
-  configuration beat starts a new packet.
-* the operation code or the register address is unknown, or a read-only
-  register is written (reason 3).
+  configuration beat starts a new packet. The argument beat that follows
+  therefore arrives as a command beat with ``tlast`` and is rejected in turn
+  (reason 1), so an interrupted packet gives two CMD_ERROR statuses.
+* the operation code is not one of 0x01 to 0x08, REG_WRITE addresses a
+  register other than 0x0001 to 0x0006, REG_READ an address above 0x0007,
+  or COEF_READ set 3 (reason 3).
 * the operation cannot run now (reasons 4 to 6, below).
+
+Every configuration beat takes an input slot, and a configuration beat in the
+quiet wait of an update starts the wait again (see `Update`_). Both hold for
+beats that are dropped or rejected.
 
 Registers
 ---------
@@ -134,21 +174,44 @@ Address  Name          Bit  Access  Reset        Function
 0x0004   ENERGY_FLOOR  32   RW      0x00000400   Least feedback energy for an update
 0x0005   TAP0_MIN      16   RW      0x0400       Least ``|a0|^2`` of a new set, Q4.12
 0x0006   TAP0_MAX      16   RW      0x4000       Largest ``|a0|^2`` of a new set, Q4.12
-0x0007   STATE         32   RO      -            Update state, see below
+0x0007   STATE         32   RO      0x00000000   Update state, see below
 =======  ============  ===  ======  ===========  ==========================================
 
-Unused bits of a register read as zero. STATE holds:
+A REG_WRITE takes effect at the edge after its argument beat is taken, and a
+REG_READ returns the register as it is in the cycle after its argument beat.
+Argument bits above a register's width are ignored, and unused bits of a
+register read as zero. STATE holds:
 
-=======  ==========  ========================================================
-Bits     Field       Meaning
-=======  ==========  ========================================================
-[3:0]    phase       0 idle, 1 quiet wait, 2 capture, 3 alignment check,
-                     4 accumulation, 5 solve, 6 swap
-[5:4]    probe       Probe of the running or last update
-[8]      fb_live     The feedback side is out of reset
-[9]      dropped     A status packet was dropped since reset
-[15:12]  result      Reason code of the last update, 0 for success
-=======  ==========  ========================================================
+=======  ==========  =====  ========================================================
+Bits     Field       Reset  Meaning
+=======  ==========  =====  ========================================================
+[3:0]    phase       0      0 idle, 1 quiet wait, 2 capture, 3 alignment check,
+                            4 accumulation, 5 solve, 6 swap
+[5:4]    probe       0      Probe of the running UPDATE or ALIGN_CHECK, or else of
+                            the last one
+[8]      fb_live     0      The feedback side is out of reset and the core has seen
+                            its release (see `Resets`_)
+[9]      dropped     0      A status packet was dropped since reset
+[15:12]  result      0      Outcome of the last UPDATE or ALIGN_CHECK, 0 for
+                            UPDATE_DONE or ALIGN_RESULT, else the UPDATE_FAIL
+                            reason. It keeps this value while the next one runs
+=======  ==========  =====  ========================================================
+
+STATE therefore reads 0x00000000 after reset, and 0x00000100 once the
+feedback side is also out of reset.
+
+ENERGY_FLOOR is compared with the feedback energy of the capture, which is
+also the data word of UPDATE_FAIL reason 4. The energy is the sum of the
+eight diagonal entries ``R_ii`` shifted right by 12 bits, and is limited to
+2^32 - 1 (Feldspar-DPD solver arithmetic, Steps). ``R_ii`` is counted in
+squared Q1.15 LSBs, so one unit of energy is 2^-18 of full scale squared,
+summed over the 1,021 pairs. For Gaussian feedback of rms s, as a fraction of
+full scale, the four order-1 entries give about 4 x 1,021 x 2^18 x s^2 =
+1.07 x 10^9 x s^2, and the order-3 entries add a fraction of about 6 s^4 to
+that. The reference model gives 3.97 x 10^7 to 4.35 x 10^7 for the
+testbench's rms 0.25 update case (feedback rms about 0.2), over 14 capture
+windows from stimulus sample 1,100 to 7,600. The reset value, 1,024, is
+reached at a feedback rms of about 0.001 (-60 dBFS).
 
 Status packets
 --------------
@@ -160,24 +223,45 @@ Bits     Field   Meaning
 =======  ======  ===================================================
 [31:24]  code    Status code
 [23:22]  probe   Probe concerned
-[21:16]  reason  Reason or detail code
-[15:0]   tag     The command's address, or zero
+[21:16]  reason  Reason or detail code, else zero
+[15:0]   tag     Command address, operation code or zero, per code
 =======  ======  ===================================================
 
-======  ============  ================================================================
-code    Name          Data word
-======  ============  ================================================================
-0x80    REG_DATA      Register value (reply to REG_READ)
-0x81    COEF_DATA     Coefficient word (reply to COEF_READ)
-0x82    SET_DONE      Zero. COMMIT or REVERT has taken effect (tag is the op code)
-0x83    UPDATE_DONE   Core cycles from the UPDATE command to the swap
-0x84    UPDATE_FAIL   Detail, per reason (below)
-0x85    ALIGN_RESULT  The alignment metric at lag 0, ``M0 >> 16``; reason holds the lag
-0xC0    CMD_ERROR     The command beat
-======  ============  ================================================================
+======  ============  =====================  ======  ===============  ====================================
+code    Name          probe                  reason  tag              Data word
+======  ============  =====================  ======  ===============  ====================================
+0x80    REG_DATA      Command's probe field  0       ``addr``         Register value (reply to REG_READ)
+0x81    COEF_DATA     Command's probe        0       ``addr``         Coefficient word (reply to COEF_READ)
+0x82    SET_DONE      Command's probe        0       0x0005 (COMMIT)  Zero. The set change has taken
+                                                     or 0x0006        effect
+                                                     (REVERT)
+0x83    UPDATE_DONE   Probe updated          0       0                The cycle count N of the update
+                                                                      (see `Update`_)
+0x84    UPDATE_FAIL   Probe of the UPDATE    Reason  0                Detail, per reason (below)
+                      or ALIGN_CHECK
+0x85    ALIGN_RESULT  Probe of the           Lag     0                The alignment metric at lag 0,
+                      ALIGN_CHECK                                     ``M0 >> 16``
+0xC0    CMD_ERROR     Bits [23:22] of the    Reason  Bits [15:0] of   The reported beat
+                      reported beat                  the beat
+======  ============  =====================  ======  ===============  ====================================
+
+The tag of REG_DATA, COEF_DATA and CMD_ERROR returns ``addr`` in all 16
+bits, as it was sent.
 
 CMD_ERROR reasons: 1 malformed, 2 interrupted, 3 unknown operation or
-address, 4 busy, 5 no valid set, 6 feedback side in reset.
+address, 4 busy, 5 no valid set, 6 feedback side in reset. The reported beat
+is the command beat, except when ``tlast`` comes on a command beat, where it
+is that beat. The data word returns bits [21:16] of the beat as sent for
+reasons 1 and 2 and for reason 3 from the packet decoder, and as zero for the
+reasons that the update controller raises (3 for COEF_READ of set 3, and 4
+to 6).
+
+A packet can meet only one of reasons 1 to 3, and the packet decoder finds
+these before the update controller sees the command. Of the controller's
+reasons, busy comes first. A COMMIT or REVERT of the probe under update is
+refused with reason 4 even when it has no valid set, and an UPDATE or
+ALIGN_CHECK while one runs with reason 4 even when the feedback side is in
+reset.
 
 UPDATE_FAIL reasons and data:
 
@@ -185,11 +269,13 @@ UPDATE_FAIL reasons and data:
 reason  Cause                                 Data word
 ======  ====================================  ==================================
 1       Misaligned                            The measured lag (-1 or +1)
-2       A pivot is not positive               Index of the pivot
+2       A diagonal entry or a pivot is not    Its index, 0 to 7
+        positive
 3       Overflow in the solver                Zero
 4       Feedback energy below ENERGY_FLOOR    The energy
 5       ``|a0|^2`` outside the window         ``|a0|^2`` in Q4.12
-6       Feedback side reset during capture    Zero
+6       Feedback side reset during the quiet  Zero
+        wait or the capture
 7       Gap in the feedback samples           Index of the first pair after the gap
 8       Capture timeout                       Pairs captured
 ======  ====================================  ==================================
@@ -214,10 +300,18 @@ unchanged, and no shadow or last-good set is valid.
 * REVERT loads the last-good set into the active set and sends ``SET_DONE``.
   It needs a valid last-good set (else reason 5). The last-good set is kept.
 
-Every sample uses one whole set. A sample whose coefficients are selected
-(stage 6) in the cycle after the active set loads uses the new set, and an
-earlier sample the old one. Because samples of one probe are at least two
-cycles apart, a set changes only between two samples of its own probe.
+Reset clears the validity of every shadow and last-good set, but not the
+coefficient memory. A COEF_READ of these sets returns the word last written,
+even before the reset, and an unknown word after power-up.
+
+With edge r as in `Transmit input`_, COMMIT loads the active set at edge
+r + 20 and REVERT at edge r + 12, and SET_DONE is raised at the same edge.
+
+Every sample uses one whole set. If the active set of a probe is loaded at
+edge L, a sample of that probe taken at edge L - 5 or later uses the new set,
+and one taken earlier uses the old set. Because samples of one probe are at
+least two cycles apart, a set changes only between two samples of its own
+probe.
 
 Update
 ------
@@ -226,23 +320,48 @@ UPDATE of probe p captures 1,024 pairs of the predistorter output z of probe
 p and the feedback y, checks their alignment, builds the correlation sums,
 solves for a new set, writes it to the shadow set and commits it as COMMIT
 does. The update ends with ``UPDATE_DONE`` or ``UPDATE_FAIL``. On a failure
-no set changes. The detailed timing is in the plan. In outline:
+no set changes. The detailed timing is in the plan. Edge r is that of the
+UPDATE command (see `Transmit input`_), and the phases run as follows:
 
-1. Quiet wait. The capture starts once 1,024 core cycles have passed with no
-   configuration beat taken.
-2. Capture. z(0) is the first sample of probe p that is in the output
-   register in the cycle in which the capture starts or later (cycle t0). Number f(0),
-   f(1), ... the feedback samples that leave the feedback FIFO in cycle
-   t0 + ``FB_PHASE`` or later. Then y(n) = f(``FB_ALIGN`` + n), so with
-   ``FB_ALIGN`` = 0 the first of them is y(0). The capture fails (reason 8)
-   if 16,384 cycles after the command it has not finished, fails (reason 7)
-   if ``fb_valid`` was low for a ``fb_clk`` cycle between y(0) and the last
-   captured y, and fails (reason 6) if the feedback side is reset.
-3. Alignment check, accumulation, solve and swap, as in the plan.
+1. Quiet wait, from edge r. The capture starts at edge S, the later of
+   r + 1,024 and b + 1,025, where b is the edge that took the last
+   configuration beat since the command. The wait thus needs 1,024 cycles in
+   which no configuration beat is taken.
+2. Capture. z(0) is the first sample of probe p that the output register
+   loads at edge S or later, and cycle t0 is the cycle in which z(0) is in
+   the output register. Number f(0), f(1), ... the feedback samples that
+   leave the feedback FIFO in cycle t0 + ``FB_PHASE`` or later. Then
+   y(n) = f(``FB_ALIGN`` + n), so with ``FB_ALIGN`` = 0 the first of them is
+   y(0). The capture fails with reason 7 if ``fb_valid`` was low for a
+   ``fb_clk`` cycle between y(0) and the last captured y, and with reason 6
+   if the core sees the feedback side enter reset during the quiet wait or
+   the capture. UPDATE_FAIL with reason 8 is raised at edge r + 16,384 if
+   the capture has not finished by then. A quiet wait that configuration
+   beats keep restarting also ends this way, with data word 0.
+3. Alignment check, accumulation and solve, as in the plan.
+4. Swap. The new set is written to the shadow set, the active set is copied
+   to the last-good set, and the new set is loaded into the active set at
+   one edge, as for COMMIT. UPDATE_DONE is raised at that edge, which is
+   edge r + N, where N is the data word of UPDATE_DONE. A sample of probe p
+   taken at edge r + N - 5 or later therefore uses the new set.
+
+An update ends at its first failure, so the reasons come in the order of the
+phases: 6, 7 or 8 from the quiet wait and the capture, 1 from the alignment
+check, and then the solver's reasons in the order of its steps
+(Feldspar-DPD solver arithmetic, Steps). The solver checks the energy
+(reason 4) first, then that every diagonal entry is positive (reason 2). It
+then reports the first pivot that is not positive (2) or the first result
+that does not fit (3), in the order of the scaling, the factorization, the
+substitutions and the rounding, and checks the tap-0 window (5) last. When
+the capture's failures meet in one cycle, a feedback reset is reported ahead
+of a gap, and a gap ahead of the timeout.
 
 ALIGN_CHECK runs the quiet wait, a capture of 260 pairs and the alignment
-check, and sends ``ALIGN_RESULT``. It changes no set. A capture that fails
-ends it with ``UPDATE_FAIL`` and reason 6, 7 or 8, as for UPDATE.
+check, and sends ``ALIGN_RESULT`` whatever the lag. It changes no set. A
+capture that fails ends it with ``UPDATE_FAIL`` and reason 6, 7 or 8, as for
+UPDATE. STATE.result is set to 0 by ALIGN_RESULT and to the reason by
+UPDATE_FAIL. While it runs, its probe counts as the probe under update in
+`Where requests meet`_.
 
 The quiet wait absorbs the delay of about eight configuration beats, since
 each beat delays the following samples by one input slot and the spare slots
@@ -254,24 +373,50 @@ update.
 Where requests meet
 -------------------
 
-=============================================  ============================================================
-Requests                                       Outcome
-=============================================  ============================================================
-UPDATE or ALIGN_CHECK while either runs        CMD_ERROR reason 4. The running update goes on
-UPDATE or ALIGN_CHECK with the feedback side   CMD_ERROR reason 6
+In the table, a probe is under update from edge r of its UPDATE or
+ALIGN_CHECK to the edge at which that command's status is raised. A later
+command falls in this time when its own edge r is later than the first edge
+and no later than the second.
+
+==============================================  ==============================================================
+Requests                                        Outcome
+==============================================  ==============================================================
+UPDATE or ALIGN_CHECK while either runs         CMD_ERROR reason 4, also with the feedback side in reset. The
+                                                running one goes on
+UPDATE or ALIGN_CHECK with the feedback side    CMD_ERROR reason 6
 in reset
-COEF_WRITE, COMMIT or REVERT of the probe      CMD_ERROR reason 4. Other probes are served at once
-under update, from the command to its status
-COEF_READ during an update                     Served; the shadow set of the probe under update may be
-                                               in the middle of being written
-Two commands                                   Served one at a time in arrival order; ``tready`` stays low
-                                               while a command waits
-The update's swap and a command in one cycle   The swap goes first
-A sample and a set change of its probe         The sample uses the old or the new set whole (see above)
-Two status packets raised in one cycle         The reply to a configuration packet goes first
-A status packet and a sample in one cycle      The sample leaves, the status waits
-A configuration beat during the quiet wait     The wait starts again
-=============================================  ============================================================
+COEF_WRITE, COMMIT or REVERT of the probe       CMD_ERROR reason 4, also without a valid set. Other probes are
+under update                                    served at once
+COEF_READ of any set of the probe under         Served. The reply is the word from before the swap if the
+update                                          update controller takes the command before the swap starts,
+                                                and from after it otherwise. The swap is never interrupted
+The update's swap and a waiting command         The swap goes first. It starts once the solve has ended and
+                                                the update controller is free
+Two commands for the update controller          Served one at a time in arrival order. The second waits, with
+                                                ``tready`` low, until the first has finished
+A reply of the packet decoder and a reply of    Each leaves in the order raised. The decoder raises its reply
+the update controller to an earlier command     at the edge after the beat that completes or breaks the
+                                                packet. The controller raises CMD_ERROR and COEF_READ of the
+                                                active set at edge r, COEF_READ of another set at r + 3,
+                                                SET_DONE of REVERT at r + 12 and of COMMIT at r + 20. A
+                                                REG_READ sent straight after a COMMIT or REVERT is therefore
+                                                answered first
+Two status packets raised in one cycle          The packet decoder's reply goes first, then a reply of the
+                                                update controller, then an UPDATE_FAIL or ALIGN_RESULT
+A status packet and a sample in one cycle       The sample leaves, the status waits
+A sample and a set change of its probe          The sample uses the old or the new set whole (see
+                                                `Coefficient sets`_)
+A configuration beat during the quiet wait      The wait starts again
+REG_WRITE of FB_ALIGN during an UPDATE or       Used if its argument beat is taken in the quiet wait, which
+ALIGN_CHECK                                     then starts again. A write during the capture or later is used
+                                                from the next capture on
+REG_WRITE of FB_PHASE during an UPDATE or       Used if its argument beat is taken before the edge that loads
+ALIGN_CHECK                                     z(0) into the output register. A later write is used from the
+                                                next capture on
+REG_WRITE of LOADING, ENERGY_FLOOR, TAP0_MIN    The solver takes all four in the first cycle of the solve
+or TAP0_MAX during an update                    (``STATE.phase`` 5). A write that has taken effect by then is
+                                                used by this update, and a later one from the next update on
+==============================================  ==============================================================
 
 Resets
 ------
@@ -288,16 +433,19 @@ the core sees the feedback side in reset.
 Event                    Effect
 =======================  ==========================================================================
 ``rst_n`` low            ``s_axis_tready`` falls within 4 cycles, one cycle before the input register
-                         is held in reset, so no beat is taken into a register in reset. The
-                         pipeline, the status queue, the registers and the active sets return to
-                         their reset values, and any update ends without a status. The feedback
-                         FIFO is cleared on both sides
-``rst_n`` high           ``s_axis_tready`` rises within 5 cycles; the first beat it takes is
+                         is held in reset, so no beat is taken into a register in reset. A beat
+                         taken after ``rst_n`` falls is cleared with the pipeline. Of the samples
+                         due on ``m_axis`` in the first 4 cycles, the earlier ones leave and the
+                         rest are cleared, and nothing leaves from the fifth cycle until the
+                         release. The pipeline, the status queue, the registers and the active sets
+                         return to their reset values. Any update, and any command that waits or
+                         runs, ends without a status. The feedback FIFO is cleared on both sides
+``rst_n`` high           ``s_axis_tready`` rises within 5 cycles, and the first beat it takes is
                          processed normally
-``fb_rst_n`` low alone   Feedback samples are dropped and the FIFO is cleared on both sides. A
-                         capture in progress ends with ``UPDATE_FAIL`` reason 6. Later update phases
-                         go on, since they no longer use the feedback. The forward path is not
-                         affected
+``fb_rst_n`` low alone   Feedback samples are dropped and the FIFO is cleared on both sides. An
+                         update or ALIGN_CHECK in the quiet wait or the capture ends with
+                         ``UPDATE_FAIL`` reason 6. Later update phases go on, since they no longer
+                         use the feedback. The forward path is not affected
 ``fb_rst_n`` high        Once the feedback side is out of reset and the core has seen it
                          (``STATE.fb_live``), updates are accepted again
 =======================  ==========================================================================

@@ -15,8 +15,9 @@ across a hierarchy does not apply to it.
 
 No synthesis or layout run has been made yet. Sizes, delays, cell counts and
 cycle counts below are estimates from the plan, except the macro sizes and
-SRAM timing, which are read from the kit's LEF and Liberty views. Each figure
-will name the run that measures it once that run exists.
+SRAM timing, which are read from the kit's LEF and Liberty views, and the
+measured update time in `Cycle budget`_. Each figure will name the run that
+measures it once that run exists.
 
 Arithmetic
 ----------
@@ -150,7 +151,8 @@ UPDATE_FAIL reasons of the Feldspar-DPD interface.
 =====  ===============  =================================================
 Phase  Name             Ends when
 =====  ===============  =================================================
-1      Quiet wait       1,024 cycles have passed with no configuration beat
+1      Quiet wait       1,024 cycles have passed with no configuration beat,
+                        or with reason 6 or 8
 2      Capture          The last pair is written, or with reason 6, 7 or 8
 3      Alignment check  The lag is measured, with reason 1 if it is not 0
 4      Accumulation     The 88 sum words are written
@@ -213,8 +215,8 @@ The capture ends early in three cases:
   configuration beats more than 4,925 cycles after the command can make a
   healthy capture time out.
 * Feedback reset (reason 6). The core's synchronized copy of ``fb_rst_n``
-  ends the capture. A new UPDATE or ALIGN_CHECK is refused until
-  ``STATE.fb_live`` is set again.
+  ends the quiet wait or the capture. A new UPDATE or ALIGN_CHECK is refused
+  until ``STATE.fb_live`` is set again.
 
 The pairs are stored as given in `Memories`_.
 
@@ -294,9 +296,14 @@ Total            56,795    35,783
 With one lane the update leaves 3,205 cycles (5.3%) of the specification's
 60,000. More lanes shorten only the check and the accumulation. ``NUM_LANES``
 is 1 for now. It is set once, after the first synthesis, from the cell
-counts by unit, and the decision is recorded with the run that made it. The
-workload run of the testbench measures the update time (the data word of
-UPDATE_DONE, from the command to the swap).
+counts by unit, and the decision is recorded with the run that made it.
+
+The workload run of the testbench measures the update time, which is the
+data word of UPDATE_DONE. It counts from the edge at which
+``s_axis_tready`` rises again after the command to the load of the active
+set (Feldspar-DPD interface, Update). In the sign-off command's bench check
+on the RTL, with one lane, that run reports 53,158 cycles, 88.6% of the
+specification's 60,000.
 
 Memories
 --------
@@ -424,9 +431,9 @@ Reset held     Effect
                update sequencer. The feedback side is held too, so the FIFO
                is cleared on both sides and ``fb_live`` falls
 ``fb_rst_n``   The feedback side and the FIFO's read side are held, so the
-               FIFO is cleared on both sides and ``fb_live`` falls. A
-               capture in progress ends with reason 6. The later update
-               phases and the forward path go on
+               FIFO is cleared on both sides and ``fb_live`` falls. An
+               update in the quiet wait or the capture ends with reason 6.
+               The later update phases and the forward path go on
 Both           As ``rst_n``. After the release, updates are accepted once
                ``fb_live`` is set, which needs both resets released
 =============  ==========================================================

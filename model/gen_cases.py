@@ -370,13 +370,11 @@ def write_amplifier_notes(bounds, outcomes):
               "the probe after the command, so the testbench should send UPDATE while it",
               "sends about sample %d to sample %d of the file." % (WINDOW_FIRST - lead, WINDOW_LAST - lead), "",
               "Registers", "",
-              "The model ran with the reset values of ENERGY_FLOOR, TAP0_MIN and TAP0_MAX",
-              "at every level, and with the reset value of LOADING (0x%04x) at rms25 only."
+              "The model ran with the LOADING given below and with the reset values of",
+              "ENERGY_FLOOR, TAP0_MIN and TAP0_MAX. Where LOADING differs from its reset",
+              "value (0x%04x), the testbench must write it before the update. The last"
               % Registers().loading,
-              "For rms10 and rms05 the testbench must first write LOADING as given below.",
-              "At its reset value every window at rms05 fails with reason 3, because a4",
-              "overflows, and at rms10 the cubic taps move far from the plain",
-              "least-squares fit and spread widely, which would make a weak check. With",
+              "column gives the outcome with every register at its reset value. With",
               "the values used, every window passes the alignment check and every",
               "acceptance check of the solver.", "",
               "  level  LOADING  windows  passing  a4 re         at reset values"]
