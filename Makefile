@@ -1,0 +1,129 @@
+# Feldspar-DPD build
+
+DESIGN := feldspar_dpd
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export QT_QPA_PLATFORM := offscreen
+
+DESIGN_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_SETUP := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) tools/tools.mk
+
+include tools/tools.mk
+include tests/tests.mk
+
+.PHONY: all synth floorplan pdn scan place image cells flow-ci early \
+        check-floorplan check-floorplan-fault ci ci-signoff tool-versions clean-flow
+.DELETE_ON_ERROR:
+
+all: place image cells
+
+# Inputs of each stage. A stage runs again when the content of its inputs
+# changes, since its hash file is rewritten only then.
+synth_inputs := design.json $(DESIGN_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
+floorplan_inputs := flow/floorplan.tcl flow/scan_replace.tcl $(FLOW_SETUP) build/synth/$(DESIGN).v
+pdn_inputs := flow/pdn.tcl $(FLOW_SETUP) build/floorplan/$(DESIGN).odb
+scan_inputs := flow/scan_stitch.tcl $(FLOW_SETUP) build/pdn/$(DESIGN).odb
+place_inputs := flow/place.tcl $(FLOW_SETUP) build/scan/$(DESIGN).odb
+image_inputs := flow/image.tcl build/place/$(DESIGN).def
+
+define stage_hash
+build/$(1)/inputs.sha256: $$($(1)_inputs) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$($(1)_inputs) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+$(foreach stage,synth floorplan pdn scan place image,$(eval $(call stage_hash,$(stage))))
+
+FORCE:
+
+# Run one stage into its folder, and show the end of its log if it fails
+STAGE_TIMEOUT := 3600
+run_stage = @echo "== $(1)"; \
+  start=$$(date +%s); \
+  if ! timeout $(STAGE_TIMEOUT) $(2) > build/$(1)/$(1).log 2>&1; then tail -30 build/$(1)/$(1).log; echo "$(1): FAIL, see build/$(1)/$(1).log"; exit 1; fi; \
+  echo "$(1): done in $$(( $$(date +%s) - start )) s"
+
+# Synthesis
+synth: build/synth/$(DESIGN).v
+build/synth/$(DESIGN).v: build/synth/inputs.sha256
+	$(call run_stage,synth,$(SYNTHESIZE) build/synth constraints/flow.sdc $(DESIGN_FILES))
+
+# Floorplan, macros, pins, taps and the scan flop swap
+floorplan: build/floorplan/$(DESIGN).odb
+build/floorplan/$(DESIGN).odb: build/floorplan/inputs.sha256
+	$(call run_stage,floorplan,$(LAYOUT) flow/floorplan.tcl)
+
+# Power grid
+pdn: build/pdn/$(DESIGN).odb
+build/pdn/$(DESIGN).odb: build/pdn/inputs.sha256
+	$(call run_stage,pdn,$(LAYOUT) flow/pdn.tcl)
+
+# First placement and scan chains stitched by location
+scan: build/scan/$(DESIGN).odb
+build/scan/$(DESIGN).odb: build/scan/inputs.sha256
+	$(call run_stage,scan,$(LAYOUT) flow/scan_stitch.tcl)
+
+# Timing-driven global placement, port buffers, repair and legalization
+place: build/place/$(DESIGN).odb
+build/place/$(DESIGN).odb: build/place/inputs.sha256
+	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
+build/place/$(DESIGN).def: build/place/$(DESIGN).odb
+
+# Picture of the placed layout, cut to eight colors to keep it small
+image: build/image/$(DESIGN).png
+build/image/$(DESIGN).png: build/image/inputs.sha256
+	$(call run_stage,image,env IMAGE_DEF=build/place/$(DESIGN).def IMAGE_PNG=build/image/full.png timeout 300 openroad -no_init -exit flow/image.tcl)
+	convert build/image/full.png -colors 8 $@
+
+# Cells by unit and the SLVT share, after synthesis and after placement
+cells: build/synth/$(DESIGN).v build/place/$(DESIGN).odb
+	CELL_SOURCE=build/synth/$(DESIGN).v CELL_REPORT=build/synth/cells.rpt timeout 600 $(LAYOUT) flow/cell_report.tcl > build/synth/cells.log 2>&1 || { tail -20 build/synth/cells.log; exit 1; }
+	CELL_SOURCE=build/place/$(DESIGN).odb CELL_REPORT=build/place/cells.rpt timeout 600 $(LAYOUT) flow/cell_report.tcl > build/place/cells.log 2>&1 || { tail -20 build/place/cells.log; exit 1; }
+	@echo "== cells after synthesis"; cat build/synth/cells.rpt
+	@echo "== cells after placement"; cat build/place/cells.rpt
+
+# The flow through placement, failing on any constraint that matches nothing.
+# Unconstrained endpoints, illegal macros and open supplies stop the place
+# stage itself.
+flow-ci: place image cells
+	@echo "== constraints that match nothing"
+	@for log in build/synth/synth.log build/floorplan/floorplan.log build/pdn/pdn.log build/scan/scan.log build/place/place.log; do \
+	  test -s $$log || { echo "flow-ci: FAIL, $$log is missing"; exit 1; }; \
+	done
+	@if grep -E '$(UNMATCHED_SYNTHESIS)' build/synth/synth.log; then echo "flow-ci: FAIL, synthesis read a constraint that matches nothing"; exit 1; fi
+	@if grep -E '$(UNMATCHED_LAYOUT)' build/floorplan/floorplan.log build/pdn/pdn.log build/scan/scan.log build/place/place.log; then \
+	  echo "flow-ci: FAIL, the layout read a constraint that matches nothing"; exit 1; fi
+	@cat build/place/reports/wns.rpt build/place/reports/tns.rpt
+	@echo "flow-ci: PASS"
+
+# Constraints and taps on the placed layout
+early: build/place/$(DESIGN).def
+	timeout 1800 signoff run signoff/$(DESIGN).toml --early build/place/$(DESIGN).def --out build/early
+
+# The project's floorplan and scan check
+check-floorplan: build/floorplan/$(DESIGN).odb build/place/$(DESIGN).def
+	timeout 600 openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The same check on a copy with coef turned R90 (W in DEF) must fail
+check-floorplan-fault: build/place/$(DESIGN).def
+	@mkdir -p build/check_fault
+	sed -E 's/^( +- coef\.u_ram fakeram7_64x28 \+ FIXED \( [0-9]+ [0-9]+ \)) [A-Z]+/\1 W/' build/place/$(DESIGN).def > build/check_fault/$(DESIGN).def
+	@grep -q "coef.u_ram fakeram7_64x28 + FIXED ( [0-9]* [0-9]* ) W" build/check_fault/$(DESIGN).def || { echo "check-floorplan-fault: FAIL, coef was not turned"; exit 1; }
+	@if CHECK_PLACED_DEF=build/check_fault/$(DESIGN).def timeout 600 openroad -no_init -exit scripts/check_floorplan.tcl > build/check_fault/check.log 2>&1; then \
+	  cat build/check_fault/check.log; echo "check-floorplan-fault: FAIL, the check passed a turned macro"; exit 1; fi
+	@grep "FAIL: coef.u_ram is placed R90" build/check_fault/check.log || { cat build/check_fault/check.log; echo "check-floorplan-fault: FAIL, the check failed for another reason"; exit 1; }
+	@echo "check-floorplan-fault: PASS, the check caught the turned macro"
+
+# Sign-off subset that CI runs on every landing
+ci-signoff:
+	timeout 1800 signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci
+
+ci: ci-signoff flow-ci early check-floorplan check-floorplan-fault
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+clean-flow:
+	rm -rf build/synth build/floorplan build/pdn build/scan build/place build/image build/early build/check_fault

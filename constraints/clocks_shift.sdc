@@ -1,0 +1,9 @@
+# Scan shift clocks
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+create_clock -name fb_clk -period 10000 [get_ports fb_clk]
+set_clock_uncertainty -setup 250 [get_clocks fb_clk]
+set_clock_uncertainty -hold 10 [get_clocks fb_clk]

@@ -1,0 +1,111 @@
+# Floorplan
+
+source flow/common.tcl
+read_platform
+read_verilog $build/synth/$design.v
+link_design $design
+
+# Lay out the core with the fixed outline
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_margin + $core_width}]
+set core_uy [expr {$core_margin + $core_height}]
+set die_width [expr {$core_ux + $core_margin}]
+set die_height [expr {$core_uy + $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $platform/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Find the macros
+set cap_z0 [find_macro fakeram_256x64 cap_z0]
+set cap_y0 [find_macro fakeram_256x64 cap_y0]
+set cap_z1 [find_macro fakeram_256x64 cap_z1]
+set cap_y1 [find_macro fakeram_256x64 cap_y1]
+set sums [find_macro fakeram7_128x64 sums]
+set coef [find_macro fakeram7_64x28 coef]
+
+# Give a macro's width in microns
+proc width_of {inst} {
+  return [expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# Round down to a site boundary
+proc on_sites {x} {
+  global core_lx site_width
+  return [expr {$core_lx + $site_width * floor(($x - $core_lx) / $site_width + 1e-6)}]
+}
+
+# Place the capture row on the south edge in the east
+# Two mirrored pairs, each with its pins facing a channel, and the pairs
+# back to back with their halos touching.
+set capture_width [width_of $cap_y1]
+set x_y1 [on_sites [expr {$core_ux - $capture_width}]]
+set x_z1 [on_sites [expr {$x_y1 - $capture_channel - $capture_width}]]
+set x_y0 [on_sites [expr {$x_z1 - 2 * $macro_halo - $capture_width}]]
+set x_z0 [on_sites [expr {$x_y0 - $capture_channel - $capture_width}]]
+
+# Place coef in the south-west corner and sums east of it, facing each other
+# across the solver
+set x_coef $core_lx
+set x_sums [on_sites [expr {$x_coef + [width_of $coef] + $solver_gap}]]
+
+# Check the room left for the FIFO and the feedback pins
+set fifo_lx [expr {$x_sums + [width_of $sums] + $macro_halo}]
+set fifo_ux [expr {$x_z0 - $macro_halo}]
+if {$fifo_ux - $fifo_lx < $fifo_gap} {
+  error [format "%.1f um left for the FIFO and feedback pins, %.1f needed" [expr {$fifo_ux - $fifo_lx}] $fifo_gap]
+}
+
+set halo [expr {round($macro_halo * $dbu)}]
+foreach {inst x orient} [list \
+    $cap_z0 $x_z0 MY $cap_y0 $x_y0 R0 $cap_z1 $x_z1 MY $cap_y1 $x_y1 R0 \
+    $coef $x_coef MY $sums $x_sums R0] {
+  place_macro -macro_name [$inst getName] -location [list $x $core_ly] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst $halo $halo $halo $halo
+  set box [$inst getBBox]
+  puts [format "macro %-14s %-15s at %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
+}
+check_macros
+
+# Keep general logic out of the channels' mouths
+set capture_top [[$cap_y1 getBBox] yMax]
+foreach {west east} [list $cap_z0 $cap_y0 $cap_z1 $cap_y1] {
+  set mouth [odb::dbBlockage_create $block \
+    [expr {[[$west getBBox] xMax] + $halo}] \
+    [expr {$capture_top - round($mouth_depth * $dbu)}] \
+    [expr {[[$east getBBox] xMin] - $halo}] \
+    $capture_top]
+  $mouth setSoft
+}
+
+# Cut rows around the macros and place taps
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Swap in scan flops
+source flow/scan_replace.tcl
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Read the constraints now that the scan flops stand
+read_sdc constraints/flow.sdc
+set_layout_rules
+
+# Place pins by interface
+set north_half [format "%.3f-%.3f" [expr {$die_height / 2}] $die_height]
+set_io_pin_constraint -region left:$north_half -pin_names [get_ports {s_axis_*}]
+set_io_pin_constraint -region right:$north_half -pin_names [get_ports {m_axis_*}]
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $fifo_lx $fifo_ux] -pin_names [get_ports {fb_*}]
+set_io_pin_constraint -region top:* -pin_names [get_ports {clk rst_n scan_en test_mode scan_in[*] scan_out[*]}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+save_stage floorplan

@@ -1,0 +1,562 @@
+# Floorplan and scan check
+
+# Targets from the Feldspar-DPD specification, sections Floorplan, Scan and
+# clock gating, and Power and layers
+set target_utilization 0.56
+set utilization_tolerance 0.01
+set target_aspect 1.3
+set least_halo 2.0
+set least_channel 9.9
+set chain_count 16
+set chain_limit 700
+set feedback_chain 15
+set top_signal_layer 7
+set pin_edges {
+  s_axis_* west
+  m_axis_* east
+  fb_* south
+  clk north
+  rst_n north
+  scan_* north
+  test_mode north
+}
+set macro_orients {
+  cap_z0 MY
+  cap_y0 R0
+  cap_z1 MY
+  cap_y1 R0
+  sums R0
+  coef MY
+}
+set first_stages {*.sync_meta* *.rst_meta*}
+
+# Most pins on one net of the scan_en tree
+set scan_enable_fanout 64
+
+# Buffers and inverters of the kit, by name, since no Liberty is read here
+set repeater {^(BUF|INV|HB|CKINV)}
+
+set floorplan_def build/floorplan/feldspar_dpd.def
+set placed_def build/place/feldspar_dpd.def
+if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
+  set floorplan_def $::env(CHECK_FLOORPLAN_DEF)
+}
+if {[info exists ::env(CHECK_PLACED_DEF)]} {
+  set placed_def $::env(CHECK_PLACED_DEF)
+}
+
+set failures 0
+proc fail {text} {
+  global failures
+  incr failures
+  puts "FAIL: $text"
+}
+proc pass {text} {
+  puts "ok:   $text"
+}
+
+# Read the layout
+source flow/settings.tcl
+foreach file [list $floorplan_def $placed_def] {
+  if {![file readable $file]} {
+    puts "check_floorplan: FAIL, $file is missing"
+    exit 1
+  }
+}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach sram {fakeram_256x64 fakeram7_128x64 fakeram7_64x28} {
+  read_lef $platform/lef/$sram.lef
+}
+read_def $placed_def
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+puts "check_floorplan: $placed_def"
+
+# Check the flow's settings
+puts "-- settings"
+if {$core_utilization == $target_utilization} {
+  pass "core_utilization is $core_utilization"
+} else {
+  fail "core_utilization is $core_utilization, not $target_utilization"
+}
+set settings_aspect [expr {$core_width / $core_height}]
+if {abs($settings_aspect - $target_aspect) <= 0.01 && $core_aspect == $target_aspect} {
+  pass [format "core %.3f x %.3f um, %.3f:1" $core_width $core_height $settings_aspect]
+} else {
+  fail [format "core %.3f x %.3f um is %.3f:1, not %.1f:1" $core_width $core_height $settings_aspect $target_aspect]
+}
+if {$macro_halo >= $least_halo} {
+  pass "macro_halo is $macro_halo um"
+} else {
+  fail "macro_halo is $macro_halo um, under $least_halo"
+}
+foreach {name range} [list signal_layers $signal_layers clock_layers $clock_layers] {
+  if {[regexp {^M([0-9])-M([0-9])$} $range -> low high] && $low >= 1 && $high <= $top_signal_layer} {
+    pass "$name $range"
+  } else {
+    fail "$name $range leaves M1 to M$top_signal_layer"
+  }
+}
+if {$scan_chains == $chain_count && $scan_chain_limit <= $chain_limit && $scan_feedback_chain == $feedback_chain} {
+  pass "scan settings: $scan_chains chains, at most $scan_chain_limit flops, chain $scan_feedback_chain on fb_clk"
+} else {
+  fail "scan settings: $scan_chains chains, limit $scan_chain_limit, feedback chain $scan_feedback_chain"
+}
+
+# Check the outline
+puts "-- outline"
+set width [um [expr {[$core xMax] - [$core xMin]}]]
+set height [um [expr {[$core yMax] - [$core yMin]}]]
+if {abs($width - $core_width) < 0.001 && abs($height - $core_height) < 0.001} {
+  pass [format "core %.3f x %.3f um as set" $width $height]
+} else {
+  fail [format "core %.3f x %.3f um, settings give %.3f x %.3f" $width $height $core_width $core_height]
+}
+
+# Check the starting utilization on the floorplan's DEF, which holds the
+# scan netlist, taps and macros before any cell is added
+puts "-- utilization"
+set channel [open $floorplan_def]
+set text [read $channel]
+close $channel
+if {![regexp {\nCOMPONENTS [0-9]+ ;(.*)\nEND COMPONENTS} $text -> text]} {
+  fail "$floorplan_def has no COMPONENTS section"
+}
+set cell_area 0.0
+set macro_area 0.0
+set counted 0
+foreach {match master} [regexp -all -inline -line {^\s+- \S+ (\S+) } $text] {
+  set found [$db findMaster $master]
+  if {$found eq "NULL"} {
+    fail "$floorplan_def names an unknown master $master"
+    continue
+  }
+  if {[$found getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP}} continue
+  set area [expr {[um [$found getWidth]] * [um [$found getHeight]]}]
+  if {[$found isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  incr counted
+}
+set start [expr {($cell_area + $macro_area) / ($width * $height)}]
+if {$counted > 0 && abs($start - $target_utilization) <= $utilization_tolerance} {
+  pass [format "start %.1f%% (%.1f um2 of cells, %.1f um2 of macros, %d instances)" [expr {100 * $start}] $cell_area $macro_area $counted]
+} else {
+  fail [format "start %.1f%% from %d instances, target %.0f%% within %.0f points" [expr {100 * $start}] $counted \
+    [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "      placed: %.1f%% with taps, buffers and repairs" [expr {100 * $placed_area / ($width * $height)}]]
+
+# Check the macros
+puts "-- macros"
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != [expr {[llength $macro_orients] / 2}]} {
+  fail "[llength $macros] macros, expected [expr {[llength $macro_orients] / 2}]"
+}
+set by_word {}
+foreach {word orient} $macro_orients {
+  set found {}
+  foreach inst $macros {
+    if {[string match *${word}* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    fail "[llength $found] macros named *${word}*"
+    continue
+  }
+  set inst [lindex $found 0]
+  dict set by_word $word $inst
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getOrient] ni {R0 MY}} {
+    fail "$name is placed [$inst getOrient], neither R0 nor MY"
+  } elseif {[$inst getOrient] ne $orient} {
+    fail "$name is placed [$inst getOrient], the floorplan wants $orient"
+  } else {
+    pass "$name [$inst getOrient]"
+  }
+  if {[$box yMin] != [$core yMin] || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "$name is not flush with the core's south edge inside the core"
+  }
+  if {![$inst isFixed]} {
+    fail "$name is not fixed"
+  }
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    fail "$name has no halo"
+  } elseif {min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax]) < round($least_halo * $dbu)} {
+    fail "$name has a halo under $least_halo um"
+  }
+}
+
+# Halos of the macros may touch but not overlap
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] >= [$second getName]} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set gap [expr {round(2 * $least_halo * $dbu)}]
+    if {[$a xMin] < [$b xMax] + $gap && [$b xMin] < [$a xMax] + $gap && [$a yMin] < [$b yMax] + $gap && [$b yMin] < [$a yMax] + $gap} {
+      fail "[$first getName] and [$second getName] stand within their halos"
+    }
+  }
+}
+
+# Channels of the capture row and the soft blockages over their mouths
+foreach {west east} {cap_z0 cap_y0 cap_z1 cap_y1} {
+  if {![dict exists $by_word $west] || ![dict exists $by_word $east]} continue
+  set west_box [[dict get $by_word $west] getBBox]
+  set east_box [[dict get $by_word $east] getBBox]
+  set channel_width [um [expr {[$east_box xMin] - [$west_box xMax]}]]
+  if {$channel_width < $least_channel} {
+    fail [format "channel %s to %s is %.2f um" $west $east $channel_width]
+    continue
+  }
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && [$box xMin] >= [$west_box xMax] && [$box xMax] <= [$east_box xMin] && [$box yMax] >= [$west_box yMax] - $dbu} {
+      set covered 1
+    }
+  }
+  if {$covered} {
+    pass [format "channel %s to %s, %.2f um, soft blockage at its mouth" $west $east $channel_width]
+  } else {
+    fail "channel $west to $east has no soft blockage at its mouth"
+  }
+}
+
+# No standard cell in a keep-out
+set intruders 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set area [$macro getBBox]
+    set halo [$macro getHalo]
+    if {$halo eq "NULL"} continue
+    if {[$box xMin] < [$area xMax] + [$halo xMax] && [$box xMax] > [$area xMin] - [$halo xMin] &&
+        [$box yMin] < [$area yMax] + [$halo yMax] && [$box yMax] > [$area yMin] - [$halo yMin]} {
+      incr intruders
+      if {$intruders <= 5} {
+        puts "      [$inst getName] stands in the keep-out of [$macro getName]"
+      }
+    }
+  }
+}
+if {$intruders} {
+  fail "$intruders cells stand in macro keep-outs"
+} else {
+  pass "no cell in a macro keep-out"
+}
+
+# Check pin sides and pin layers
+puts "-- pins"
+set wrong 0
+set placed_pins 0
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          incr wrong
+          fail "supply pin $name is on [[$box getTechLayer] getName], not M9"
+        }
+      }
+    }
+    continue
+  }
+  incr signal_ports
+  set edge ""
+  foreach {pattern side} $pin_edges {
+    if {[string match $pattern $name]} {
+      set edge $side
+      break
+    }
+  }
+  if {$edge eq ""} {
+    fail "port $name has no edge assigned"
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr placed_pins
+      set layer [[$box getTechLayer] getName]
+      set actual ""
+      if {[$box xMin] <= [$die xMin]} {
+        set actual west
+      } elseif {[$box xMax] >= [$die xMax]} {
+        set actual east
+      } elseif {[$box yMin] <= [$die yMin]} {
+        set actual south
+      } elseif {[$box yMax] >= [$die yMax]} {
+        set actual north
+      }
+      if {$actual ne $edge} {
+        incr wrong
+        fail "port $name is on the [expr {$actual eq "" ? "inside" : $actual}] edge, the floorplan wants $edge"
+      }
+      if {![regexp {^M([0-9])$} $layer -> level] || $level > $top_signal_layer} {
+        incr wrong
+        fail "port $name is on $layer"
+      }
+    }
+  }
+}
+if {$placed_pins == 0} {
+  fail "no port has a pin"
+} elseif {$wrong == 0} {
+  pass "$signal_ports signal ports on their edges, on M1 to M$top_signal_layer, supplies on M9"
+}
+
+# Check the signal wiring layers, where there is wiring
+set high 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    set layer [[$shape getTechLayer] getName]
+    if {[regexp {^M([0-9])$} $layer -> level] && $level > $top_signal_layer} {
+      incr high
+      break
+    }
+  }
+}
+if {$high} {
+  fail "$high signal nets are wired above M$top_signal_layer"
+} else {
+  pass "no signal wire above M$top_signal_layer"
+}
+
+# Trace the scan chains
+puts "-- scan chains"
+
+# Find the clock port behind a pin, through buffers, inverters and gates
+proc clock_port {iterm} {
+  global repeater
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp $repeater $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Follow a scan net through buffers and inverters to the SI pins and
+# scan outputs it reaches, with the inversions on the way
+proc scan_successors {net} {
+  global repeater
+  set found {}
+  set queue [list [list $net 0]]
+  set seen {}
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName] $inverted]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst $inverted]
+      } elseif {[regexp $repeater $master] && $pin eq "A"} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inverted ^ [string match *INV* $master]}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set in_chain {}
+set chain_problems 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "scan_in\[$chain\] drives nothing"
+    incr chain_problems
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set inversions 0
+  set clocks {}
+  set last ""
+  set ended ""
+  while {1} {
+    set next [scan_successors $net]
+    if {[llength $next] != 1} {
+      set names [lmap item $next {expr {[lindex $item 0] eq "flop" ? [[lindex $item 1] getName] : [lindex $item 1]}}]
+      fail "chain $chain forks or stops after $length flops, at [join $names {, }]"
+      incr chain_problems
+      break
+    }
+    lassign [lindex $next 0] kind object inverted
+    set inversions [expr {$inversions + $inverted}]
+    if {$kind eq "port"} {
+      set ended $object
+      break
+    }
+    if {[dict exists $in_chain $object]} {
+      fail "chain $chain meets [$object getName] a second time"
+      incr chain_problems
+      break
+    }
+    dict set in_chain $object $chain
+    incr length
+    incr inversions
+    dict incr clocks [clock_port [$object findITerm CLK]]
+    set last $object
+    set net [[$object findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      fail "chain $chain stops at [$object getName], whose QN is open"
+      incr chain_problems
+      break
+    }
+  }
+  if {$ended eq ""} continue
+  set problems {}
+  if {$ended ne "scan_out\[$chain\]"} {
+    lappend problems "ends at $ended"
+  }
+  if {$length > $chain_limit} {
+    lappend problems "holds $length flops, over $chain_limit"
+  }
+  set expected [expr {$chain == $feedback_chain ? "fb_clk" : "clk"}]
+  if {[dict keys $clocks] ne [list $expected]} {
+    lappend problems "has flops on [join [dict keys $clocks] {, }], not only $expected"
+  }
+  foreach pattern $first_stages {
+    if {$last ne "" && [string match $pattern [$last getName]]} {
+      lappend problems "ends on the synchronizer stage [$last getName]"
+    }
+  }
+  if {$inversions % 2} {
+    lappend problems "inverts scan_in on its way to scan_out"
+  }
+  if {[llength $problems]} {
+    fail "chain $chain [join $problems {, }]"
+    incr chain_problems
+  } else {
+    puts [format "      chain %2d: %3d flops on %s" $chain $length $expected]
+  }
+}
+set scan_flops 0
+set loose 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  incr scan_flops
+  if {![dict exists $in_chain $inst]} {
+    incr loose
+    if {$loose <= 5} {
+      puts "      [$inst getName] is in no chain"
+    }
+  }
+}
+if {$loose} {
+  fail "$loose of $scan_flops scan flops are in no chain"
+} elseif {$scan_flops == 0} {
+  fail "no scan flop found"
+} elseif {$chain_problems == 0} {
+  pass "$chain_count chains hold all $scan_flops scan flops"
+}
+
+# Check that scan_en reaches every SE pin, upright, through a buffer tree
+set enable_net [[$block findBTerm scan_en] getNet]
+set queue [list [list $enable_net 0]]
+set reached 0
+set inverted_pins 0
+set largest 0
+while {[llength $queue]} {
+  lassign [lindex $queue 0] net inverted
+  set queue [lrange $queue 1 end]
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr fanout
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp $repeater $master] && $pin eq "A"} {
+      lappend queue [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match *INV* $master]}]]
+    } elseif {$pin eq "SE"} {
+      incr reached
+      incr inverted_pins $inverted
+    }
+  }
+  set largest [expr {max($largest, $fanout)}]
+}
+set enable_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SE] ne "NULL"} {
+    incr enable_pins
+  }
+}
+if {$reached != $enable_pins || $inverted_pins} {
+  fail "scan_en reaches $reached of $enable_pins SE pins, $inverted_pins of them inverted"
+} elseif {$largest > $scan_enable_fanout} {
+  fail "scan_en drives $largest pins from one net, over $scan_enable_fanout"
+} else {
+  pass "scan_en reaches all $enable_pins SE pins through a tree, at most $largest pins a net"
+}
+
+if {$failures} {
+  puts "check_floorplan: FAIL ($failures problems)"
+  exit 1
+}
+puts "check_floorplan: PASS"
+exit 0
