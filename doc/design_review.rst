@@ -144,9 +144,10 @@ further runs are made.
      - A gap flag travels through the FIFO with the next valid sample. A
        gap between y(0) and the last captured pair ends the capture with
        reason 7.
-     - Run: faults (a one-cycle gap in the capture of an ALIGN_CHECK, and
-       of an UPDATE at a random pair from 600 to 999), model/test_model.py
-       (a gap at y(800)). A gap at y(800) itself is not sent at the ports
+     - Run: faults (a one-cycle gap in the capture of an ALIGN_CHECK, of
+       an UPDATE at a random pair from 600 to 999, and of an UPDATE exactly
+       at y(800), which must end with reason 7 and data 800),
+       model/test_model.py (a gap at y(800))
    * - SR-2
      - The capture had no time limit. Missing feedback or a stopped
        transmit stream held the single update sequencer for good, with no
@@ -154,9 +155,10 @@ further runs are made.
      - Moderate
      - The capture times out 16,384 core cycles after the command with
        reason 8. The coefficients are kept and the sequencer is freed.
-     - Run: faults (no feedback, reason 8 after 16,384 cycles),
-       model/test_model.py (the timeout). Not covered: a stopped
-       transmit stream
+     - Run: faults (no feedback, and the probe's transmit stream stopped
+       at the command and after 600 pairs with the feedback running: reason
+       8 after 16,384 cycles with 0, 0 and 600 pairs, and the sequencer free
+       afterwards), model/test_model.py (the timeout)
    * - SR-3
      - Each configuration beat before the command takes an input slot and
        delays z(0) against the DAC's grid. With 8.48 million spare slots a
@@ -167,9 +169,12 @@ further runs are made.
        beat, for ALIGN_CHECK and UPDATE alike. The update budget grows by
        1,024 cycles. The wait drains at most eight beats, which the
        specification states as a rule for the host.
-     - Run: config (``STATE.phase`` in the quiet wait), pacing (the wait
-       started again by a configuration beat), align, workload (update
-       cycles)
+     - Run: align (three packets and ALIGN_CHECK back to back give lag 0
+       and the calibrated metric; twenty packets give a valid
+       ALIGN_RESULT), config (``STATE.phase`` in the quiet wait), pacing
+       (the wait started again by a configuration beat), workload (update
+       cycles). A fourth packet already slips the pairs, so the host rule
+       has no spare packet
    * - SR-4
      - The plan's AND gate put a reset path in front of ``s_axis_tready``.
        With ``rst_n`` allowed 400 ps after the edge and 550 ps kept outside
@@ -181,10 +186,10 @@ further runs are made.
        has an asynchronous reset. ``s_axis_tready`` is a plain register,
        cleared one cycle before the internal reset takes effect, and the AND
        gate is removed.
-     - Run: reset_core (``rst_n`` falling twice in mid-traffic,
-       ``s_axis_tready`` low from the fourth cycle). Not covered:
-       ``rst_n`` falling in each cycle of a beat. Not yet run: sign-off
-       run (budget of ``s_axis_tready``)
+     - Run: reset_core (``rst_n`` falling 0.1, 0.4, 0.6 and 0.9 cycles
+       before an edge of a saturated stream, on a beat's edge and between
+       beats, with every handshake counted against the outputs). Not yet
+       run: sign-off run (budget of ``s_axis_tready``)
    * - SR-5
      - ``fb_rst_n`` cleared core logic asynchronously while it ran. The
        core's copy changed at once, and the read pointer's flops could

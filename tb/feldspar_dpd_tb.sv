@@ -290,6 +290,11 @@ module feldspar_dpd_tb;
   longint      quiet_from = -1;
   longint      quiet_to = -1;
 
+  // Reset windows, in edges after rst_fall_edge
+  int          ready_low_after = 4;
+  int          kept_before = 1;
+  int          cleared_from = 5;
+
   // Reporting
 
   function automatic void fail(input string message);
@@ -624,7 +629,7 @@ module feldspar_dpd_tb;
     e.logged = b.logged;
     e.line = b.line;
     e.droppable = 1'b0;
-    e.must_drop = core_reset_active && (e.due >= rst_fall_edge + 5);
+    e.must_drop = core_reset_active && (e.due >= rst_fall_edge + cleared_from);
     e.new_z = '0;
 
     if (set_state[p] == SET_WINDOW && set_deadline[p] >= 0 && cyc >= set_deadline[p]) begin
@@ -772,8 +777,9 @@ module feldspar_dpd_tb;
     // Check tready pacing
     if (mon_on && s_axis_tready && last_take_edge == cyc - 1)
       fail("s_axis_tready is high in the cycle after a beat was taken");
-    if (mon_on && core_reset_active && cyc >= rst_fall_edge + 4 && s_axis_tready)
-      fail($sformatf("s_axis_tready high %0d cycles after rst_n fell", cyc - rst_fall_edge));
+    if (mon_on && core_reset_active && cyc >= rst_fall_edge + ready_low_after && s_axis_tready)
+      fail($sformatf("s_axis_tready high %0d cycles after rst_n fell%s", cyc - rst_fall_edge,
+                     taken ? ", and a beat was taken into the input register in reset" : ""));
     if (s_axis_tready && rst_rise_edge >= 0 && cyc > rst_rise_edge) tready_seen = 1'b1;
     if (mon_on && !core_reset_active && rst_rise_edge >= 0 && cyc == rst_rise_edge + 5 && !tready_seen)
       fail("s_axis_tready did not rise within 5 cycles of the reset release");
@@ -1208,15 +1214,15 @@ module feldspar_dpd_tb;
     rst_fall_edge = cyc;
     core_reset_active = 1'b1;
     drop_started = 1'b0;
-    quiet_from = rst_fall_edge + 5;
+    quiet_from = rst_fall_edge + cleared_from;
     quiet_to = -1;
     reset_inflight = 0;
     reset_dropped = 0;
     reset_passed = 0;
     for (int i = 0; i < exp_q.size(); i++) begin
       if (exp_q[i].due >= rst_fall_edge + 1) reset_inflight++;
-      if (exp_q[i].due >= rst_fall_edge + 5) exp_q[i].must_drop = 1'b1;
-      else if (exp_q[i].due >= rst_fall_edge + 1) exp_q[i].droppable = 1'b1;
+      if (exp_q[i].due >= rst_fall_edge + cleared_from) exp_q[i].must_drop = 1'b1;
+      else if (exp_q[i].due >= rst_fall_edge + kept_before) exp_q[i].droppable = 1'b1;
       if (exp_q[i].check == CHECK_DEFER) exp_q[i].check = CHECK_EXACT;
     end
     for (int p = 0; p < 4; p++) begin
@@ -2072,6 +2078,76 @@ module feldspar_dpd_tb;
     core_reset(RST_CYCLES, 0.61 * period);
   endtask
 
+  // rst_n falls a fraction of a period before edge E1 of a saturated stream, on a beat's edge or between beats.
+  // No fall is inside a setup window, so the earlier edges of the plan's synchronizer table apply. tready is
+  // cleared at E3 and the core enters reset at E4, so beats are taken up to E3 and samples due up to E3 leave.
+  task automatic reset_before_edge(input real ahead, input bit on_beat);
+    longint beat_edge;
+    longint first;
+    longint taken_at_fall;
+    longint out_at_fall;
+    int in_flight;
+    int kept;
+    int taken_after;
+    int left;
+    bit offered;
+    string where;
+
+    // Find a steady beat grid
+    beat_edge = -1;
+    while (beat_edge < 0) begin
+      @(posedge clk);
+      #(0.25 * period);
+      if (last_take_edge == cyc - 1) begin
+        @(posedge clk);
+        @(posedge clk);
+        #(0.25 * period);
+        if (last_take_edge == cyc - 1) beat_edge = cyc - 1;
+      end
+    end
+
+    // Fall before the chosen edge
+    first = on_beat ? beat_edge + 4 : beat_edge + 3;
+    where = on_beat ? "a beat's edge" : "the edge between two beats";
+    #(edge_time(first) - ahead * period - $realtime);
+    in_flight = exp_q.size();
+    kept = 0;
+    foreach (exp_q[i]) if (exp_q[i].due < first + 3) kept++;
+    taken_at_fall = samples_taken;
+    out_at_fall = samples_out;
+    ready_low_after = 3;
+    kept_before = 3;
+    cleared_from = 3;
+    rst_n = 1'b0;
+    core_reset_fall();
+    if (rst_fall_edge != first) fail($sformatf("bench: rst_n fell before edge %0d, not %0d", rst_fall_edge, first));
+
+    // Check a beat offered at E4
+    #(edge_time(first + 3) - 0.1 * period - $realtime);
+    offered = s_axis_tvalid;
+    if (!offered) fail("bench: no beat offered at the fourth edge after rst_n fell");
+
+    // Count handshakes against outputs
+    #(edge_time(first) - ahead * period + real'(RST_CYCLES) * period - $realtime);
+    taken_after = int'(samples_taken - taken_at_fall);
+    left = int'(samples_out - out_at_fall);
+    if (exp_q.size() != 0) fail($sformatf("%0d samples unaccounted for at the end of the reset", exp_q.size()));
+    if (left != kept || reset_dropped != in_flight + taken_after - kept)
+      fail($sformatf("rst_n %0.2f ns before %s: %0d samples left and %0d were cleared, expected %0d and %0d",
+                     ahead * period, where, left, reset_dropped, kept, in_flight + taken_after - kept));
+    note($sformatf("reset_core: rst_n %0.2f ns before %s: %0d samples in flight, %0d more taken after the fall (the last at E%0d), %0d left, %0d cleared",
+                   ahead * period, where, in_flight, taken_after, last_take_edge - first + 1, left, reset_dropped));
+    rst_n = 1'b1;
+    core_reset_rise();
+    ready_low_after = 4;
+    kept_before = 1;
+    cleared_from = 5;
+
+    // Release and take the waiting beat
+    while (last_take_edge <= rst_rise_edge) @(posedge clk);
+    cycles(30);
+  endtask
+
   task automatic test_reset_core();
     int up;
     int phase;
@@ -2136,6 +2212,21 @@ module feldspar_dpd_tb;
     aligned_check(up, "after the resets");
     ticks(20);
     stop_stream();
+
+    // Reset at sub-cycle offsets
+    note("reset_core: rst_n at sub-cycle offsets with tvalid high");
+    saturate = 1'b1;
+    cycles(40);
+    reset_before_edge(0.1, 1'b1);
+    reset_before_edge(0.1, 1'b0);
+    reset_before_edge(0.4, 1'b1);
+    reset_before_edge(0.4, 1'b0);
+    reset_before_edge(0.6, 1'b1);
+    reset_before_edge(0.6, 1'b0);
+    reset_before_edge(0.9, 1'b1);
+    reset_before_edge(0.9, 1'b0);
+    saturate = 1'b0;
+    drain(10);
     final_checks();
   endtask
 
@@ -2349,6 +2440,99 @@ module feldspar_dpd_tb;
 
   // Run align
 
+  // Cycles that the oldest waiting sample has spent in the source since its tick
+  function automatic int source_wait();
+    beat_t b;
+    if (showing && !shown.is_config) b = shown;
+    else if (smp_q.size() > 0) b = smp_q[0];
+    else return 0;
+    if (b.tick < 0) return 0;
+    return int'(($realtime - tick_time[b.tick % LOG_SIZE]) / period);
+  endfunction
+
+  // ALIGN_CHECK of probe p right behind configuration packets, all taken back to back while the samples wait.
+  // The other probes give up no slots, so every beat delays the stream by one input slot.
+  task automatic burst_align_check(input int p, input int packets, input bit place, output status_t s,
+                                   output longint seg, output longint arg_edge);
+    logic [31:0] command;
+    logic [31:0] argument;
+    beat_t b;
+    int ids [$];
+    int reads [$];
+    int addr;
+    longint first_edge;
+    longint e;
+    int waited;
+    bit room;
+    status_t reply;
+
+    loop_probe = p;
+    logged_probe[p] = 1'b1;
+    loop_strict = 1'b1;
+    room = make_room;
+    make_room = 1'b0;
+    hold_samples = 1'b1;
+
+    // Queue packets, then the command
+    for (int i = 0; i < packets; i++) begin
+      case (i % 3)
+        0: begin
+          command = command_word(OP_REG_WRITE, 0, REG_FB_PHASE);
+          argument = reg_model[REG_FB_PHASE];
+        end
+        1: begin
+          addr = (i / 3) % 7;
+          command = command_word(OP_REG_READ, 0, addr);
+          argument = 32'(random32());
+          reads.push_back(addr);
+        end
+        default: begin
+          command = command_word(OP_REG_WRITE, 0, REG_FB_ALIGN);
+          argument = reg_model[REG_FB_ALIGN];
+        end
+      endcase
+      b = config_beat(command, 1'b0);
+      ids.push_back(b.id);
+      cfg_q.push_back(b);
+      b = config_beat(argument, 1'b1);
+      ids.push_back(b.id);
+      cfg_q.push_back(b);
+    end
+    b = config_beat(command_word(OP_ALIGN_CHECK, p, 0), 1'b0);
+    ids.push_back(b.id);
+    cfg_q.push_back(b);
+    b = config_beat(32'h0, 1'b1);
+    ids.push_back(b.id);
+    cfg_q.push_back(b);
+
+    foreach (ids[i]) begin
+      wait_taken(ids[i], e);
+      if (i == 0) first_edge = e;
+    end
+    arg_edge = e;
+    hold_samples = 1'b0;
+    waited = source_wait();
+    upd_running = 1'b1;
+    upd_probe = p;
+    seg = -1;
+    if (place) seg = place_gap(p, arg_edge);
+    note($sformatf("align: %0d configuration beats taken from edge %0d to %0d, the oldest sample waiting %0d cycles",
+                   ids.size(), first_edge, arg_edge, waited));
+    until_edge(arg_edge + QUIET_CYCLES);
+    note($sformatf("align: the oldest sample waiting %0d cycles when the capture starts", source_wait()));
+
+    next_update_status(s, QUIET_CYCLES + 4000 + 300 * 9, "ALIGN_CHECK after a burst");
+    upd_running = 1'b0;
+    loop_strict = 1'b0;
+    make_room = room;
+
+    // Check the replies in order
+    foreach (reads[i]) begin
+      next_reply(reply, "REG_READ before ALIGN_CHECK");
+      check_status(reply, ST_REG_DATA, 0, 0, reads[i], reg_model[reads[i]], 32'hFFFF_FFFF, "REG_READ before ALIGN_CHECK");
+    end
+  endtask
+
   task automatic test_align();
     int up;
     int phase;
@@ -2420,11 +2604,132 @@ module feldspar_dpd_tb;
     if (s.data != 32'(lag_0)) fail($sformatf("misaligned UPDATE reports lag %08h, ALIGN_CHECK gave %0d", s.data, lag_0));
     fb_slip = 0;
     ticks(20);
+
+    // Four packets at the limit
+    note("align: three packets and ALIGN_CHECK back to back");
+    burst_align_check(up, 3, 1'b1, s, seg, arg_edge);
+    check_gap(up, seg, arg_edge);
+    predict_align(up, seg, 0, lag_0, metric_0);
+    if (s.head[31:24] != ST_ALIGN_RESULT || s.head[23:22] != up[1:0] || s.head[15:0] != 16'h0
+        || lag_of(s.head[21:16]) != 0 || lag_0 != 0 || s.data != metric_0)
+      fail($sformatf("three packets before ALIGN_CHECK: head %08h data %08h, expected lag 0 metric %0h (lag %0d at the intended pairing)",
+                     s.head, s.data, metric_0, lag_0));
+    else note($sformatf("align: three packets before ALIGN_CHECK give lag 0, metric %0h", s.data));
+
+    // Twenty packets and the command, well beyond the limit. The bench lengthens its loop by eight samples so that
+    // every held-back sample still returns in time, and moves FB_ALIGN with it. Only the lag code is promised here.
+    note("align: twenty packets and ALIGN_CHECK back to back");
+    fb_slip = 8;
+    reg_write(REG_FB_ALIGN, align + 8);
+    ticks(160);
+    burst_align_check(up, 20, 1'b0, s, seg, arg_edge);
+    if (s.head[31:24] != ST_ALIGN_RESULT || s.head[23:22] != up[1:0] || s.head[15:0] != 16'h0 || lag_of(s.head[21:16]) == 99)
+      fail($sformatf("twenty packets before ALIGN_CHECK: head %08h data %08h, expected ALIGN_RESULT with lag 0, +1 or -1", s.head, s.data));
+    else note($sformatf("align: twenty packets before ALIGN_CHECK give lag %0d, metric %0h", lag_of(s.head[21:16]), s.data));
+
+    // Let the held-back samples drain, about 118 cycles for each beat beyond eight
+    fb_slip = 0;
+    reg_write(REG_FB_ALIGN, align);
+    cycles(118 * (42 - 8));
+    aligned_check(up, "after the long burst");
+    ticks(20);
     stop_stream();
     final_checks();
   endtask
 
   // Run faults
+
+  // UPDATE of probe p with fb_valid low for one cycle where y(index) would come
+  task automatic update_with_gap(input int p, input int index);
+    status_t s;
+    longint arg_edge;
+    longint seg;
+    logic [31:0] command;
+    int phase;
+    int probe;
+    bit live;
+    bit dropped;
+    int result;
+
+    set_state[p] = SET_DEFER;
+    defer_log[p].delete();
+    command = command_word(OP_UPDATE, p, 0);
+    loop_strict = 1'b1;
+    send_packet(command, 32'h0, arg_edge);
+    upd_running = 1'b1;
+    upd_probe = p;
+    seg = place_gap(p, arg_edge);
+    fb_drop_tick = seg + LOOP_DELAY + index;
+    next_update_status(s, CAPTURE_LIMIT + 1000, "UPDATE with a feedback gap");
+    upd_running = 1'b0;
+    loop_strict = 1'b0;
+    fb_drop_tick = -1;
+    check_gap(p, seg, arg_edge);
+    check_status(s, ST_UPDATE_FAIL, p, 7, 0, index, 32'hFFFF_FFFF, $sformatf("UPDATE with a feedback gap at y(%0d)", index));
+    note($sformatf("faults: gap at y(%0d) reported at pair %0d", index, s.data));
+    resolve_update(p, set_cur[p], set_cur[p], 1'b0, s.edge_, arg_edge, s.data);
+    check_sets(p, "after the gap");
+    read_state(phase, probe, live, dropped, result);
+    if (phase != PH_IDLE || probe != p || result != 7)
+      fail($sformatf("STATE after the gap: phase %0d probe %0d result %0d", phase, probe, result));
+  endtask
+
+  // UPDATE of probe p whose transmit stream stops after z(pairs - 1), or at the command for no pairs,
+  // while the feedback goes on
+  task automatic update_stream_stop(input int p, input int pairs);
+    status_t s;
+    longint arg_edge;
+    longint start_edge;
+    longint seg;
+    logic [31:0] command;
+    int phase;
+    int probe;
+    bit live;
+    bit dropped;
+    int result;
+
+    set_state[p] = SET_DEFER;
+    defer_log[p].delete();
+    command = command_word(OP_UPDATE, p, 0);
+    loop_strict = 1'b1;
+    send_packet(command, 32'h0, arg_edge);
+    upd_running = 1'b1;
+    upd_probe = p;
+    if (pairs == 0) begin
+      gap_from[p] = tick + 1;
+      gap_to[p] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+
+    // Check the command was taken
+    no_replies(40, "UPDATE after a capture timeout");
+    read_state(phase, probe, live, dropped, result);
+    if (phase != PH_QUIET || probe != p) fail($sformatf("UPDATE after a capture timeout: STATE phase %0d probe %0d", phase, probe));
+
+    // The STATE read restarted the quiet wait, so z(0) follows its last beat
+    if (pairs > 0) begin
+      start_edge = last_config_edge;
+      seg = place_gap(p, start_edge);
+      while (tick < seg) @(posedge clk);
+      gap_from[p] = seg + pairs;
+      gap_to[p] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+
+    next_update_status(s, CAPTURE_LIMIT + 1000, "UPDATE with a stopped transmit stream");
+    upd_running = 1'b0;
+    loop_strict = 1'b0;
+    gap_from[p] = -1;
+    gap_to[p] = -1;
+    if (pairs > 0) check_gap(p, seg, start_edge);
+    check_status(s, ST_UPDATE_FAIL, p, 8, 0, pairs, 32'hFFFF_FFFF, $sformatf("UPDATE with the transmit stream stopped after %0d pairs", pairs));
+    if (s.edge_ - arg_edge < CAPTURE_LIMIT - 4 || s.edge_ - arg_edge > CAPTURE_LIMIT + 64)
+      fail($sformatf("capture timeout after %0d cycles", s.edge_ - arg_edge));
+    note($sformatf("faults: transmit stream stopped after %0d pairs, timeout after %0d cycles with %0d pairs", pairs, s.edge_ - arg_edge, s.data));
+    resolve_update(p, set_cur[p], set_cur[p], 1'b0, s.edge_, arg_edge, s.data);
+    check_sets(p, "after the capture timeout");
+    read_state(phase, probe, live, dropped, result);
+    if (phase != PH_IDLE || probe != p || result != 8)
+      fail($sformatf("STATE after the capture timeout: phase %0d probe %0d result %0d", phase, probe, result));
+  endtask
 
   task automatic test_faults();
     int up;
@@ -2437,7 +2742,6 @@ module feldspar_dpd_tb;
     status_t s;
     longint arg_edge;
     longint seg;
-    logic [31:0] command;
 
     up = 1;
     other = 3;
@@ -2491,25 +2795,9 @@ module feldspar_dpd_tb;
     if (index != 1) fail($sformatf("a gap before y(0) moved the pairs by %0d samples, not 1", index));
     else note($sformatf("faults: a gap before y(0) gives lag %0d", lag));
 
-    // Drop fb_valid for one cycle in mid-capture of an UPDATE
-    set_state[up] = SET_DEFER;
-    defer_log[up].delete();
-    command = command_word(OP_UPDATE, up, 0);
-    loop_strict = 1'b1;
-    send_packet(command, 32'h0, arg_edge);
-    upd_running = 1'b1;
-    upd_probe = up;
-    seg = place_gap(up, arg_edge);
-    index = 600 + below(400);
-    fb_drop_tick = seg + LOOP_DELAY + index;
-    next_update_status(s, CAPTURE_LIMIT + 1000, "UPDATE with a feedback gap");
-    upd_running = 1'b0;
-    loop_strict = 1'b0;
-    fb_drop_tick = -1;
-    check_status(s, ST_UPDATE_FAIL, up, 7, 0, index, 32'hFFFF_FFFF, "UPDATE with a feedback gap");
-    note($sformatf("faults: gap before pair %0d reported at pair %0d", index, s.data));
-    resolve_update(up, set_cur[up], set_cur[up], 1'b0, s.edge_, arg_edge, s.data);
-    check_sets(up, "after the gap");
+    // Drop fb_valid for one cycle in mid-capture of an UPDATE, at a random pair and at y(800)
+    update_with_gap(up, 600 + below(400));
+    update_with_gap(up, 800);
 
     // Time out with no feedback at all
     note("faults: no feedback");
@@ -2523,6 +2811,13 @@ module feldspar_dpd_tb;
     fb_mode = FB_LOOP;
     ticks(10);
     aligned_check(up, "after the timeout");
+
+    // Stop the transmit stream, with the feedback running
+    note("faults: transmit stream stopped");
+    update_stream_stop(up, 0);
+    update_stream_stop(up, 600);
+    ticks(10);
+    aligned_check(up, "after the transmit timeouts");
     ticks(20);
     stop_stream();
     final_checks();
@@ -2753,8 +3048,8 @@ module feldspar_dpd_tb;
       "reset_core": watchdog = 230000;
       "reset_fb":   watchdog = 130000;
       "reset_both": watchdog = 90000;
-      "align":      watchdog = 130000;
-      "faults":     watchdog = 180000;
+      "align":      watchdog = 160000;
+      "faults":     watchdog = 260000;
       "extremes":   watchdog = 180000;
       "pacing":     watchdog = 50000;
       default: begin
