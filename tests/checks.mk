@@ -1,0 +1,105 @@
+# Equivalence, scan shift and four-state netlist checks
+
+CHECKS := build/checks
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBERTY := $(foreach vt,LVT RVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
+
+# The layout stage whose netlist the scan shift runs on
+SCAN_STAGE ?= place
+
+# Keep the netlists and models that the pattern rules write
+.PRECIOUS: $(CHECKS)/netlist/%.v $(CHECKS)/models/%.v
+
+.PHONY: equiv-synth equiv-place equiv-route equiv-fault scan-sim scan-sim-fault xprop-netlist xprop-netlist-fault
+
+# Netlist of a layout stage, flat and with the scan chains
+$(CHECKS)/netlist/%.v: build/%/$(DESIGN).odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "== netlist of $*"
+	NETLIST_DB=$< NETLIST_OUT=$@ timeout 600 $(LAYOUT) scripts/write_netlist.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; echo "netlist: FAIL, see $(@D)/$*.log"; exit 1; }
+
+# Cell models of a netlist, from the kit Liberty
+$(CHECKS)/models/synth.v: build/synth/$(DESIGN).v scripts/liberty_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/liberty_models.py --netlist $< $(addprefix --liberty ,$(CELL_LIBERTY)) --skip 'fakeram*' --out $@
+$(CHECKS)/models/%.v: $(CHECKS)/netlist/%.v scripts/liberty_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/liberty_models.py --netlist $< $(addprefix --liberty ,$(CELL_LIBERTY)) --skip 'fakeram*' --out $@
+
+# Equivalence of the synthesized and the placed netlist to the RTL
+equiv-synth: build/synth/$(DESIGN).v
+	tools/equiv.sh $< $(CHECKS)/equiv/synth
+
+equiv-place: $(CHECKS)/netlist/place.v
+	tools/equiv.sh $< $(CHECKS)/equiv/place
+
+equiv-route: $(CHECKS)/netlist/route.v
+	tools/equiv.sh $< $(CHECKS)/equiv/route
+
+# The same proof on a copy with one inverter made a buffer must find the difference
+equiv-fault: $(CHECKS)/netlist/place.v
+	@mkdir -p $(CHECKS)/fault
+	$(PYTHON) scripts/netlist_fault.py drop-inverter $< $(CHECKS)/fault/place_inverter.v
+	@{ tools/equiv.sh $(CHECKS)/fault/place_inverter.v $(CHECKS)/equiv/fault; echo $$? > $(CHECKS)/fault/equiv.status; } \
+	  | tee $(CHECKS)/fault/equiv.log; \
+	status=$$(cat $(CHECKS)/fault/equiv.status); \
+	if [ $$status -ne 1 ]; then echo "equiv-fault: FAIL, the proof ended with $$status, not with a difference"; exit 1; fi; \
+	grep -q '^equiv: differs at m_axis_tdata' $(CHECKS)/fault/equiv.log \
+	  || { echo "equiv-fault: FAIL, the difference is not at m_axis_tdata"; exit 1; }; \
+	echo "equiv-fault: PASS, the proof found the buffer in place of the inverter"
+
+# Scan shift through every chain of the layout's netlist
+build/scan/chains.tsv: build/scan/$(DESIGN).odb
+$(CHECKS)/scan/chains.txt: build/scan/chains.tsv $(CHECKS)/netlist/$(SCAN_STAGE).v scripts/scan_chains.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_chains.py --chains $< --netlist $(CHECKS)/netlist/$(SCAN_STAGE).v --out $@
+
+$(CHECKS)/scan/files.f: $(CHECKS)/models/$(SCAN_STAGE).v $(CHECKS)/scan/chains.txt
+	printf '%s\n' $< $(MACRO_MODELS) $(CHECKS)/netlist/$(SCAN_STAGE).v tests/scan/scan_tb.sv \
+	  +chains=$(CHECKS)/scan/chains.txt > $@
+
+scan-sim: $(CHECKS)/scan/files.f
+	tools/fourstate.sh $< scan_tb
+
+# The shift on a copy with two scan inputs of chain 5 swapped must fail on that chain alone
+scan-sim-fault: $(CHECKS)/scan/files.f
+	@mkdir -p $(CHECKS)/fault
+	$(PYTHON) scripts/netlist_fault.py swap-scan $(CHECKS)/netlist/$(SCAN_STAGE).v $(CHECKS)/fault/scan_swap.v \
+	  --chains build/scan/chains.tsv --chain 5 --positions 200 300
+	sed -e 's|^$(CHECKS)/netlist/$(SCAN_STAGE).v$$|$(CHECKS)/fault/scan_swap.v|' $< > $(CHECKS)/fault/scan_files.f
+	@grep -qx '$(CHECKS)/fault/scan_swap.v' $(CHECKS)/fault/scan_files.f || { echo "scan-sim-fault: FAIL, the copy is not listed"; exit 1; }
+	@if tools/fourstate.sh $(CHECKS)/fault/scan_files.f scan_tb > $(CHECKS)/fault/scan.log 2>&1; then \
+	  cat $(CHECKS)/fault/scan.log; echo "scan-sim-fault: FAIL, the shift passed a broken chain"; exit 1; fi
+	@grep -E 'chain +5,|passed' $(CHECKS)/fault/scan.log
+	@grep -qE 'chain +5, .*FAIL' $(CHECKS)/fault/scan.log && grep -qx '15 passed, 1 failed' $(CHECKS)/fault/scan.log \
+	  || { cat $(CHECKS)/fault/scan.log; echo "scan-sim-fault: FAIL, the shift failed for another reason"; exit 1; }
+	@echo "scan-sim-fault: PASS, the shift caught the broken chain"
+
+# Four-state reset check on the synthesized netlist
+$(CHECKS)/xprop/files.f: $(CHECKS)/models/synth.v build/synth/$(DESIGN).v
+	@mkdir -p $(@D)
+	printf '%s\n' $< $(MACRO_MODELS) build/synth/$(DESIGN).v tests/xprop/xprop_tb.sv > $@
+
+xprop-netlist: $(CHECKS)/xprop/files.f
+	tools/fourstate.sh $< xprop_tb
+
+# The same check on a copy whose output clock gate stays shut in reset must fail
+xprop-netlist-fault: $(CHECKS)/xprop/files.f
+	@mkdir -p $(CHECKS)/fault
+	$(PYTHON) scripts/netlist_fault.py shut-gate build/synth/$(DESIGN).v $(CHECKS)/fault/synth_gate.v \
+	  --gate u_stream_tx.u_gate_output.u_icg
+	sed -e 's|^build/synth/$(DESIGN).v$$|$(CHECKS)/fault/synth_gate.v|' $< > $(CHECKS)/fault/xprop_files.f
+	@grep -qx '$(CHECKS)/fault/synth_gate.v' $(CHECKS)/fault/xprop_files.f || { echo "xprop-netlist-fault: FAIL, the copy is not listed"; exit 1; }
+	@if tools/fourstate.sh $(CHECKS)/fault/xprop_files.f xprop_tb; then \
+	  echo "xprop-netlist-fault: FAIL, the check passed a gate that stays shut in reset"; exit 1; \
+	else \
+	  echo "xprop-netlist-fault: PASS, the check caught the shut gate"; fi
+
+# Run these checks in CI after the flow through placement
+ci: equiv-place equiv-fault scan-sim scan-sim-fault xprop-netlist xprop-netlist-fault
