@@ -14,7 +14,8 @@ include tools/tools.mk
 include tests/tests.mk
 
 .PHONY: all synth floorplan pdn scan place image cells flow-ci early \
-        check-floorplan check-floorplan-fault ci ci-signoff tool-versions clean-flow
+        check-floorplan check-floorplan-fault ci ci-signoff tool-versions clean-flow \
+        cts route eco finish gds layout-image views
 .DELETE_ON_ERROR:
 
 all: place image cells
@@ -27,6 +28,13 @@ pdn_inputs := flow/pdn.tcl $(FLOW_SETUP) build/floorplan/$(DESIGN).odb
 scan_inputs := flow/scan_stitch.tcl $(FLOW_SETUP) build/pdn/$(DESIGN).odb
 place_inputs := flow/place.tcl $(FLOW_SETUP) build/scan/$(DESIGN).odb
 image_inputs := flow/image.tcl build/place/$(DESIGN).def
+cts_inputs := flow/cts.tcl $(FLOW_SETUP) build/place/$(DESIGN).odb
+route_inputs := flow/route.tcl $(FLOW_SETUP) build/cts/$(DESIGN).odb
+eco_inputs := flow/eco.tcl $(FLOW_SETUP) build/route/$(DESIGN).odb
+final_inputs := flow/finish.tcl $(FLOW_SETUP) build/eco/$(DESIGN).odb
+gds_inputs := flow/gds.py build/final/$(DESIGN).def
+layout_image_inputs := flow/image.tcl build/final/$(DESIGN).def
+views_inputs := flow/views.tcl $(FLOW_SETUP) build/final/$(DESIGN).odb
 
 define stage_hash
 build/$(1)/inputs.sha256: $$($(1)_inputs) FORCE
@@ -34,7 +42,7 @@ build/$(1)/inputs.sha256: $$($(1)_inputs) FORCE
 	@sha256sum $$($(1)_inputs) > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
-$(foreach stage,synth floorplan pdn scan place image,$(eval $(call stage_hash,$(stage))))
+$(foreach stage,synth floorplan pdn scan place image cts route eco final gds layout_image views,$(eval $(call stage_hash,$(stage))))
 
 FORCE:
 
@@ -76,6 +84,56 @@ image: build/image/$(DESIGN).png
 build/image/$(DESIGN).png: build/image/inputs.sha256
 	$(call run_stage,image,env IMAGE_DEF=build/place/$(DESIGN).def IMAGE_PNG=build/image/full.png timeout 300 openroad -no_init -exit flow/image.tcl)
 	convert build/image/full.png -colors 8 $@
+
+# Clock trees, SRAM clocks and repair at the slow and fast corners
+cts: build/cts/$(DESIGN).odb
+build/cts/$(DESIGN).odb: build/cts/inputs.sha256
+	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
+build/cts/$(DESIGN).def: build/cts/$(DESIGN).odb
+
+# Global and detailed routing
+route: build/route/$(DESIGN).odb
+build/route/$(DESIGN).odb: build/route/inputs.sha256
+	$(call run_stage,route,$(LAYOUT) flow/route.tcl)
+build/route/$(DESIGN).def: build/route/$(DESIGN).odb
+
+# Repair of the last violations on the routed layout
+eco: build/eco/$(DESIGN).odb
+build/eco/$(DESIGN).odb: build/eco/inputs.sha256
+	$(call run_stage,eco,$(LAYOUT) flow/eco.tcl)
+build/eco/$(DESIGN).def: build/eco/$(DESIGN).odb
+
+# Fill and final timing on extracted wires
+finish: build/final/$(DESIGN).odb
+build/final/$(DESIGN).odb: build/final/inputs.sha256
+	$(call run_stage,final,$(LAYOUT) flow/finish.tcl)
+build/final/$(DESIGN).def: build/final/$(DESIGN).odb
+
+# GDS of the final layout, merged with the cells' GDS
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+gds: build/final/$(DESIGN).gds
+build/final/$(DESIGN).gds: build/gds/inputs.sha256
+	$(call run_stage,gds,$(KLAYOUT_PYTHON) flow/gds.py build/final/$(DESIGN).def $@)
+
+# Picture of the routed layout, cut to eight colors to keep it small
+layout-image: build/layout_image/$(DESIGN).png
+build/layout_image/$(DESIGN).png: build/layout_image/inputs.sha256
+	$(call run_stage,layout_image,env IMAGE_DEF=build/final/$(DESIGN).def IMAGE_PNG=build/layout_image/full.png timeout 300 openroad -no_init -exit flow/image.tcl)
+	convert build/layout_image/full.png -colors 8 $@
+
+# Abstract, timing models, netlist, parasitics, constraints and pin order.
+# Each corner and mode is written in a session of its own.
+VIEW_RUNS := SS:func TT:func FF:func SS:shift
+views: build/views/done
+build/views/done: build/views/inputs.sha256
+	@for run in $(VIEW_RUNS); do \
+	  corner=$${run%%:*}; mode=$${run##*:}; \
+	  echo "== views $$corner $$mode"; \
+	  if ! VIEW_CORNER=$$corner VIEW_MODE=$$mode timeout $(STAGE_TIMEOUT) $(LAYOUT) flow/views.tcl > build/views/views_$${corner}_$${mode}.log 2>&1; then \
+	    tail -30 build/views/views_$${corner}_$${mode}.log; echo "views: FAIL, see build/views/views_$${corner}_$${mode}.log"; exit 1; \
+	  fi; \
+	done
+	@touch $@
 
 # Cells by unit and the SLVT share, after synthesis and after placement
 cells: build/synth/$(DESIGN).v build/place/$(DESIGN).odb
@@ -126,4 +184,8 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 clean-flow:
-	rm -rf build/synth build/floorplan build/pdn build/scan build/place build/image build/early build/check_fault
+	rm -rf build/synth build/floorplan build/pdn build/scan build/place build/image build/early build/check_fault \
+	  build/cts build/route build/eco build/final build/gds build/layout_image build/views
+
+# Equivalence, scan shift and four-state netlist checks
+include tests/checks.mk

@@ -8,8 +8,27 @@ if {[info exists ::env(FLOW_BUILD)]} {
 }
 set srams {fakeram_256x64 fakeram7_128x64 fakeram7_64x28}
 
-# Read the kit at the slow corner
-proc read_platform {} {
+# List the Liberty files of one corner
+# The SRAM views are typical only, so every corner reads the same ones.
+proc corner_libraries {corner} {
+  global platform srams
+  set lib_dir $platform/lib/NLDM
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    foreach group {AO OA SIMPLE} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  }
+  foreach sram $srams {
+    lappend files $lib_dir/$sram.lib
+  }
+  return $files
+}
+
+# Read the kit, at the slow corner unless other corners are named
+proc read_platform {{corners SS}} {
   global platform srams
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {L R SL} {
@@ -18,16 +37,17 @@ proc read_platform {} {
   foreach sram $srams {
     read_lef $platform/lef/$sram.lef
   }
-  set lib_dir $platform/lib/NLDM
-  foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    foreach group {AO OA SIMPLE} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+  if {[llength $corners] == 1} {
+    foreach file [corner_libraries $corners] {
+      read_liberty $file
     }
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    return
   }
-  foreach sram $srams {
-    read_liberty $lib_dir/$sram.lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 
@@ -44,8 +64,8 @@ proc set_layout_rules {} {
 
   # Flops and clock gates stay LVT, as in synthesis
   set_dont_use [get_lib_cells {
-    asap7sc7p5t_SEQ_RVT_SS_nldm_220123/*
-    asap7sc7p5t_SEQ_SLVT_SS_nldm_220123/*
+    asap7sc7p5t_SEQ_RVT_*_nldm_220123/*
+    asap7sc7p5t_SEQ_SLVT_*_nldm_220123/*
     DFFHQx4_ASAP7_75t_L DHL* DLL* DFFASR*
     *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
   }]
@@ -53,12 +73,32 @@ proc set_layout_rules {} {
 }
 
 # Open the database of an earlier stage with its constraints
-proc open_stage {stage} {
+proc open_stage {stage {corners SS}} {
   global build design
-  read_platform
+  read_platform $corners
   read_db $build/$stage/$design.odb
   read_sdc constraints/flow.sdc
   set_layout_rules
+}
+
+# Read the extracted wires of the routed layout into the timer
+proc extract_for_timing {} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+}
+
+# Fail on markers that the router's check left in its report
+proc check_router_report {file} {
+  if {![file exists $file]} {
+    error "the router wrote no report to $file"
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  if {$count > 0} {
+    error "the router left $count violations, see $file"
+  }
+  puts "router: no violations in $file"
 }
 
 # Save the database and its DEF
@@ -165,4 +205,140 @@ proc check_constrained {report} {
     error "the constraints leave endpoints untimed, see $report"
   }
   puts "constraints: every endpoint is timed"
+}
+
+# Find the registers next to the data ports: the first behind each input and
+# the last ahead of each output. Clocks, resets and the test controls are left
+# out, since sign-off holds the last two constant.
+proc port_registers {} {
+  set quiet {clk fb_clk rst_n fb_rst_n scan_en test_mode}
+  set inputs [lmap port [all_inputs] {
+    if {[get_full_name $port] in $quiet} continue
+    set port
+  }]
+  set pins [concat [get_fanout -from $inputs -endpoints_only] \
+    [get_fanin -to [all_outputs] -startpoints_only]]
+  set registers {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} continue
+    set cell [get_property $pin instance]
+    if {[get_property [get_property $cell liberty_cell] is_sequential]} {
+      lappend registers [get_full_name $cell]
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Give the latency of a register clock pin at one corner, midway between
+# early and late, or nothing where the clock reaches it inverted
+proc clock_pin_latency {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return {}
+}
+
+# Report each tree at each corner: latency and spread over its registers,
+# the slowest clock pin edge, and the port registers' distance from the mean
+proc report_clock_tree {file corners} {
+  set port_registers [port_registers]
+  set channel [open $file w]
+  puts $channel [format "%-7s %-6s %5s %8s %8s %8s %8s %9s %10s %s" \
+    clock corner sinks "min ps" "mean ps" "max ps" "skew ps" "slew ps" "port ps" "farthest port register"]
+  foreach clock {clk fb_clk} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      set cell [get_property $pin instance]
+      if {[string match fakeram* [get_property $cell ref_name]] || [string match ICG* [get_property $cell ref_name]]} continue
+      lappend pins $pin
+    }
+    foreach corner $corners {
+      set latencies {}
+      set slew 0.0
+      foreach pin $pins {
+        set latency [clock_pin_latency $pin $clock $corner]
+        if {$latency eq ""} continue
+        dict set latencies [get_property $pin instance] $latency
+        with_output_to_variable text {report_slews -scenes $corner -digits 3 $pin}
+        foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+          set slew [expr {max($slew, $value)}]
+        }
+      }
+      set values [dict values $latencies]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set farthest 0.0
+      set farthest_name -
+      dict for {cell latency} $latencies {
+        set name [get_full_name $cell]
+        if {$name ni $port_registers} continue
+        if {abs($latency - $mean) > $farthest} {
+          set farthest [expr {abs($latency - $mean)}]
+          set farthest_name $name
+        }
+      }
+      set min [tcl::mathfunc::min {*}$values]
+      set max [tcl::mathfunc::max {*}$values]
+      set line [format "%-7s %-6s %5d %8.1f %8.1f %8.1f %8.1f %9.1f %10.1f %s" $clock $corner \
+        [llength $values] $min $mean $max [expr {$max - $min}] $slew $farthest $farthest_name]
+      puts $channel $line
+      puts $line
+    }
+  }
+  close $channel
+}
+
+# Sum the slacks of the failing ends in a report of the end format
+proc failing_ends {text} {
+  set count 0
+  set total 0.0
+  foreach line [split $text \n] {
+    if {[regexp {\s(-[0-9.]+)\s+\(VIOLATED\)} $line -> slack]} {
+      incr count
+      set total [expr {$total + $slack}]
+    }
+  }
+  return [list $count $total]
+}
+
+# Give the worst slack of each path group on one side (max or min) at one corner
+proc group_slacks {side corner} {
+  with_output_to_variable text {report_checks -path_delay $side -scenes $corner -format slack_only -digits 3}
+  set slacks [dict create]
+  foreach {line group slack} [regexp -all -inline -line -- {^(\S.*\S)\s+(-?[0-9]+\.[0-9]+)$} $text] {
+    dict set slacks $group $slack
+  }
+  if {![dict size $slacks]} {
+    error "no $side slack found at $corner"
+  }
+  return $slacks
+}
+
+# Give the worst slack of one side at one corner over all groups
+proc corner_slack {side corner} {
+  return [tcl::mathfunc::min {*}[dict values [group_slacks $side $corner]]]
+}
+
+# Report setup and hold at each corner: worst slack, failing ends and TNS
+proc report_corner_timing {file corners} {
+  set channel [open $file w]
+  puts $channel [format "%-6s %-5s %9s %7s %10s" corner check "worst ps" failing "TNS ps"]
+  foreach corner $corners {
+    foreach {check side} {setup max hold min} {
+      set slack [format %.1f [corner_slack $side $corner]]
+      with_output_to_variable ends {report_checks -path_delay $side -scenes $corner -format end \
+        -group_path_count 100000 -slack_max 0 -digits 1}
+      lassign [failing_ends $ends] count total
+      set line [format "%-6s %-5s %9s %7d %10.1f" $corner $check $slack $count $total]
+      puts $channel $line
+      puts $line
+    }
+  }
+  puts $channel "\nWorst setup slack by path group"
+  foreach corner $corners {
+    dict for {group slack} [group_slacks max $corner] {
+      puts $channel [format "%-6s %-12s %9.1f" $corner $group $slack]
+    }
+  }
+  close $channel
 }

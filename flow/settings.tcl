@@ -75,3 +75,52 @@ set place_density 0.65
 # Cells
 # The specification's limit on the share of SLVT cells
 set slvt_share_limit 0.35
+
+# Clock tree
+# Clock wires are estimated on M5 (set in common.tcl), where the trunks run.
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+# Sign-off holds the clock pins to 60 ps at TT. Built for 55 ps at SS, the
+# tree gives about 40 ps at TT.
+set clock_max_slew 55
+set timing_corners {SS FF}
+
+# Timing repair
+# The specification keeps 30 ps of setup slack at SS for the late kit
+# update, and the repair aims 10 ps past it. The hold margin covers the move
+# from estimated to extracted wires.
+set setup_margin 40
+set hold_margin 5
+
+# Routing
+# Every layer is under 30% used after global routing. The one tight spot is
+# M6 over the capture row, where write data shared by both macro pairs cross
+# the macros and drop to the pins of cap_z1. A cut of 0.25 left three M6
+# edges over capacity there, 0.15 leaves none.
+set routing_adjustment 0.15
+# Stop before detailed routing below these slacks at global route
+set routed_setup_floor 0
+set routed_hold_floor -10
+
+# Routed repair
+# The routed layout is timed with extracted wires, which sign-off reads too,
+# so only a small margin is kept for what its own extraction reads apart.
+set eco_setup_margin 35
+set eco_hold_margin 2
+# Hold into the reset synchronizers in scan shift, padded with a slow
+# buffer up to 10 ps, for the wire that the new cells still lack
+set reset_hold_buffer BUFx2_ASAP7_75t_R
+set reset_hold_target 10
+
+# Fill
+# A gap takes filler of the threshold voltage of the cells beside it, so
+# each kind is listed in all three.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set final_corners {SS TT FF}
