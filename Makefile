@@ -13,12 +13,14 @@ FLOW_SETUP := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) tools/tools.mk
 include tools/tools.mk
 include tests/tests.mk
 
+.DEFAULT_GOAL := all
+
 .PHONY: all synth floorplan pdn scan place image cells flow-ci early \
         check-floorplan check-floorplan-fault ci ci-signoff tool-versions clean-flow \
         cts route eco finish gds layout-image views
 .DELETE_ON_ERROR:
 
-all: place image cells
+all: place image cells finish gds views
 
 # Inputs of each stage. A stage runs again when the content of its inputs
 # changes, since its hash file is rewritten only then.
@@ -176,9 +178,11 @@ check-floorplan-fault: build/place/$(DESIGN).def
 
 # Sign-off subset that CI runs on every landing
 ci-signoff:
-	timeout 1800 signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci
+	timeout 3600 signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci: ci-signoff flow-ci early check-floorplan check-floorplan-fault
+# Every CI step, run through even after a failure
+ci:
+	bash scripts/ci.sh
 
 tool-versions:
 	@$(TOOL_VERSIONS)

@@ -101,5 +101,3 @@ xprop-netlist-fault: $(CHECKS)/xprop/files.f
 	else \
 	  echo "xprop-netlist-fault: PASS, the check caught the shut gate"; fi
 
-# Run these checks in CI after the flow through placement
-ci: equiv-place equiv-fault scan-sim scan-sim-fault xprop-netlist xprop-netlist-fault
