@@ -1,0 +1,79 @@
+# Feldspar-DPD
+
+Feldspar-DPD is a four-probe predistortion block for an over-the-air test
+emulator. It applies a memory polynomial (orders 1 and 3, memory taps 0 to 3,
+eight complex coefficients a probe) to four interleaved probe streams on one
+AXI4-Stream input, and retrains one probe at a time by indirect learning from
+the observation receiver's feedback. It is closed flat as one level,
+`feldspar_dpd`, on the ASAP7 kit at 1.0 GHz at the slow corner, with about
+50,000 cells and six SRAM macros.
+
+![Routed layout](runs/img/route-1.png)
+
+The block is **not signed off**. It is routed to GDS with its hand-off
+views, and the first whole sign-off run (signoff-1) passed 25 checks and
+failed four: the mutant score, static IR drop, one DRC rule at the mirrored
+capture memories, and the record of figures. Each stands in
+`signoff/pending` with its figure. The RTL is frozen at commit 071752b with
+a die of 164.970 x 127.980 um (`runs/rtl-freeze.rst`).
+
+## Targets
+
+Figures name the run and the commit that made them. "Placed" figures use
+estimated wires and ideal clocks.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Core clock at SS, func and shift | 1.0 GHz, setup slack not negative | +68.3 ps setup, every mode and corner | signoff-1, 2da8c8b |
+| Hold at FF | not negative | +5.9 ps | signoff-1, 2da8c8b |
+| Setup slack kept for the kit update | at least 30 ps at SS | +68.3 ps | signoff-1, 2da8c8b |
+| Throughput | at least 491.52 Msps | 491.52 Msps | bench workload, signoff-1 |
+| Latency, input register to output register | at most 14 cycles | 13 cycles | bench workload, signoff-1 |
+| One probe's update | at most 60,000 cycles | 53,164 cycles | bench workload, signoff-1 |
+| Cells | about 50,000 as placed | 50,832 placed, 55,478 after the clock tree and ECO | place-1, signoff-1 |
+| SLVT share of cells | at most 35% | 4.8% | route-1, 2da8c8b |
+| Starting utilization | 56% | 56.0% (59.7% final) | place-1, signoff-1 |
+| Outline | rectangle, 1.3:1 | core 160.650 x 123.660 um | place-1, a2c035e |
+| Pin edges | in west, out east, feedback south | as specified | place-1, a2c035e |
+| Signal layers | M1 to M7, M8 and M9 power | as specified | signoff-1, 2da8c8b |
+| Clock slew at TT | at most 60 ps | 37.9 ps | signoff-1, 2da8c8b |
+| Port registers near the mean clock arrival | within 30 ps | 9.6 ps | signoff-1, 2da8c8b |
+| Setup and hold uncertainty, port budgets | as specified | in the constraints, sdc check passes | signoff-1, 2da8c8b |
+| Static IR drop | at most 2% per rail | VDD 3.93%, VSS 2.19% (open) | signoff-1, 2da8c8b |
+| DRC | no class beyond a stock block's | M4.S.2, 62 markers (open) | signoff-1, 2da8c8b |
+| Mutants | 85% of 30, 70% of 20 in control | 83% and 75% (open) | signoff-1, 2da8c8b |
+
+Power is 52.7 mW on the workload (signoff-1). Power, IR drop and timing
+through the SRAMs rest on typical-only macro views and 3 mW a macro, so
+they are estimates.
+
+## Use
+
+The test command is `make ci`. It runs the model's tests, the solver's unit
+testbench, the four-state reset checks on RTL and netlist, the sign-off
+subset for the RTL and testbench with coverage and mutants, the flow
+through global placement with its floorplan check, equivalence of the
+placed netlist to the RTL, the scan shift simulation, and the early
+sign-off run on the placed layout. Each check also runs once on a seeded
+fault that it must catch.
+
+`make` runs synthesis and the layout to the final routed database, the
+GDS and the hand-off views (`build/views/`: LEF, Liberty for SS, TT and FF,
+netlist, SPEF, SDC for each mode and the pin order). `make signoff` runs the
+whole sign-off and the project's own checks. Every result is rebuilt from
+committed files into `build/`.
+
+The project needs the installed `signoff` command, which is its sign-off,
+and the synthesis, layout, simulation and equivalence tools listed in
+`tools/README.rst`, with the ASAP7 platform of the installed flow scripts.
+Python 3 with NumPy and pytest runs the reference model.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with the arithmetic, pipeline, update,
+  memories, clocks and resets, floorplan, power and timing budget.
+- `doc/solver.rst`: the solver's bit-exact arithmetic.
+- `doc/interface.rst`: ports, registers, packets and where requests meet.
+- `doc/design_review.rst`: the review findings and what covers each.
+- `runs/runs.rst`: the runs and their records.
+- `tools/README.rst`: the tools, their versions and which runs each step.
