@@ -47,6 +47,7 @@ module feldspar_dpd_tb;
   localparam int RST_CYCLES     = 48;
   localparam int FB_RST_CYCLES  = 6;
   localparam int QUIET_CYCLES   = 1024;
+  localparam int READY_AGAIN    = 3;
   localparam int CAPTURE_LIMIT  = 16384;
   localparam logic [31:0] BLOCK_ID = 32'hFD50_0001;
   localparam logic [27:0] COEF_ONE = {14'd4096, 14'd0};
@@ -1587,6 +1588,269 @@ module feldspar_dpd_tb;
     return good;
   endfunction
 
+  // Reference of an update, from the pairs that the bench sent
+
+  typedef logic signed [95:0] wide_t;
+
+  localparam wide_t WORD_LOW  = -(96'sd1 <<< 31);
+  localparam wide_t WORD_HIGH = (96'sd1 <<< 31) - 96'sd1;
+
+  longint  sum_re [8][8];
+  longint  sum_im [8][8];
+  longint  vector_re [8];
+  longint  vector_im [8];
+  bit      solve_overflow;
+  longint  post_capture = -1;
+
+  // Tick of z(0), the first sample of probe p that the output register loads at edge r + 1,024 or later
+  function automatic longint capture_tick(input int p, input longint arg_edge);
+    longint t;
+    t = tick;
+    while (t > tick - LOG_SIZE + 2 && t > 0 && tick_time[t % LOG_SIZE] > edge_time(arg_edge)) t--;
+    for (longint u = t; u < t + 400; u++) begin
+      if (z_log_tick[p][u % LOG_SIZE] == u && z_out_edge[p][u % LOG_SIZE] >= arg_edge + READY_AGAIN + QUIET_CYCLES)
+        return u;
+    end
+    return -1;
+  endfunction
+
+  // First core edge after the fb_clk edge that takes y(1023)
+  function automatic longint last_pair_edge(input longint t0);
+    return edge_at_or_after(tick_time[(t0 + 1023 + LOOP_DELAY + fb_slip + 1) % LOG_SIZE]);
+  endfunction
+
+  // Correlation sums over pairs 3 to 1023
+  function automatic void reference_sums(input int p, input longint t0);
+    logic [31:0] z [1024];
+    logic [31:0] y [1024];
+    logic [31:0] phi [8];
+
+    for (int n = 0; n < 1024; n++) begin
+      z[n] = z_at(p, t0 + n);
+      y[n] = fb_at(t0 + n + LOOP_DELAY + fb_slip);
+    end
+    for (int i = 0; i < 8; i++) begin
+      vector_re[i] = 0;
+      vector_im[i] = 0;
+      for (int j = 0; j < 8; j++) begin
+        sum_re[i][j] = 0;
+        sum_im[i][j] = 0;
+      end
+    end
+
+    for (int n = 3; n < 1024; n++) begin
+      for (int k = 0; k < 4; k++) begin
+        phi[k] = y[n - k];
+        phi[4 + k] = cubic(y[n - k]);
+      end
+      for (int i = 0; i < 8; i++) begin
+        for (int j = i; j < 8; j++) begin
+          sum_re[i][j] += part_i(phi[i]) * part_i(phi[j]) + part_q(phi[i]) * part_q(phi[j]);
+          sum_im[i][j] += part_i(phi[i]) * part_q(phi[j]) - part_q(phi[i]) * part_i(phi[j]);
+        end
+        vector_re[i] += part_i(phi[i]) * part_i(z[n]) + part_q(phi[i]) * part_q(z[n]);
+        vector_im[i] += part_i(phi[i]) * part_q(z[n]) - part_q(phi[i]) * part_i(z[n]);
+      end
+    end
+  endfunction
+
+  function automatic wide_t fit(input wide_t value);
+    if (value < WORD_LOW || value > WORD_HIGH) solve_overflow = 1'b1;
+    return value;
+  endfunction
+
+  function automatic wide_t floor_shift(input wide_t value, input int amount);
+    if (amount >= 0) return value >>> amount;
+    return value <<< (-amount);
+  endfunction
+
+  function automatic int leading_one(input wide_t value);
+    int position;
+    position = -1;
+    for (int b = 0; b < 96; b++) if (value[b]) position = b;
+    return position;
+  endfunction
+
+  // Solver steps on the sums, giving the UPDATE_FAIL reason (0 on success), its detail and the new set
+  function automatic int reference_solve(input logic [15:0] loading, input logic [31:0] energy_floor,
+                                         input logic [15:0] tap0_min, input logic [15:0] tap0_max,
+                                         output logic [31:0] detail, output set_t coefs);
+    wide_t a_re [8][8];
+    wide_t a_im [8][8];
+    wide_t w_re [8][8];
+    wide_t w_im [8][8];
+    wide_t u_re [8][8];
+    wide_t u_im [8][8];
+    wide_t b_re [8];
+    wide_t b_im [8];
+    wide_t x_re [8];
+    wide_t x_im [8];
+    wide_t mantissa [8];
+    int    exponent [8];
+    int    s [8];
+    int    top;
+    wide_t total;
+    wide_t total_im;
+    wide_t energy;
+    wide_t pivot;
+    wide_t half;
+    longint part [2];
+    longint magnitude;
+
+    detail = '0;
+    coefs = '0;
+    solve_overflow = 1'b0;
+
+    // Check the energy, then the diagonal
+    total = 0;
+    for (int i = 0; i < 8; i++) total += wide_t'(sum_re[i][i]);
+    energy = total >>> 12;
+    if (energy < 0) energy = 0;
+    if (energy > 96'sh0_FFFF_FFFF) energy = 96'sh0_FFFF_FFFF;
+    if (energy < wide_t'(energy_floor)) begin
+      detail = energy[31:0];
+      return 4;
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (sum_re[i][i] <= 0) begin
+        detail = 32'(i);
+        return 2;
+      end
+    end
+
+    // Column shifts
+    top = -14;
+    for (int i = 0; i < 8; i++) begin
+      s[i] = (leading_one(wide_t'(sum_re[i][i])) >> 1) - 14;
+      if (s[i] > top) top = s[i];
+    end
+
+    // Scale the columns and the right-hand side
+    for (int i = 0; i < 8; i++) begin
+      for (int j = i; j < 8; j++) begin
+        a_re[i][j] = fit(floor_shift(wide_t'(sum_re[i][j]), s[i] + s[j]));
+        a_im[i][j] = (i == j) ? 96'sd0 : fit(floor_shift(wide_t'(sum_im[i][j]), s[i] + s[j]));
+      end
+      b_re[i] = fit(floor_shift(wide_t'(vector_re[i]), s[i] + top + 2));
+      b_im[i] = fit(floor_shift(wide_t'(vector_im[i]), s[i] + top + 2));
+    end
+    if (solve_overflow) return 3;
+
+    // Factor column by column
+    for (int j = 0; j < 8; j++) begin
+      if (j > 0) begin
+        w_re[0][j] = a_re[0][j];
+        w_im[0][j] = a_im[0][j];
+      end
+      for (int i = 1; i < j; i++) begin
+        total = a_re[i][j] <<< 26;
+        total_im = a_im[i][j] <<< 26;
+        for (int k = 0; k < i; k++) begin
+          total -= u_re[k][i] * w_re[k][j] + u_im[k][i] * w_im[k][j];
+          total_im -= u_re[k][i] * w_im[k][j] - u_im[k][i] * w_re[k][j];
+        end
+        w_re[i][j] = fit(total >>> 26);
+        w_im[i][j] = fit(total_im >>> 26);
+      end
+      for (int i = 0; i < j; i++) begin
+        u_re[i][j] = fit(floor_shift(mantissa[i] * w_re[i][j], exponent[i] + 4));
+        u_im[i][j] = fit(floor_shift(mantissa[i] * w_im[i][j], exponent[i] + 4));
+      end
+      if (solve_overflow) return 3;
+      total = (a_re[j][j] <<< 26) + (wide_t'(loading) <<< 10) * a_re[j][j];
+      for (int k = 0; k < j; k++) total -= u_re[k][j] * w_re[k][j] + u_im[k][j] * w_im[k][j];
+      pivot = fit(total >>> 26);
+      if (solve_overflow) return 3;
+      if (pivot <= 0) begin
+        detail = 32'(j);
+        return 2;
+      end
+      exponent[j] = leading_one(pivot);
+      mantissa[j] = (96'sd1 <<< (exponent[j] + 30)) / pivot;
+    end
+
+    // Substitute forward and divide by the pivots in place, then substitute back
+    for (int i = 1; i < 8; i++) begin
+      total = b_re[i] <<< 26;
+      total_im = b_im[i] <<< 26;
+      for (int k = 0; k < i; k++) begin
+        total -= u_re[k][i] * b_re[k] + u_im[k][i] * b_im[k];
+        total_im -= u_re[k][i] * b_im[k] - u_im[k][i] * b_re[k];
+      end
+      b_re[i] = fit(total >>> 26);
+      b_im[i] = fit(total_im >>> 26);
+    end
+    for (int i = 0; i < 8; i++) begin
+      b_re[i] = fit(floor_shift(mantissa[i] * b_re[i], exponent[i]));
+      b_im[i] = fit(floor_shift(mantissa[i] * b_im[i], exponent[i]));
+    end
+    x_re[7] = b_re[7];
+    x_im[7] = b_im[7];
+    for (int i = 6; i >= 0; i--) begin
+      total = b_re[i] <<< 26;
+      total_im = b_im[i] <<< 26;
+      for (int k = i + 1; k < 8; k++) begin
+        total -= u_re[i][k] * x_re[k] - u_im[i][k] * x_im[k];
+        total_im -= u_re[i][k] * x_im[k] + u_im[i][k] * x_re[k];
+      end
+      x_re[i] = fit(total >>> 26);
+      x_im[i] = fit(total_im >>> 26);
+    end
+    if (solve_overflow) return 3;
+
+    // Undo the scaling and round to Q2.12
+    for (int i = 0; i < 8; i++) begin
+      for (int k = 0; k < 2; k++) begin
+        half = fit(floor_shift(k ? x_im[i] : x_re[i], s[i] + 15 - top));
+        if (solve_overflow) return 3;
+        part[k] = longint'((half + 96'sd1) >>> 1);
+        if (part[k] < -8192 || part[k] > 8191) return 3;
+      end
+      coefs[i] = make_coef(part[0], part[1]);
+    end
+
+    // Check the tap-0 window
+    magnitude = (coef_re(coefs[0]) * coef_re(coefs[0]) + coef_im(coefs[0]) * coef_im(coefs[0])) >>> 12;
+    if (magnitude < longint'(tap0_min) || magnitude > longint'(tap0_max)) begin
+      detail = 32'(magnitude);
+      coefs = '0;
+      return 5;
+    end
+    return 0;
+  endfunction
+
+  // Hold an update that reached the solver to the reference: the new set exactly, or the reason and detail
+  task automatic check_solve(input int p, input longint arg_edge, input status_t s, input set_t new_set);
+    longint t0;
+    int code;
+    logic [31:0] detail;
+    set_t coefs;
+    bit done;
+
+    done = s.head[31:24] == ST_UPDATE_DONE;
+    if (!done && !(s.head[31:24] == ST_UPDATE_FAIL && s.head[21:16] >= 2 && s.head[21:16] <= 5)) return;
+    t0 = capture_tick(p, arg_edge);
+    if (t0 < 0) begin
+      fail($sformatf("no z(0) of probe %0d found after the quiet wait of the UPDATE at edge %0d", p, arg_edge));
+      return;
+    end
+    reference_sums(p, t0);
+    code = reference_solve(reg_model[REG_LOADING][15:0], reg_model[REG_ENERGY_FLOOR], reg_model[REG_TAP0_MIN][15:0],
+                           reg_model[REG_TAP0_MAX][15:0], detail, coefs);
+    if (done) begin
+      if (code != 0) fail($sformatf("UPDATE_DONE, but the reference solve ends with reason %0d, detail %0d", code, detail));
+      else if (new_set != coefs) fail($sformatf("new set of probe %0d is%s, the reference solve gives%s", p, set_text(new_set), set_text(coefs)));
+      else note($sformatf("new set of probe %0d equals the reference solve", p));
+      post_capture = arg_edge + READY_AGAIN + longint'(s.data) - last_pair_edge(t0);
+      note($sformatf("UPDATE_DONE raised %0d cycles after y(1023) reached the block", post_capture));
+    end else begin
+      if (code != int'(s.head[21:16]) || detail != s.data)
+        fail($sformatf("UPDATE_FAIL reason %0d detail %0d, the reference solve gives reason %0d detail %0d",
+                       s.head[21:16], s.data, code, detail));
+      else note($sformatf("UPDATE_FAIL reason %0d detail %0d equals the reference solve", code, detail));
+    end
+  endtask
+
   // Every sample of the probe during the update used the old set or the new one whole
   task automatic resolve_update(input int p, input set_t old_set, input set_t new_set, input bit success,
                                 input longint done_edge, input longint arg_edge, input logic [31:0] done_data);
@@ -1694,6 +1958,7 @@ module feldspar_dpd_tb;
       read_set(p, 2, new_set);
       note($sformatf("new set of probe %0d:%s", p, set_text(new_set)));
       if (!within_bounds(level, new_set, text)) fail($sformatf("new set of probe %0d outside the expected bounds:%s", p, text));
+      check_solve(p, arg_edge, s, new_set);
       resolve_update(p, old_set, new_set, 1'b1, s.edge_, arg_edge, s.data);
       shadow_model[p] = new_set;
       shadow_valid[p] = 1'b1;
@@ -1706,6 +1971,7 @@ module feldspar_dpd_tb;
       if (s.head[31:24] != ST_UPDATE_FAIL || s.head[23:22] != p[1:0] || s.head[15:0] != 16'h0
           || (reason > 0 && s.head[21:16] != reason[5:0]))
         fail($sformatf("UPDATE expected to fail with reason %0d, ended with head %08h data %08h", reason, s.head, s.data));
+      check_solve(p, arg_edge, s, old_set);
       resolve_update(p, old_set, old_set, 1'b0, s.edge_, arg_edge, s.data);
       check_sets(p, "after UPDATE_FAIL");
     end
@@ -2335,6 +2601,7 @@ module feldspar_dpd_tb;
     read_set(up, 2, new_set);
     if (new_set[0] != previous_word && changed) fail("COEF_READ during the swap returned a word of neither set");
     if (!within_bounds(LEVEL_RMS25, new_set, text)) fail($sformatf("new set outside the expected bounds:%s", text));
+    check_solve(up, arg_edge, s, new_set);
     resolve_update(up, old_set, new_set, 1'b1, s.edge_, arg_edge, s.data);
     shadow_model[up] = new_set;
     shadow_valid[up] = 1'b1;
@@ -2831,6 +3098,7 @@ module feldspar_dpd_tb;
     int align;
     longint first_take;
     longint count;
+    longint first_post_capture;
     status_t s;
     longint arg_edge;
 
@@ -2876,6 +3144,17 @@ module feldspar_dpd_tb;
     calibrate(up, phase, align);
     while (src_line[up] < 1000) @(posedge clk);
     run_update(up, 0, LEVEL_RMS05, 0, s, arg_edge);
+    first_post_capture = post_capture;
+
+    // Update again at rms 0.10 from the identity set. The phases after the capture have fixed lengths.
+    note("extremes: second update, at rms 0.10");
+    revert(up);
+    stream_probe(up, SRC_STIM, LEVEL_RMS10, 900);
+    while (src_line[up] < 1000) @(posedge clk);
+    run_update(up, 0, LEVEL_RMS10, 0, s, arg_edge);
+    if (post_capture < first_post_capture - 1 || post_capture > first_post_capture + 1)
+      fail($sformatf("UPDATE_DONE raised %0d cycles after y(1023) in the second update and %0d in the first",
+                     post_capture, first_post_capture));
     ticks(100);
     stop_stream();
     final_checks();
@@ -3050,7 +3329,7 @@ module feldspar_dpd_tb;
       "reset_both": watchdog = 90000;
       "align":      watchdog = 160000;
       "faults":     watchdog = 260000;
-      "extremes":   watchdog = 180000;
+      "extremes":   watchdog = 260000;
       "pacing":     watchdog = 50000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
