@@ -193,3 +193,4 @@ clean-flow:
 
 # Equivalence, scan shift and four-state netlist checks
 include tests/checks.mk
+include tests/signoff.mk

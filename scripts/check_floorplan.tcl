@@ -36,8 +36,17 @@ set scan_enable_fanout 64
 # Buffers and inverters of the kit, by name, since no Liberty is read here
 set repeater {^(BUF|INV|HB|CKINV)}
 
+# Check the final layout by the same rules when asked, with the targets
+# that only it can show
+set stage placed
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
+  set stage final
+}
 set floorplan_def build/floorplan/feldspar_dpd.def
 set placed_def build/place/feldspar_dpd.def
+if {$stage eq "final"} {
+  set placed_def build/final/feldspar_dpd.def
+}
 if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
   set floorplan_def $::env(CHECK_FLOORPLAN_DEF)
 }
@@ -46,13 +55,25 @@ if {[info exists ::env(CHECK_PLACED_DEF)]} {
 }
 
 set failures 0
+set passes 0
 proc fail {text} {
   global failures
   incr failures
   puts "FAIL: $text"
 }
 proc pass {text} {
+  global passes
+  incr passes
   puts "ok:   $text"
+}
+
+# Keep a row of the targets table, which fails where the count of failures
+# has grown since its section began
+set targets {}
+proc target {name wanted measured since} {
+  global targets failures
+  set result [expr {[string match report* $wanted] ? "reported" : "pass"}]
+  lappend targets [list $name $wanted $measured [expr {$failures > $since ? "FAIL" : $result}]]
 }
 
 # Read the layout
@@ -60,6 +81,7 @@ source flow/settings.tcl
 foreach file [list $floorplan_def $placed_def] {
   if {![file readable $file]} {
     puts "check_floorplan: FAIL, $file is missing"
+    puts "0 passed, 1 failed"
     exit 1
   }
 }
@@ -80,7 +102,7 @@ proc um {value} {
   global dbu
   return [expr {double($value) / $dbu}]
 }
-puts "check_floorplan: $placed_def"
+puts "check_floorplan: $placed_def ($stage)"
 
 # Check the flow's settings
 puts "-- settings"
@@ -123,12 +145,37 @@ if {abs($width - $core_width) < 0.001 && abs($height - $core_height) < 0.001} {
   fail [format "core %.3f x %.3f um, settings give %.3f x %.3f" $width $height $core_width $core_height]
 }
 
+# Hold the core to 1.3:1 on the site grid: whole sites wide, whole rows
+# high, and the height the row count nearest to the width over 1.3
+set outline_failures $failures
+set site_dbu [expr {round($site_width * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set width_dbu [expr {[$core xMax] - [$core xMin]}]
+set height_dbu [expr {[$core yMax] - [$core yMin]}]
+set ratio [expr {$width / $height}]
+if {$width_dbu % $site_dbu || $height_dbu % $row_dbu} {
+  fail [format "core %.3f x %.3f um is off the grid of %.3f um sites and %.3f um rows" $width $height $site_width $row_height]
+} elseif {abs($height - $width / $target_aspect) > $row_height / 2} {
+  fail [format "core %.3f:1, %d rows where %.3f um wide wants %d" $ratio [expr {$height_dbu / $row_dbu}] $width \
+    [expr {round($width / $target_aspect / $row_height)}]]
+} else {
+  pass [format "core %.4f:1, %d sites by %d rows, the row count nearest to %.1f:1" $ratio \
+    [expr {$width_dbu / $site_dbu}] [expr {$height_dbu / $row_dbu}] $target_aspect]
+}
+puts [format "      die %.3f x %.3f um, %.4f:1" [um [expr {[$die xMax] - [$die xMin]}]] \
+  [um [expr {[$die yMax] - [$die yMin]}]] [expr {double([$die xMax] - [$die xMin]) / ([$die yMax] - [$die yMin])}]]
+target "outline, core" [format "%.1f:1" $target_aspect] [format "%.4f:1" $ratio] $outline_failures
+
 # Check the starting utilization on the floorplan's DEF, which holds the
 # scan netlist, taps and macros before any cell is added
 puts "-- utilization"
 set channel [open $floorplan_def]
 set text [read $channel]
 close $channel
+if {![regexp {\nUNITS DISTANCE MICRONS ([0-9]+) ;} $text -> floorplan_dbu]} {
+  fail "$floorplan_def has no UNITS line"
+  set floorplan_dbu $dbu
+}
 if {![regexp {\nCOMPONENTS [0-9]+ ;(.*)\nEND COMPONENTS} $text -> text]} {
   fail "$floorplan_def has no COMPONENTS section"
 }
@@ -151,21 +198,38 @@ foreach {match master} [regexp -all -inline -line {^\s+- \S+ (\S+) } $text] {
   incr counted
 }
 set start [expr {($cell_area + $macro_area) / ($width * $height)}]
+set utilization_failures $failures
 if {$counted > 0 && abs($start - $target_utilization) <= $utilization_tolerance} {
   pass [format "start %.1f%% (%.1f um2 of cells, %.1f um2 of macros, %d instances)" [expr {100 * $start}] $cell_area $macro_area $counted]
 } else {
   fail [format "start %.1f%% from %d instances, target %.0f%% within %.0f points" [expr {100 * $start}] $counted \
     [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 }
+target "starting utilization" [format "%.0f%%" [expr {100 * $target_utilization}]] \
+  [format "%.1f%%" [expr {100 * $start}]] $utilization_failures
+
+# Report the utilization of the layout, with fill and decaps apart
 set placed_area 0.0
+set spacer_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "CORE_SPACER"} {
+    set spacer_area [expr {$spacer_area + $area}]
+  } else {
+    set placed_area [expr {$placed_area + $area}]
+  }
 }
-puts [format "      placed: %.1f%% with taps, buffers and repairs" [expr {100 * $placed_area / ($width * $height)}]]
+set placed_share [expr {100 * $placed_area / ($width * $height)}]
+puts [format "      %s: %.1f%% with taps, buffers and repairs, %.1f%% with fill and decaps" $stage $placed_share \
+  [expr {100 * ($placed_area + $spacer_area) / ($width * $height)}]]
+if {$stage eq "final"} {
+  target "final utilization" report [format "%.1f%%" $placed_share] $failures
+}
 
 # Check the macros
 puts "-- macros"
+set macro_failures $failures
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -225,6 +289,36 @@ foreach first $macros {
   }
 }
 
+# Compare each macro with its place in the floorplan's DEF
+set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+set unchanged 0
+foreach {line name master x y orient} [regexp -all -inline -line \
+    {^\s+- (\S+) (\S+) .*\+ (?:FIXED|PLACED) \( (-?[0-9]+) (-?[0-9]+) \) (\S+)} $text] {
+  set found [$db findMaster $master]
+  if {$found eq "NULL" || ![$found isBlock]} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "      $name of the floorplan is missing"
+    continue
+  }
+  set box [$inst getBBox]
+  set was_x [expr {round(double($x) / $floorplan_dbu * $dbu)}]
+  set was_y [expr {round(double($y) / $floorplan_dbu * $dbu)}]
+  set was_orient [dict get $def_orients $orient]
+  if {[$box xMin] != $was_x || [$box yMin] != $was_y || [$inst getOrient] ne $was_orient} {
+    puts [format "      %s moved from (%.3f %.3f) %s at the floorplan to (%.3f %.3f) %s" $name \
+      [um $was_x] [um $was_y] $was_orient [um [$box xMin]] [um [$box yMin]] [$inst getOrient]]
+  } else {
+    incr unchanged
+  }
+}
+if {$unchanged == [llength $macros] && $unchanged > 0} {
+  pass "$unchanged macros stand as placed at the floorplan"
+} else {
+  fail "$unchanged of [llength $macros] macros stand as placed at the floorplan"
+}
+target "macros" "R0 or MY, as at the floorplan" "[llength $macros] macros, $unchanged unchanged" $macro_failures
+
 # Channels of the capture row and the soft blockages over their mouths
 foreach {west east} {cap_z0 cap_y0 cap_z1 cap_y1} {
   if {![dict exists $by_word $west] || ![dict exists $by_word $east]} continue
@@ -276,6 +370,7 @@ if {$intruders} {
 
 # Check pin sides and pin layers
 puts "-- pins"
+set pin_failures $failures
 set wrong 0
 set placed_pins 0
 set signal_ports 0
@@ -335,25 +430,79 @@ if {$placed_pins == 0} {
   pass "$signal_ports signal ports on their edges, on M1 to M$top_signal_layer, supplies on M9"
 }
 
+target "pin edges" "s_axis west, m_axis east, fb south, others north" "$signal_ports ports" $pin_failures
+
 # Check the signal wiring layers, where there is wiring
+puts "-- layers"
+set layer_failures $failures
 set high 0
+set wired 0
+set itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set piece [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [[$shape getTechLayer] getName]
-    if {[regexp {^M([0-9])$} $layer -> level] && $level > $top_signal_layer} {
-      incr high
-      break
+  incr wired
+  set top 0
+  odb::dbWirePathItr_begin $itr $wire
+  while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+    set top [expr {max($top, [[odb::dbWirePath_layer_get $path] getRoutingLevel])}]
+    while {[odb::dbWirePathItr_getNextShape $itr $piece]} {
+      set top [expr {max($top, [[odb::dbWirePathShape_layer_get $piece] getRoutingLevel])}]
+    }
+  }
+  if {$top > $top_signal_layer} {
+    incr high
+    if {$high <= 5} {
+      puts "      [$net getName] is wired on M$top"
     }
   }
 }
-if {$high} {
+odb::delete_dbWirePathItr $itr
+odb::delete_dbWirePath $path
+odb::delete_dbWirePathShape $piece
+if {$stage eq "final" && $wired == 0} {
+  fail "$placed_def holds no routed signal wire"
+} elseif {$high} {
   fail "$high signal nets are wired above M$top_signal_layer"
 } else {
-  pass "no signal wire above M$top_signal_layer"
+  pass "no signal wire above M$top_signal_layer, $wired nets wired"
 }
+
+# Check that only the supplies use the layers above
+set upper {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set level [[$via getTopLayer] getRoutingLevel]
+      } else {
+        set level [[$box getTechLayer] getRoutingLevel]
+      }
+      if {$level > $top_signal_layer} {
+        dict set upper [$net getName] [expr {[$net isSpecial] ? [$net getSigType] : "SIGNAL"}]
+        break
+      }
+    }
+  }
+}
+set strangers [dict keys [dict filter $upper script {name type} {expr {$type ni {POWER GROUND}}}]]
+if {[llength $strangers]} {
+  fail "[join $strangers {, }] use the layers above M$top_signal_layer, which carry only the supplies"
+} elseif {$high} {
+  fail "signal wires use the layers above M$top_signal_layer, which carry only the supplies"
+} elseif {![dict size $upper]} {
+  fail "no supply uses the layers above M$top_signal_layer"
+} else {
+  pass "only [join [dict keys $upper] {, }] use the layers above M$top_signal_layer"
+}
+target "layers" "signals M1 to M$top_signal_layer, supplies above" "$wired nets wired, $high above M$top_signal_layer" $layer_failures
 
 # Trace the scan chains
 puts "-- scan chains"
@@ -554,9 +703,65 @@ if {$reached != $enable_pins || $inverted_pins} {
   pass "scan_en reaches all $enable_pins SE pins through a tree, at most $largest pins a net"
 }
 
+# Count the cells of the final layout and their SLVT share. Taps, fill and
+# decaps stand in rows the logic leaves empty, so they are counted apart.
+if {$stage eq "final"} {
+  puts "-- cells"
+  set cells 0
+  set slvt 0
+  set apart [dict create taps 0 fill 0 decaps 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} continue
+    if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP}} {
+      dict incr apart taps
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      dict incr apart [expr {[string match DECAP* $name] ? "decaps" : "fill"}]
+    } else {
+      incr cells
+      incr slvt [string match *_ASAP7_75t_SL $name]
+    }
+  }
+  set slvt_failures $failures
+  if {$cells == 0} {
+    fail "no standard cell found"
+    set share 0.0
+  } else {
+    set share [expr {100.0 * $slvt / $cells}]
+    if {$slvt > $slvt_share_limit * $cells} {
+      fail [format "SLVT cells are %.1f%% of %d standard cells, over %.0f%%" $share $cells [expr {100 * $slvt_share_limit}]]
+    } else {
+      pass [format "SLVT cells are %.1f%% of %d standard cells (%d), at most %.0f%%" $share $cells $slvt \
+        [expr {100 * $slvt_share_limit}]]
+    }
+  }
+  puts [format "      left out: %d taps, %d fill cells, %d decaps, %d macros" [dict get $apart taps] \
+    [dict get $apart fill] [dict get $apart decaps] [llength $macros]]
+  target "SLVT share" [format "at most %.0f%%" [expr {100 * $slvt_share_limit}]] [format "%.1f%%" $share] $slvt_failures
+  target "cells" "report, about 50,000" $cells $failures
+}
+
+# Write the targets table of the final layout
+if {$stage eq "final"} {
+  set report build/checks/targets.rpt
+  if {[info exists ::env(CHECK_TARGETS_REPORT)]} {
+    set report $::env(CHECK_TARGETS_REPORT)
+  }
+  file mkdir [file dirname $report]
+  set channel [open $report w]
+  puts $channel [format "%-21s %-49s %-30s %s" target specification measured result]
+  foreach row $targets {
+    puts $channel [format "%-21s %-49s %-30s %s" {*}$row]
+  }
+  close $channel
+  puts "wrote $report"
+}
+
 if {$failures} {
   puts "check_floorplan: FAIL ($failures problems)"
-  exit 1
+} else {
+  puts "check_floorplan: PASS"
 }
-puts "check_floorplan: PASS"
-exit 0
+puts "$passes passed, $failures failed"
+exit [expr {$failures > 0}]

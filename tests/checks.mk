@@ -101,3 +101,16 @@ xprop-netlist-fault: $(CHECKS)/xprop/files.f
 	else \
 	  echo "xprop-netlist-fault: PASS, the check caught the shut gate"; fi
 
+.PHONY: equiv-final
+
+# Equivalence of the final netlist to the RTL
+equiv-final: $(CHECKS)/netlist/final.v
+	tools/equiv.sh $< $(CHECKS)/equiv/final
+
+# Note the stage of the scan shift's files, so that a change of SCAN_STAGE
+# writes the chain list and the file list again
+$(CHECKS)/scan/stage: FORCE
+	@mkdir -p $(@D)
+	@echo $(SCAN_STAGE) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+$(CHECKS)/scan/chains.txt: $(CHECKS)/scan/stage

@@ -1,0 +1,127 @@
+# Sign-off of the final layout
+
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+CLOCK_CORNERS := SS TT FF
+
+.PHONY: signoff signoff-command check-clocks check-clocks-fault check-targets check-targets-fault
+
+# Add up the "N passed, M failed" lines of some logs, failing a log that has none
+define add_tallies
+passed=0; failed=0; \
+for log in $(1); do \
+  tally=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log 2>/dev/null | tail -1); \
+  if [ -z "$$tally" ]; then echo "$$log ends without a result"; failed=$$((failed + 1)); continue; fi; \
+  set -- $$tally; passed=$$((passed + $$1)); failed=$$((failed + $$3)); \
+done
+endef
+
+# Clock trees of the final layout, one session a corner with both modes
+check-clocks: build/views/done scripts/check_clocks.tcl
+	@mkdir -p $(CHECKS)/clocks
+	@rm -f $(CHECKS)/clocks/*.rpt $(CHECKS)/clocks/*.log $(CHECKS)/clocks.rpt
+	@for corner in $(CLOCK_CORNERS); do \
+	  echo "== clocks at $$corner"; \
+	  start=$$(date +%s); \
+	  CHECK_CORNER=$$corner timeout 900 $(LAYOUT) scripts/check_clocks.tcl > $(CHECKS)/clocks/$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(check_clocks|--|ok:|FAIL|      |[0-9]+ passed)' $(CHECKS)/clocks/$$corner.log; \
+	  echo "clocks at $$corner: exit $$status in $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECKS)/clocks/$$corner.log; then \
+	    tail -20 $(CHECKS)/clocks/$$corner.log; echo "FAIL: the $$corner session ended with exit $$status"; echo "0 passed, 1 failed" >> $(CHECKS)/clocks/$$corner.log; \
+	  fi; \
+	done; \
+	{ for corner in $(CLOCK_CORNERS); do sed -n '1,/^$$/p' $(CHECKS)/clocks/$$corner.rpt 2>/dev/null | sed '/^$$/d'; done \
+	    | awk 'NR == 1 || !/^clock /'; echo; \
+	  for corner in $(CLOCK_CORNERS); do sed '1,/^$$/d' $(CHECKS)/clocks/$$corner.rpt 2>/dev/null; done; } > $(CHECKS)/clocks.rpt; \
+	echo "== $(CHECKS)/clocks.rpt"; cat $(CHECKS)/clocks.rpt; \
+	$(call add_tallies,$(addprefix $(CHECKS)/clocks/,$(addsuffix .log,$(CLOCK_CORNERS)))); \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The same check at TT on parasitics whose leaf clock net to the transmit-in
+# registers carries twelve times its capacitance must fail on that net
+FAULT_REGISTER := u_stream_rx\.in_data\[4\]\$$_DFF_P_
+check-clocks-fault: build/views/done scripts/check_clocks.tcl
+	@mkdir -p $(CHECKS)/fault
+	@id=$$(grep -m1 -F ' $(FAULT_REGISTER)' build/views/$(DESIGN)_TT.spef | cut -d' ' -f1); \
+	[ -n "$$id" ] || { echo "check-clocks-fault: FAIL, the parasitics do not name the register"; exit 1; }; \
+	echo "check-clocks-fault: loading the clock net of $$id:CLK twelve times"; \
+	awk -v pin="$$id:CLK" '/^\*D_NET/ { net = 0; caps = 0 } $$1 == "*I" && $$2 == pin { net = 1 } \
+	  /^\*CAP/ { caps = 1 } /^\*RES/ { caps = 0 } \
+	  net && caps && NF == 3 && $$1 ~ /^[0-9]+$$/ { $$3 = $$3 * 12; changed++ } { print } \
+	  END { if (!changed) exit 1 }' build/views/$(DESIGN)_TT.spef > $(CHECKS)/fault/clocks_TT.spef \
+	  || { echo "check-clocks-fault: FAIL, no capacitance was changed"; exit 1; }
+	@if CHECK_CORNER=TT CHECK_SPEF=$(CHECKS)/fault/clocks_TT.spef CHECK_REPORT=$(CHECKS)/fault/clocks_TT.rpt \
+	    timeout 900 $(LAYOUT) scripts/check_clocks.tcl > $(CHECKS)/fault/clocks.log 2>&1; then \
+	  cat $(CHECKS)/fault/clocks.log; echo "check-clocks-fault: FAIL, the check passed an overloaded clock net"; exit 1; fi
+	@grep -E '^(FAIL|[0-9]+ passed)' $(CHECKS)/fault/clocks.log
+	@grep -qE '^FAIL: clk func TT: port register u_stream_rx\.\S+ is [0-9.]+ ps from the mean' $(CHECKS)/fault/clocks.log \
+	  && grep -qE '^FAIL: clk func TT: [0-9]+ of [0-9]+ tree pins over 60' $(CHECKS)/fault/clocks.log \
+	  && ! grep -q '^FAIL: fb_clk' $(CHECKS)/fault/clocks.log \
+	  || { echo "check-clocks-fault: FAIL, the check failed for another reason"; exit 1; }
+	@echo "check-clocks-fault: PASS, the check caught the late and slow clock of the port registers"
+
+# Targets of the final layout, by the floorplan check's rules and its own
+check-targets: build/final/$(DESIGN).def build/floorplan/$(DESIGN).odb scripts/check_floorplan.tcl
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/targets.rpt
+	@echo "== targets of the final layout"; \
+	start=$$(date +%s); \
+	CHECK_STAGE=final timeout 900 openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/targets.log 2>&1; \
+	status=$$?; \
+	grep -E '^(check_floorplan|--|ok:|FAIL|      |[0-9]+ passed)' $(CHECKS)/targets.log; \
+	echo "targets: exit $$status in $$(( $$(date +%s) - start )) s"; \
+	test -s $(CHECKS)/targets.rpt && cat $(CHECKS)/targets.rpt; \
+	[ $$status -eq 0 ] || { grep -q '^[0-9]* passed, [0-9]* failed$$' $(CHECKS)/targets.log || tail -20 $(CHECKS)/targets.log; exit 1; }
+
+# The same check on a copy of the final DEF with one signal wire moved from
+# M7 to M8 must fail on the layers
+check-targets-fault: build/final/$(DESIGN).def build/floorplan/$(DESIGN).odb scripts/check_floorplan.tcl
+	@mkdir -p $(CHECKS)/fault
+	awk '/^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
+	  nets && !done && /^ +NEW M7 \( [0-9]+ [0-9]+ \) \( [0-9*]+ [0-9*]+ \)$$/ { sub(/NEW M7/, "NEW M8"); done = 1 } { print } \
+	  END { if (!done) exit 1 }' build/final/$(DESIGN).def > $(CHECKS)/fault/final_m8.def \
+	  || { echo "check-targets-fault: FAIL, no M7 wire was moved"; exit 1; }
+	@if CHECK_STAGE=final CHECK_PLACED_DEF=$(CHECKS)/fault/final_m8.def CHECK_TARGETS_REPORT=$(CHECKS)/fault/targets.rpt \
+	    timeout 900 openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/fault/targets.log 2>&1; then \
+	  grep -E '^(ok:|FAIL|[0-9]+ passed)' $(CHECKS)/fault/targets.log; echo "check-targets-fault: FAIL, the check passed a signal wire on M8"; exit 1; fi
+	@grep -E '^(FAIL|[0-9]+ passed)' $(CHECKS)/fault/targets.log
+	@grep -qx 'FAIL: 1 signal nets are wired above M7' $(CHECKS)/fault/targets.log \
+	  && grep -qx 'FAIL: signal wires use the layers above M7, which carry only the supplies' $(CHECKS)/fault/targets.log \
+	  && grep -qE '^[0-9]+ passed, 2 failed$$' $(CHECKS)/fault/targets.log \
+	  || { echo "check-targets-fault: FAIL, the check failed for another reason"; exit 1; }
+	@echo "check-targets-fault: PASS, the check caught the signal wire on M8"
+
+# The sign-off command on the final layout. Only SIGNOFF PASS passes, since
+# the design is signed off by that verdict alone.
+signoff-command:
+	@mkdir -p build/signoff
+	@{ timeout 14400 signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT); echo $$? > build/signoff/$(DESIGN).status; } 2>&1 \
+	  | tee build/signoff/$(DESIGN).log
+	@status=$$(cat build/signoff/$(DESIGN).status); \
+	verdict=$$(grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' build/signoff/$(DESIGN).log | tail -1); \
+	if [ "$$verdict" = "SIGNOFF PASS" ] && [ "$$status" -eq 0 ]; then echo "signoff-command: PASS"; \
+	else echo "signoff-command: FAIL, $${verdict:-no verdict} with exit $$status, see $(SIGNOFF_OUT)/report.json"; exit 1; fi
+
+# The layout to GDS and views, the sign-off command, then the project's own
+# checks of the final layout, each run even after a failure. Make is called
+# through a variable of its own, because make -n runs every line that names
+# $(MAKE) and would start the whole sign-off.
+PART_MAKE = $(MAKE) --no-print-directory
+signoff:
+	@passed=0; failed=0; missed=""; \
+	part() { \
+	  name=$$1; shift; start=$$(date +%s); echo "== signoff: $$name"; \
+	  if "$$@"; then passed=$$((passed + 1)); echo "signoff: $$name PASS in $$(( $$(date +%s) - start )) s"; \
+	  else failed=$$((failed + 1)); missed="$$missed $$name"; echo "signoff: $$name FAIL in $$(( $$(date +%s) - start )) s"; fi; \
+	}; \
+	part layout $(PART_MAKE) gds views; \
+	part command $(PART_MAKE) signoff-command; \
+	part scan-sim $(PART_MAKE) scan-sim SCAN_STAGE=final; \
+	part xprop $(PART_MAKE) xprop; \
+	part xprop-netlist $(PART_MAKE) xprop-netlist; \
+	part equiv-final $(PART_MAKE) equiv-final; \
+	part check-clocks $(PART_MAKE) check-clocks; \
+	part check-targets $(PART_MAKE) check-targets; \
+	[ -z "$$missed" ] || echo "signoff: failed:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
