@@ -14,8 +14,18 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_p
 
 # Leave most M7 tracks to signals
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.544 -pitch $m7_pitch -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset 5.4
+
+# Center the first M8 pair on coef
+# coef draws as much power as a capture macro on an eighth of the area, in
+# the corner where the mesh starts. With the pair north of it, its current
+# ran down one M7 strap and along two M6 straps, for 3.9% of drop.
+set coef [find_macro fakeram7_64x28 coef]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set coef_box [$coef getBBox]
+set coef_middle [expr {double([$coef_box yMin] + [$coef_box yMax]) / 2 / $dbu}]
+set m8_offset [expr {round(($coef_middle - $core_margin - ($mesh_width + $mesh_spacing) / 2) * 100) / 100.0}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.4
 
 # Connect the layers
 # The default via arrays between M6 and M7 and between M8 and M9 break the
@@ -31,11 +41,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # The macro grid keeps the core straps 1 um off the macro, half its halo,
 # so that the rails of the first row beside it still reach a strap.
 set grid_halo [expr {$macro_halo / 2}]
-define_pdn_grid -name macros -macro -cells $srams -voltage_domains CORE \
-  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+set halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+set coef_master [[$coef getMaster] getName]
+define_pdn_grid -name macros -macro -cells [lsearch -all -inline -exact -not $srams $coef_master] \
+  -voltage_domains CORE -halo $halo
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 1.08
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# Give coef its own M6 and M7 straps up to the M8 pair
+define_pdn_grid -name coef -macro -instances [$coef getName] -voltage_domains CORE -halo $halo
+add_pdn_stripe -grid coef -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 1.08
+add_pdn_stripe -grid coef -layer M6 -width $m6_width -spacing 0.096 -pitch $coef_m6_pitch -offset 0.54
+add_pdn_stripe -grid coef -layer M7 -width $m7_width -spacing 0.544 -pitch $coef_m7_pitch -offset 1.08
+add_pdn_connect -grid coef -layers {M4 M5}
+add_pdn_connect -grid coef -layers {M5 M6}
+add_pdn_connect -grid coef -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid coef -layers {M7 M8}
 
 pdngen
 check_supplies

@@ -49,7 +49,10 @@ set m6_pitch 4.32
 set m7_width 0.544
 set m7_pitch 21.6
 set mesh_width 1.6
-set mesh_pitch 21.6
+set mesh_spacing 1.6
+set mesh_pitch 10.8
+set coef_m6_pitch 2.16
+set coef_m7_pitch 4.32
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 # The kit gives M8 and M9 no resistance; these are its extraction rules'
