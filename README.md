@@ -8,44 +8,46 @@ the observation receiver's feedback. It is closed flat as one level,
 `feldspar_dpd`, on the ASAP7 kit at 1.0 GHz at the slow corner, with about
 50,000 cells and six SRAM macros.
 
-![Routed layout](runs/img/route-1.png)
+![Routed layout](runs/img/route-2.png)
 
-The block is **not signed off**. It is routed to GDS with its hand-off
-views, and the first whole sign-off run (signoff-1) passed 25 checks and
-failed four: the mutant score, static IR drop, one DRC rule at the mirrored
-capture memories, and the record of figures. Each stands in
-`signoff/pending` with its figure. The RTL is frozen at commit 071752b with
-a die of 164.970 x 127.980 um (`runs/rtl-freeze.rst`).
+The original closure is signed off: the whole sign-off run signoff-2 at
+commit 03d1c1c gave SIGNOFF PASS, and the project's own checks (clocks,
+targets, scan shift through every chain, four-state reset checks, and
+equivalence of the final netlist to the RTL) passed on the same layout.
+They were run one by one, not yet as a single `make signoff`. The RTL is
+frozen at commit 071752b with a die of 164.970 x 127.980 um
+(`runs/rtl-freeze.rst`). The late kit update has not been taken yet.
 
 ## Targets
 
 Figures name the run and the commit that made them. "Placed" figures use
 estimated wires and ideal clocks.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, func and shift | 1.0 GHz, setup slack not negative | +68.3 ps setup, every mode and corner | signoff-1, 2da8c8b |
-| Hold at FF | not negative | +5.9 ps | signoff-1, 2da8c8b |
-| Setup slack kept for the kit update | at least 30 ps at SS | +68.3 ps | signoff-1, 2da8c8b |
-| Throughput | at least 491.52 Msps | 491.52 Msps | bench workload, signoff-1 |
-| Latency, input register to output register | at most 14 cycles | 13 cycles | bench workload, signoff-1 |
-| One probe's update | at most 60,000 cycles | 53,164 cycles | bench workload, signoff-1 |
-| Cells | about 50,000 as placed | 50,832 placed, 55,478 after the clock tree and ECO | place-1, signoff-1 |
-| SLVT share of cells | at most 35% | 4.8% | route-1, 2da8c8b |
-| Starting utilization | 56% | 56.0% (59.7% final) | place-1, signoff-1 |
-| Outline | rectangle, 1.3:1 | core 160.650 x 123.660 um | place-1, a2c035e |
-| Pin edges | in west, out east, feedback south | as specified | place-1, a2c035e |
-| Signal layers | M1 to M7, M8 and M9 power | as specified | signoff-1, 2da8c8b |
-| Clock slew at TT | at most 60 ps | 37.9 ps | signoff-1, 2da8c8b |
-| Port registers near the mean clock arrival | within 30 ps | 9.6 ps | signoff-1, 2da8c8b |
-| Setup and hold uncertainty, port budgets | as specified | in the constraints, sdc check passes | signoff-1, 2da8c8b |
-| Static IR drop | at most 2% per rail | VDD 3.93%, VSS 2.19% (open) | signoff-1, 2da8c8b |
-| DRC | no class beyond a stock block's | M4.S.2, 62 markers (open) | signoff-1, 2da8c8b |
-| Mutants | 85% of 30, 70% of 20 in control | 83% and 75% (open) | signoff-1, 2da8c8b |
+| Core clock at SS, func and shift | 1.0 GHz, setup slack not negative | +68.1 ps setup, every mode and corner | signoff-2 |
+| Hold, every mode and corner | not negative | +5.2 ps (FF) | signoff-2 |
+| Setup slack kept for the kit update | at least 30 ps at SS | +68.1 ps | signoff-2 |
+| Throughput | at least 491.52 Msps | 491.52 Msps | signoff-2, bench workload |
+| Latency, input register to output register | at most 14 cycles | 13 cycles | signoff-2, bench workload |
+| One probe's update | at most 60,000 cycles | 53,164 cycles | signoff-2, bench workload |
+| Cells | about 50,000 as placed | 50,832 placed, 55,465 after the clock tree and ECO | place-1, signoff-2 |
+| SLVT share of cells | at most 35% | 4.8% | signoff-2, check-targets |
+| Starting utilization | 56% | 56.0% (59.7% final) | place-1, signoff-2 |
+| Outline | rectangle, 1.3:1 | core 160.650 x 123.660 um (1.299:1) | signoff-2, check-targets |
+| Pin edges | in west, out east, feedback south | as specified | signoff-2, check-targets |
+| Signal layers | M1 to M7, M8 and M9 power | as specified | signoff-2, check-targets |
+| Clock slew at TT | at most 60 ps | 37.9 ps | signoff-2 |
+| Port registers near the mean clock arrival | within 30 ps | 10.6 ps | signoff-2 |
+| Setup and hold uncertainty, port budgets | as specified | sdc check passes | signoff-2 |
+| Static IR drop | at most 2% per rail | VDD 1.45%, VSS 1.18% | signoff-2 |
+| DRC, LVS | no class beyond a stock block's | none | signoff-2 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | coverage passes; 90% and 80% | signoff-2 |
 
-Power is 52.7 mW on the workload (signoff-1). Power, IR drop and timing
-through the SRAMs rest on typical-only macro views and 3 mW a macro, so
-they are estimates.
+Every figure comes from commit 03d1c1c. Power is 52.7 mW on the workload.
+Power, IR drop and timing through the SRAMs rest on typical-only macro views
+and 3 mW a macro, so they are estimates. The SRAMs are drawn in the GDS as
+black boxes from their LEF, because the kit ships no layout for them.
 
 ## Use
 
