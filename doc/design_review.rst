@@ -9,10 +9,9 @@ below is part of the specification, and no requirement was eased.
 The last column says which tests and runs cover each finding, and which of
 them have been run. The nine testbench runs on the RTL, the model tests, the
 solver unit testbench and the four-state reset check have been run and pass.
-The four-state check also fails, as it must, on a copy of the RTL whose
-status queue has lost its reset. Nothing has been synthesized, placed or
-signed off yet, and no netlist has been simulated. The table is kept true as
-further runs are made.
+The layout items were run in placement run place-1 and in the whole
+sign-off runs signoff-1 and signoff-2 (see the runs' records); signoff-2
+passed. The table is kept true as further runs are made.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +45,9 @@ further runs are made.
      - Channels of about 10 um hold only the macro interface. Read
        sequencer, basis generator and lanes sit in a band north of the
        capture row, which takes about 91 um.
-     - Not yet run: placement run (density map, picture and the
-       floorplan check)
+     - Run: place-1 (picture, the floorplan check with channels, halos and
+       macro orientation, a trial global route with no overflow), signoff-2
+       (routing with no overflow and no violation)
    * - DR-3
      - 54,000 cells before scan, plus about 2,000 hold buffers, clock and
        port buffers and repair, came to 58,000 to 65,000 as placed against
@@ -56,9 +56,9 @@ further runs are made.
      - Convolver folded by two, for about 9,500 fewer cells and a latency
        of 13 of the 14 cycles. Folding the basis generator was rejected,
        because it would cost two more cycles.
-     - Run: workload (latency 13 cycles). Not yet run: first synthesis
-       and placement run (cell counts by unit, the ``NUM_LANES``
-       decision)
+     - Run: workload (latency 13 cycles), place-1 (cell counts by unit,
+       50,832 placed with one lane, so ``NUM_LANES`` is 1). After the clock
+       tree and ECO the block has 55,465 cells, about 11% over 50,000
    * - DR-4
      - The setup budget took 60 ps clock to output, which only an SLVT scan
        flop reaches at SS. An LVT flop gives about 84 ps, and the derate
@@ -69,8 +69,10 @@ further runs are made.
        30 ps of setup slack kept at SS. Keeping the banned AOI and OAI cells
        out from the start was rejected, because the kit update is taken by
        ECO after the first closure.
-     - Not yet run: placement run and sign-off run (setup at SS), ECO
-       sign-off run (WNS before and after)
+     - Run: place-1 (+54.0 ps placed), signoff-2 (+68.1 ps setup at SS
+       after routing, with scan flops, clock gates, derates and
+       uncertainty). Not yet run: the late kit update's ECO (WNS before
+       and after)
    * - DR-5
      - The clock gates of the active sets and of the pipeline stages open
        only on function, so they stay shut during reset. The flops behind
@@ -81,7 +83,9 @@ further runs are made.
      - Run: the four-state reset check (both resets for 48 cycles from
        an unknown state), reset_core, reset_fb and reset_both at the
        minimum lengths on the RTL from the simulator's initial values.
-       Not yet run: the same runs from a random start and on the netlist
+       Also run: signoff-2's gate-level simulation of every run on the
+       synthesized and final netlists from three random starts and all
+       ones, and the four-state check on the synthesized netlist
    * - DR-6
      - With zero feedback, R and r are zero and the solution is an all-zero
        set that passes every check. After the swap the probe sends zeros, so
@@ -121,8 +125,9 @@ further runs are made.
      - Moderate
      - The flow's own constraints leave ``scan_en`` and ``test_mode`` free.
        Only the sign-off modes hold them by case analysis.
-     - Not yet run: sign-off run (hold in shift at FF), scan shift
-       simulation through every chain
+     - Run: signoff-2 (hold in shift mode at FF, after the ECO stage
+       repaired the reset synchronizers' shift hold), the scan shift
+       simulation through all 16 chains of the final netlist
    * - DR-10
      - The order-3 diagonal of R is about 6 sigma^4 times the order-1
        diagonal. One common shift left the order-3 pivots 11 to 15 bits
@@ -188,8 +193,8 @@ further runs are made.
        gate is removed.
      - Run: reset_core (``rst_n`` falling 0.1, 0.4, 0.6 and 0.9 cycles
        before an edge of a saturated stream, on a beat's edge and between
-       beats, with every handshake counted against the outputs). Not yet
-       run: sign-off run (budget of ``s_axis_tready``)
+       beats, with every handshake counted against the outputs), signoff-2
+       (the output budget of ``s_axis_tready`` met at every corner)
    * - SR-5
      - ``fb_rst_n`` cleared core logic asynchronously while it ran. The
        core's copy changed at once, and the read pointer's flops could
@@ -200,5 +205,5 @@ further runs are made.
        pass a two-flop synchronizer, and only that output clears the FIFO's
        read side and ends the capture.
      - Run: reset_fb, and reset_both (``fb_rst_n`` at eight positions
-       across a feedback period, at the minimum length). Not yet run:
-       sign-off run (clock-domain crossings)
+       across a feedback period, at the minimum length), signoff-2 (the
+       crossings check on the final netlist)
