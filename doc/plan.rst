@@ -13,11 +13,10 @@ The block is closed flat as one level, ``feldspar_dpd``, at 1.0 GHz at the
 slow corner (SS, 0.63 V, 100 C). It contains no hardened partition, so timing
 across a hierarchy does not apply to it.
 
-No synthesis or layout run has been made yet. Sizes, delays, cell counts and
-cycle counts below are estimates from the plan, except the macro sizes and
-SRAM timing, which are read from the kit's LEF and Liberty views, and the
-measured update time in `Cycle budget`_. Each figure will name the run that
-measures it once that run exists.
+Where a figure below was measured, it names the run that measured it (the
+runs are recorded in the project's run records). Other sizes, delays and
+cycle counts are estimates from the plan, except the macro sizes and SRAM
+timing, which are read from the kit's LEF and Liberty views.
 
 Arithmetic
 ----------
@@ -516,24 +515,27 @@ Floorplan
 
 The core is a rectangle of 1.3:1, width to height. It is sized so that the
 standard cells of the scan netlist and the macros fill 56% of it, with each
-flop counted at the size of its scan flop. From the plan's estimate:
+flop counted at the size of its scan flop. From the first synthesis of the
+complete RTL (run place-1):
 
 ============================================  ===========
 Item                                          Area (um2)
 ============================================  ===========
-Standard cells, scan netlist (estimate)       6,500
+Standard cells, synthesized netlist           7,231.9
+Growth of 8,626 flops to scan flops           628.8
 4 x fakeram_256x64, 16.72 x 42.00 um          2,809
 fakeram7_128x64, 16.72 x 21.60 um             361
 fakeram7_64x28, 14.63 x 6.00 um               88
-Total                                         9,758
-Core at 56%                                   17,425
+Total                                         11,118.6
+Core at 56%                                   19,855
 ============================================  ===========
 
-The core is then about 150.5 x 115.8 um (``sqrt(1.3 x 17,425)`` wide). A die
-margin of 2.16 um on every side, eight rows and 45 M4 tracks, keeps the pins
-of macros placed flush with the core edge on track. These sizes are
-estimates from the plan. The first synthesis replaces them with its own, and
-the outline is fixed at RTL freeze.
+The core is then 160.650 x 123.660 um (2,975 sites by 458 rows, 19,866
+um2). A die margin of 2.16 um on every side, eight rows and 45 M4 tracks,
+keeps the pins of macros placed flush with the core edge on track, so the
+die is 164.970 x 127.980 um. This outline is fixed at RTL freeze. The plan's
+estimate had been 6,500 um2 of standard cells and a core of about 150.5 x
+115.8 um.
 
 Macros
 ~~~~~~
@@ -561,7 +563,7 @@ holds only the interface of the two macros that face it, namely 128 read
 register flops and the hold buffers of 148 inputs, about 740 at five an
 input. At the kit's SDFHx1 and BUFx2 sizes that is about 100 um2, a quarter
 of the channel. Along the south edge the west part then
-has 150.5 - 90.9 - 2 - 14.63 - 10 - 16.72 - 2 = 14.3 um left for the FIFO and
+has 160.65 - 90.9 - 2 - 14.63 - 10 - 16.72 - 2 = 24.4 um left for the FIFO and
 the 35 ``fb_`` pins.
 
 The read sequencer, the feedback basis generator and the lanes sit in a band
