@@ -18,8 +18,9 @@ from an eighth of a capture macro's area. The first M8 pair of the mesh
 lay north of it, so its current ran down one M7 strap and along two M6
 straps. The mesh pitch is now 10.8 um instead of 21.6 um, the first M8
 pair is centered on the coefficient memory, and that macro gets M6 and M7
-straps at a finer pitch. The block then has 15 supply pin shapes on M9 for
-each rail instead of 8.
+straps at a finer pitch (M6 at 2.16 um, M7 at 4.32 um). The block then has
+15 supply pin shapes on M9 for each rail instead of 8. The M5 straps over
+the macros were already sufficient (56 vias a rail into ``coef``).
 
 ====  ===========  ===========
 Rail  signoff-1    signoff-2
@@ -36,7 +37,8 @@ M4 spacing
 ----------
 
 The 62 markers of rule M4.S.2 in run signoff-1 were line ends 24 nm apart
-at the edge pins of the capture memories. The kit ships no GDS for the
+at the edge pins of the capture memories, mirrored and unmirrored alike
+(``cap_y1`` carried 14 of them). The kit ships no GDS for the
 SRAMs, so the GDS draws each as a black box from its LEF, and the LEF ends
 each M4 supply rail 24 nm from the signal pin on the same track, where the
 deck wants 40 nm. The black-box drawing now pulls each supply rail end back
@@ -45,8 +47,13 @@ rails keep their overlap with the M5 straps, and LVS passes. This is a
 change to the stand-in drawing of a macro whose layout the kit does not
 ship, not to the design, and the spacing inside a real macro's layout is
 not checked here. The DRC deck ran on 45 of the die's 221 windows in the
-whole run, and on two further draws (seeds 1 and 2) in the subset runs,
-with no marker beyond the stock blocks' classes.
+whole run, and on five further draws (seeds 1 to 5) in subset runs, with no
+marker beyond the stock blocks' classes. No draw reached the windows of
+``coef``. The kit's deck was also run flat on clips of the final GDS around
+``coef`` and ``sums`` and around both capture channels, with only the stock
+blocks' classes of markers; on the channel clip the former drawing gave 140
+M4.S.2 markers, so the clip runs do see the fault. These clip runs are the
+project's own and stand in for the windows that sign-off did not draw.
 
 Sign-off report
 ---------------
