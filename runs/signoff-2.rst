@@ -93,3 +93,8 @@ is an estimate. The hold margin at FF is 5.2 ps.
 
 .. image:: img/route-2.png
    :width: 400
+
+``make signoff`` at commit 4b0f782 later ran on the same layout: the whole
+sign-off gave SIGNOFF PASS with 29 checks, the record check against
+``runs/signoff.csv`` included, and the scan shift, four-state, equivalence,
+clock and target checks passed (8 passed, 0 failed).

@@ -14,7 +14,9 @@ The original closure is signed off: the whole sign-off run signoff-2 at
 commit 03d1c1c gave SIGNOFF PASS, and the project's own checks (clocks,
 targets, scan shift through every chain, four-state reset checks, and
 equivalence of the final netlist to the RTL) passed on the same layout.
-They were run one by one, not yet as a single `make signoff`. The RTL is
+`make signoff` at commit 4b0f782, on the same layout, then ran the whole
+sign-off again (SIGNOFF PASS, 29 checks, the record check included) and
+every own check, with 8 passed and 0 failed. The RTL is
 frozen at commit 071752b with a die of 164.970 x 127.980 um
 (`runs/rtl-freeze.rst`). The late kit update has not been taken yet.
 
