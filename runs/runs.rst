@@ -1,15 +1,7 @@
 Runs
 =========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================
-
-=========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================
-Each row is one run of the flow that decided something. Slack is at the slow
-corner (SS) in functional mode unless marked FF, in ps. Runs before routing
-use estimated wires and ideal clocks. Area is the standard cells' area,
-before fill and without taps once routed. The record of each run is in this
-folder, and ``signoff.csv`` holds the figures of the last recorded sign-off
-run, written by the sign-off tool.
-
 Run        Commit   Stage      Setup WNS  TNS  Hold     Overflow   Router DRC  Cells   Area um2  Record
+=========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================
 place-0    a2c035e  placement  -53        -    -        -          -           -       -         place-1 (full adder allowed)
 place-1    a2c035e  placement  +54.0      0    +5.7     0 (trial)  -           50,832  11,422    place-1
 route-1    2da8c8b  GDS        +37.2      0    +5.4 FF  0          0           55,478  8,517     signoff-1 (flow figures)
