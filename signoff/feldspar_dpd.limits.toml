@@ -111,3 +111,8 @@ max = 14
 [[goal]]
 figure = "bench_update_cycles"
 max = 60000
+
+# Outline fixed at RTL freeze: a 1.3:1 die around the 56% core of 160.65 x 123.66 um
+[[goal]]
+figure = "die_area_um2"
+max = 21300
