@@ -6,12 +6,12 @@ read_verilog $build/synth/$design.v
 link_design $design
 
 # Lay out the core with the fixed outline
-set core_lx $core_margin
-set core_ly $core_margin
-set core_ux [expr {$core_margin + $core_width}]
-set core_uy [expr {$core_margin + $core_height}]
-set die_width [expr {$core_ux + $core_margin}]
-set die_height [expr {$core_uy + $core_margin}]
+set core_lx $core_margin_x
+set core_ly $core_margin_y
+set core_ux [expr {$core_margin_x + $core_width}]
+set core_uy [expr {$core_margin_y + $core_height}]
+set die_width [expr {$core_ux + $core_margin_x}]
+set die_height [expr {$core_uy + $core_margin_y}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]

@@ -9,11 +9,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 1.08
+# Place the vertical straps from the die edge, so that they keep their tracks
+# whatever the west margin
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset [expr {$m5_start - $core_margin_x}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 1.08
 
 # Leave most M7 tracks to signals
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.544 -pitch $m7_pitch -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.544 -pitch $m7_pitch -offset [expr {$m7_start - $core_margin_x}]
 
 # Center the first M8 pair on coef
 # coef draws as much power as a capture macro on an eighth of the area, in
@@ -23,9 +25,9 @@ set coef [find_macro fakeram7_64x28 coef]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set coef_box [$coef getBBox]
 set coef_middle [expr {double([$coef_box yMin] + [$coef_box yMax]) / 2 / $dbu}]
-set m8_offset [expr {round(($coef_middle - $core_margin - ($mesh_width + $mesh_spacing) / 2) * 100) / 100.0}]
+set m8_offset [expr {round(($coef_middle - $core_margin_y - ($mesh_width + $mesh_spacing) / 2) * 100) / 100.0}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$m9_start - $core_margin_x}]
 
 # Connect the layers
 # The default via arrays between M6 and M7 and between M8 and M9 break the
@@ -45,15 +47,15 @@ set halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 set coef_master [[$coef getMaster] getName]
 define_pdn_grid -name macros -macro -cells [lsearch -all -inline -exact -not $srams $coef_master] \
   -voltage_domains CORE -halo $halo
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 1.08
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $macro_m5_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 # Give coef its own M6 and M7 straps up to the M8 pair
 define_pdn_grid -name coef -macro -instances [$coef getName] -voltage_domains CORE -halo $halo
-add_pdn_stripe -grid coef -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 1.08
+add_pdn_stripe -grid coef -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $macro_m5_offset
 add_pdn_stripe -grid coef -layer M6 -width $m6_width -spacing 0.096 -pitch $coef_m6_pitch -offset 0.54
-add_pdn_stripe -grid coef -layer M7 -width $m7_width -spacing 0.544 -pitch $coef_m7_pitch -offset 1.08
+add_pdn_stripe -grid coef -layer M7 -width $m7_width -spacing 0.544 -pitch $coef_m7_pitch -offset $coef_m7_offset
 add_pdn_connect -grid coef -layers {M4 M5}
 add_pdn_connect -grid coef -layers {M5 M6}
 add_pdn_connect -grid coef -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch

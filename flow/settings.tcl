@@ -2,6 +2,10 @@
 
 set design feldspar_dpd
 set platform $::env(FLOW_HOME)/platforms/asap7
+# A copy of the kit in the platform's own layout, such as the kit update's
+if {[info exists ::env(FLOW_PLATFORM)]} {
+  set platform $::env(FLOW_PLATFORM)
+}
 set thread_count 4
 
 # Floorplan
@@ -14,9 +18,11 @@ set core_utilization 0.56
 set core_aspect 1.3
 set core_width 160.650
 set core_height 123.660
-# Die margin of eight rows and 45 M4 tracks, so that macros flush with the
-# core edge keep their pins on track
-set core_margin 2.16
+# Die margins: 53 sites west and east make the die 1.3:1 (166.374 x
+# 127.980 um). Eight rows, 45 M4 tracks, south and north keep the pins of
+# macros flush with the core edge on track.
+set core_margin_x 2.862
+set core_margin_y 2.16
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
@@ -44,6 +50,10 @@ set clock_layers M4-M7
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 2.16
+# First core straps of the vertical layers, from the die's west edge
+set m5_start 3.24
+set m7_start 7.56
+set m9_start 7.56
 set m6_width 0.288
 set m6_pitch 4.32
 set m7_width 0.544
@@ -51,6 +61,11 @@ set m7_pitch 21.6
 set mesh_width 1.6
 set mesh_spacing 1.6
 set mesh_pitch 10.8
+# Macros stand 53 sites from the west die edge. Their straps keep the tracks
+# that they take at 40 sites (45 M5 tracks), so the offsets over them lose
+# 30 nm on M5 and gain 2 nm on M7.
+set macro_m5_offset 1.05
+set coef_m7_offset 1.082
 set coef_m6_pitch 2.16
 set coef_m7_pitch 4.32
 set m6_m7_cut_pitch 0.078

@@ -145,26 +145,40 @@ if {abs($width - $core_width) < 0.001 && abs($height - $core_height) < 0.001} {
   fail [format "core %.3f x %.3f um, settings give %.3f x %.3f" $width $height $core_width $core_height]
 }
 
-# Hold the core to 1.3:1 on the site grid: whole sites wide, whole rows
-# high, and the height the row count nearest to the width over 1.3
+# Hold the die, the footprint that integration places, to 1.3:1 on the
+# site grid: whole sites wide, and the site count nearest to 1.3 times the
+# height
 set outline_failures $failures
 set site_dbu [expr {round($site_width * $dbu)}]
 set row_dbu [expr {round($row_height * $dbu)}]
+set die_width_dbu [expr {[$die xMax] - [$die xMin]}]
+set die_height_dbu [expr {[$die yMax] - [$die yMin]}]
+set die_ratio [expr {double($die_width_dbu) / $die_height_dbu}]
+set wanted_sites [expr {round($die_height_dbu * $target_aspect / $site_dbu)}]
+if {$die_width_dbu % $site_dbu} {
+  fail [format "die %.3f x %.3f um is not a whole number of %.3f um sites wide" \
+    [um $die_width_dbu] [um $die_height_dbu] $site_width]
+} elseif {$die_width_dbu / $site_dbu != $wanted_sites} {
+  fail [format "die %.3f x %.3f um is %.4f:1, %d sites wide where %d give %.1f:1" \
+    [um $die_width_dbu] [um $die_height_dbu] $die_ratio [expr {$die_width_dbu / $site_dbu}] $wanted_sites $target_aspect]
+} else {
+  pass [format "die %.3f x %.3f um, %.4f:1, %d sites wide, the count nearest to %.1f:1" \
+    [um $die_width_dbu] [um $die_height_dbu] $die_ratio $wanted_sites $target_aspect]
+}
+target "outline, die" [format "%.1f:1" $target_aspect] [format "%.4f:1, %.3f x %.3f um" $die_ratio \
+  [um $die_width_dbu] [um $die_height_dbu]] $outline_failures
+
+# Report the core, whole sites wide and whole rows high inside the die
+set core_failures $failures
 set width_dbu [expr {[$core xMax] - [$core xMin]}]
 set height_dbu [expr {[$core yMax] - [$core yMin]}]
 set ratio [expr {$width / $height}]
 if {$width_dbu % $site_dbu || $height_dbu % $row_dbu} {
   fail [format "core %.3f x %.3f um is off the grid of %.3f um sites and %.3f um rows" $width $height $site_width $row_height]
-} elseif {abs($height - $width / $target_aspect) > $row_height / 2} {
-  fail [format "core %.3f:1, %d rows where %.3f um wide wants %d" $ratio [expr {$height_dbu / $row_dbu}] $width \
-    [expr {round($width / $target_aspect / $row_height)}]]
 } else {
-  pass [format "core %.4f:1, %d sites by %d rows, the row count nearest to %.1f:1" $ratio \
-    [expr {$width_dbu / $site_dbu}] [expr {$height_dbu / $row_dbu}] $target_aspect]
+  pass [format "core %.4f:1, %d sites by %d rows" $ratio [expr {$width_dbu / $site_dbu}] [expr {$height_dbu / $row_dbu}]]
 }
-puts [format "      die %.3f x %.3f um, %.4f:1" [um [expr {[$die xMax] - [$die xMin]}]] \
-  [um [expr {[$die yMax] - [$die yMin]}]] [expr {double([$die xMax] - [$die xMin]) / ([$die yMax] - [$die yMin])}]]
-target "outline, core" [format "%.1f:1" $target_aspect] [format "%.4f:1" $ratio] $outline_failures
+target "outline, core" "report" [format "%.4f:1, %.3f x %.3f um" $ratio $width $height] $core_failures
 
 # Check the starting utilization on the floorplan's DEF, which holds the
 # scan netlist, taps and macros before any cell is added

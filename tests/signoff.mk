@@ -90,6 +90,15 @@ check-targets-fault: build/final/$(DESIGN).def build/floorplan/$(DESIGN).odb scr
 	  && grep -qE '^[0-9]+ passed, 2 failed$$' $(CHECKS)/fault/targets.log \
 	  || { echo "check-targets-fault: FAIL, the check failed for another reason"; exit 1; }
 	@echo "check-targets-fault: PASS, the check caught the signal wire on M8"
+	sed -E 's/^DIEAREA \( 0 0 \) \( [0-9]+ ([0-9]+) \) ;$$/DIEAREA ( 0 0 ) ( 164970 \1 ) ;/' build/final/$(DESIGN).def > $(CHECKS)/fault/final_narrow.def
+	@grep -qx 'DIEAREA ( 0 0 ) ( 164970 127980 ) ;' $(CHECKS)/fault/final_narrow.def || { echo "check-targets-fault: FAIL, the die was not narrowed"; exit 1; }
+	@if CHECK_STAGE=final CHECK_PLACED_DEF=$(CHECKS)/fault/final_narrow.def CHECK_TARGETS_REPORT=$(CHECKS)/fault/narrow.rpt \
+	    timeout 900 openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/fault/narrow.log 2>&1; then \
+	  grep -E '^(ok:|FAIL|[0-9]+ passed)' $(CHECKS)/fault/narrow.log; echo "check-targets-fault: FAIL, the check passed a 1.289:1 die"; exit 1; fi
+	@grep -E '^FAIL: die' $(CHECKS)/fault/narrow.log
+	@grep -qx 'FAIL: die 164.970 x 127.980 um is 1.2890:1, 3055 sites wide where 3081 give 1.3:1' $(CHECKS)/fault/narrow.log \
+	  || { echo "check-targets-fault: FAIL, the check did not fail on the die's ratio"; exit 1; }
+	@echo "check-targets-fault: PASS, the check caught the 164.970 x 127.980 um die"
 
 # The sign-off command on the final layout. Only SIGNOFF PASS passes, since
 # the design is signed off by that verdict alone.
