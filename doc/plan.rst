@@ -531,9 +531,17 @@ Core at 56%                                   19,855
 ============================================  ===========
 
 The core is then 160.650 x 123.660 um (2,975 sites by 458 rows, 19,866
-um2). A die margin of 2.16 um on every side, eight rows and 45 M4 tracks,
-keeps the pins of macros placed flush with the core edge on track, so the
-die is 164.970 x 127.980 um. This outline is fixed at RTL freeze. The plan's
+um2). The die is the footprint that integration places, so the die is
+held to 1.3:1, and the core only follows. South and north margins of 2.16
+um, eight rows and 45 M4 tracks, keep the pins of macros placed flush with
+the core edge on track. West and east margins of 53 sites (2.862 um) make
+the die 166.374 x 127.980 um (21,292 um2), 3,081 sites wide, which is
+exactly 1.3 times its height. The first outline had margins of 2.16 um on
+every side, a die of 164.970 x 127.980 um (1.289:1), and was widened after
+a review of the signed-off layout found that only its core was 1.3:1. The
+core straps keep their die positions and the macro straps their tracks.
+This outline is fixed at RTL freeze, and the specification's goal holds
+the die to at most 21,300 um2. The plan's
 estimate had been 6,500 um2 of standard cells and a core of about 150.5 x
 115.8 um.
 
