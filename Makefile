@@ -189,8 +189,12 @@ tool-versions:
 
 clean-flow:
 	rm -rf build/synth build/floorplan build/pdn build/scan build/place build/image build/early build/check_fault \
-	  build/cts build/route build/eco build/final build/gds build/layout_image build/views
+	  build/cts build/route build/eco build/final build/gds build/layout_image build/views \
+	  build/kit_update build/kit_work
 
 # Equivalence, scan shift and four-state netlist checks
 include tests/checks.mk
 include tests/signoff.mk
+
+# Late kit update
+include eco/kit.mk
