@@ -36,7 +36,6 @@ eco_inputs := flow/eco.tcl $(FLOW_SETUP) build/route/$(DESIGN).odb
 final_inputs := flow/finish.tcl $(FLOW_SETUP) build/eco/$(DESIGN).odb
 gds_inputs := flow/gds.py build/final/$(DESIGN).def
 layout_image_inputs := flow/image.tcl build/final/$(DESIGN).def
-views_inputs := flow/views.tcl $(FLOW_SETUP) build/final/$(DESIGN).odb
 
 define stage_hash
 build/$(1)/inputs.sha256: $$($(1)_inputs) FORCE
@@ -44,7 +43,7 @@ build/$(1)/inputs.sha256: $$($(1)_inputs) FORCE
 	@sha256sum $$($(1)_inputs) > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
-$(foreach stage,synth floorplan pdn scan place image cts route eco final gds layout_image views,$(eval $(call stage_hash,$(stage))))
+$(foreach stage,synth floorplan pdn scan place image cts route eco final gds layout_image,$(eval $(call stage_hash,$(stage))))
 
 FORCE:
 
@@ -123,19 +122,8 @@ build/layout_image/$(DESIGN).png: build/layout_image/inputs.sha256
 	$(call run_stage,layout_image,env IMAGE_DEF=build/final/$(DESIGN).def IMAGE_PNG=build/layout_image/full.png timeout 300 openroad -no_init -exit flow/image.tcl)
 	convert build/layout_image/full.png -colors 8 $@
 
-# Abstract, timing models, netlist, parasitics, constraints and pin order.
-# Each corner and mode is written in a session of its own.
-VIEW_RUNS := SS:func TT:func FF:func SS:shift
-views: build/views/done
-build/views/done: build/views/inputs.sha256
-	@for run in $(VIEW_RUNS); do \
-	  corner=$${run%%:*}; mode=$${run##*:}; \
-	  echo "== views $$corner $$mode"; \
-	  if ! VIEW_CORNER=$$corner VIEW_MODE=$$mode timeout $(STAGE_TIMEOUT) $(LAYOUT) flow/views.tcl > build/views/views_$${corner}_$${mode}.log 2>&1; then \
-	    tail -30 build/views/views_$${corner}_$${mode}.log; echo "views: FAIL, see build/views/views_$${corner}_$${mode}.log"; exit 1; \
-	  fi; \
-	done
-	@touch $@
+# Hand-off views of both closures
+include flow/views.mk
 
 # Cells by unit and the SLVT share, after synthesis and after placement
 cells: build/synth/$(DESIGN).v build/place/$(DESIGN).odb
@@ -190,7 +178,7 @@ tool-versions:
 clean-flow:
 	rm -rf build/synth build/floorplan build/pdn build/scan build/place build/image build/early build/check_fault \
 	  build/cts build/route build/eco build/final build/gds build/layout_image build/views \
-	  build/kit_update build/kit_work
+	  build/kit_update build/kit_work build/handoff
 
 # Equivalence, scan shift and four-state netlist checks
 include tests/checks.mk
