@@ -186,3 +186,5 @@ include tests/signoff.mk
 
 # Late kit update
 include eco/kit.mk
+include eco/eco.mk
+include eco/checks.mk

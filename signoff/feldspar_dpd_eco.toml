@@ -1,0 +1,206 @@
+# Feldspar-DPD kit update ECO sign-off configuration
+
+include = "signoff/feldspar_dpd.limits.toml"
+name = "feldspar_dpd_eco"
+design = "design.json"
+patience = 3
+
+[vars]
+final = "build/kit_update/final"
+kit = "build/kit_update/kit"
+
+# The function is unchanged, so the ECO is compared with the first synthesis,
+# whose banned cells are rebuilt by the ECO's recipes (make kit-update-synth)
+# because the updated kit has no view of them
+[files]
+synth = "build/kit_update/synth/feldspar_dpd.v"
+def = "$final/feldspar_dpd.def"
+gds = "$final/feldspar_dpd.gds"
+
+# Views of the updated kit copy
+[platform]
+lef = [
+  "$kit/lef/asap7_tech_1x_201209.lef",
+  "$kit/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$kit/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "$kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+gds = [
+  "$kit/gds/asap7sc7p5t_28_L_220121a.gds",
+  "$kit/gds/asap7sc7p5t_28_R_220121a.gds",
+  "$kit/gds/asap7sc7p5t_28_SL_220121a.gds",
+]
+
+# Filtered Liberty and raised extraction rules at each corner
+# The SRAM views are typical only, so every corner reads the same ones.
+[[corner]]
+name = "SS"
+rcx = "$kit/rcx_patterns.rules"
+lib = [
+  "$kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+  "$kit/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+  "$kit/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
+  "$kit/lib/NLDM/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz",
+  "$kit/lib/NLDM/fakeram_256x64.lib",
+  "$kit/lib/NLDM/fakeram7_128x64.lib",
+  "$kit/lib/NLDM/fakeram7_64x28.lib",
+]
+
+[[corner]]
+name = "TT"
+rcx = "$kit/rcx_patterns.rules"
+lib = [
+  "$kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+  "$kit/lib/NLDM/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+  "$kit/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib",
+  "$kit/lib/NLDM/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz",
+  "$kit/lib/NLDM/fakeram_256x64.lib",
+  "$kit/lib/NLDM/fakeram7_128x64.lib",
+  "$kit/lib/NLDM/fakeram7_64x28.lib",
+]
+
+[[corner]]
+name = "FF"
+rcx = "$kit/rcx_patterns.rules"
+lib = [
+  "$kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+  "$kit/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+  "$kit/lib/NLDM/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib",
+  "$kit/lib/NLDM/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz",
+  "$kit/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz",
+  "$kit/lib/NLDM/fakeram_256x64.lib",
+  "$kit/lib/NLDM/fakeram7_128x64.lib",
+  "$kit/lib/NLDM/fakeram7_64x28.lib",
+]
+
+# What the ECO must leave as the first closure made it
+# The start is the first closure's final DEF without its six banned
+# instances (make eco-frozen-start), because sign-off reads it with the
+# updated kit's LEF, which no longer defines them. The tree holds only LVT
+# buffers, clock gates and flops, none of them banned, so it is kept whole.
+# M8 and M9 carry nothing but the supply mesh.
+[frozen]
+start = "build/eco_signoff/start/feldspar_dpd.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+
+# ECO size
+# The banned instances are not in the start, so their replacements count as
+# added cells. The bounds are 1% of the first closure's 55,465 placed cells
+# for added and removed cells, 2% for resized ones, and 5% of those cells and
+# of its 55,656 nets for what legalization and the router move. A run that
+# rebuilds much of the layout fails here.
+[[goal]]
+figure = "cells_added"
+max = 550
+
+[[goal]]
+figure = "cells_removed"
+max = 550
+
+[[goal]]
+figure = "cells_resized"
+max = 1100
+
+[[goal]]
+figure = "cells_moved"
+max = 2750
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2750
+
+# Macros with the kit copy's LEF and the project's own behavioural models
+# Each macro's LEF is named here and not under [platform], because sign-off
+# adds the macros' LEFs to the platform's list and would read them twice.
+[[macro]]
+name = "fakeram_256x64"
+lef = "$kit/lef/fakeram_256x64.lef"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$kit/lef/fakeram7_128x64.lef"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$kit/lef/fakeram7_64x28.lef"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+# Sign-off modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan chains are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fb_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, synchronized on both edges in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "fb_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes each reset pin straight to its domain so that the tester controls reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fb_capture.u_fifo.wr_gray", "u_fb_capture.u_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fb_rst"]
+reason = "the feedback side's released reset, reported to the core as fb_live"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fb_capture.u_fifo.g_entry[*].word"]
+to = ["u_fb_capture.u_fifo.rd_data"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
