@@ -668,17 +668,347 @@ other cells are LVT.
 Late kit update
 ---------------
 
-After the first closure the kit's late update is taken by ECO. A build-time
-script copies the installed kit and changes the copy. It removes every SLVT
-sequential cell, and every AOI and OAI cell with a three-input stack in every
-Vt, from the Liberty and LEF views. It scales the layer RC and the extraction
-rules by 1.10 on M1 to M3 and by 1.06 on M4 to M7.
+After the first closure the kit's late update is taken by ECO. The RTL and
+the flow scripts stay as they are, so that ``make`` still rebuilds the first
+closure, and the ECO is a chain of layout scripts on its final database.
+Flops and clock gates are LVT from the start, so the ban on SLVT sequential
+cells was expected to find no instance, and the 30 ps of setup slack kept at
+SS is for the raised capacitance and the rebuilt cells.
 
-The ECO works on the routed database of the first closure, whose RTL and
-scripts stay as they are. It replaces or restructures each banned instance
-and repairs timing under the raised capacitance, and it keeps the outline,
-macros, pins and power grid unchanged. Flops and clock gates are LVT from
-the start, so the ban on SLVT sequential cells should find no instance. The
-30 ps of setup slack kept at SS is for the capacitance and the restructured
-cells. The ECO has its own sign-off configuration with the same limits, and
-its run record lists the changed instances and the WNS before and after.
+Kit copy
+~~~~~~~~
+
+The late kit update is taken by ECO on a copy of the installed ASAP7
+platform, which ``make kit`` writes to ``build/kit_update/kit/`` with the
+platform's own file names. The flow runs on it unchanged: you set
+``FLOW_PLATFORM=build/kit_update/kit`` for the stage. The copy is written
+again whenever the writer or a file of the installed platform changes.
+
+Every Liberty file and cell LEF of the platform is filtered, in each
+threshold voltage including the SRAM one. The cell GDS, the KLayout
+technology files, the cell models and the other platform files are copied
+unchanged, so the GDS still holds the layouts of the banned cells. The
+DFHV2X flip-flops have a LEF but no Liberty, so the rule cannot judge them
+and they are kept. No stage of the flow reads their LEF.
+
+Banned cells
+~~~~~~~~~~~~
+
+A yield finding bars two kinds of cell:
+
+- every SLVT sequential cell, which is every cell whose Liberty holds an
+  ``ff``, ``latch``, ``statetable`` or ``clock_gating_integrated_cell``
+  group or attribute (flip-flops, scan flops, latches and clock gates);
+- every AOI and OAI cell, in every threshold voltage, with three
+  transistors in series in its pull-down or its pull-up network.
+
+An AOI or OAI cell is a single-stage complex gate, so its function is the
+complement of an AND-OR expression of its inputs. The writer computes each
+cell's truth table from its Liberty function. A cell whose function falls in
+every input, and that is neither an inverter, a NAND nor a NOR, is taken as
+an AOI or OAI gate. Its pull-down network conducts where the complement is
+true, so the longest series chain of that network is the largest prime
+implicant of the complement, and that of the pull-up network is the largest
+prime implicate. A cell is banned where either depth is 3 or more. This is
+the stricter reading of a three-input stack, so both readings are met.
+AOI21 and AOI22 keep a depth of 2 in both networks and stay.
+
+The SLVT sequential library of each corner is left with no cells. It is kept
+as a library with its header and templates, so that the flow and sign-off
+read the same list of files as before. OpenSTA reads it as a library of no
+cells, and the layout stages skip it with a warning. Note that a
+``set_dont_use`` pattern that names this library then matches nothing.
+
+The table below is written by ``eco/kit_update.py`` from the installed
+Liberty. The depths are those of the pull-down and pull-up networks.
+
+=============  ==========  ====================  =========  =======
+Cell           Kind        Flavours              Pull-down  Pull-up
+=============  ==========  ====================  =========  =======
+A2O1A1Ixp33    AOI or OAI  LVT, RVT, SLVT, SRAM  3          2
+A2O1A1O1Ixp25  AOI or OAI  LVT, RVT, SLVT, SRAM  3          3
+AOI211x1       AOI or OAI  LVT, RVT, SLVT, SRAM  2          3
+AOI211xp5      AOI or OAI  LVT, RVT, SLVT, SRAM  2          3
+AOI221x1       AOI or OAI  LVT, RVT, SLVT, SRAM  2          3
+AOI221xp5      AOI or OAI  LVT, RVT, SLVT, SRAM  2          3
+AOI222xp33     AOI or OAI  LVT, RVT, SLVT, SRAM  2          3
+AOI311xp33     AOI or OAI  LVT, RVT, SLVT, SRAM  3          3
+AOI31xp33      AOI or OAI  LVT, RVT, SLVT, SRAM  3          2
+AOI31xp67      AOI or OAI  LVT, RVT, SLVT, SRAM  3          2
+AOI321xp33     AOI or OAI  LVT, RVT, SLVT, SRAM  3          3
+AOI322xp5      AOI or OAI  LVT, RVT, SLVT, SRAM  3          3
+AOI32xp33      AOI or OAI  LVT, RVT, SLVT, SRAM  3          2
+AOI331xp33     AOI or OAI  LVT, RVT, SLVT, SRAM  3          3
+AOI332xp33     AOI or OAI  LVT, RVT, SLVT, SRAM  3          3
+AOI333xp33     AOI or OAI  LVT, RVT, SLVT, SRAM  3          3
+AOI33xp33      AOI or OAI  LVT, RVT, SLVT, SRAM  3          2
+O2A1O1Ixp33    AOI or OAI  LVT, RVT, SLVT, SRAM  2          3
+O2A1O1Ixp5     AOI or OAI  LVT, RVT, SLVT, SRAM  2          3
+OAI211xp5      AOI or OAI  LVT, RVT, SLVT, SRAM  3          2
+OAI221xp5      AOI or OAI  LVT, RVT, SLVT, SRAM  3          2
+OAI222xp33     AOI or OAI  LVT, RVT, SLVT, SRAM  3          2
+OAI311xp33     AOI or OAI  LVT, RVT, SLVT, SRAM  3          3
+OAI31xp33      AOI or OAI  LVT, RVT, SLVT, SRAM  2          3
+OAI31xp67      AOI or OAI  LVT, RVT, SLVT, SRAM  2          3
+OAI321xp33     AOI or OAI  LVT, RVT, SLVT, SRAM  3          3
+OAI322xp33     AOI or OAI  LVT, RVT, SLVT, SRAM  3          3
+OAI32xp33      AOI or OAI  LVT, RVT, SLVT, SRAM  2          3
+OAI331xp33     AOI or OAI  LVT, RVT, SLVT, SRAM  3          3
+OAI332xp33     AOI or OAI  LVT, RVT, SLVT, SRAM  3          3
+OAI333xp33     AOI or OAI  LVT, RVT, SLVT, SRAM  3          3
+OAI33xp33      AOI or OAI  LVT, RVT, SLVT, SRAM  2          3
+DFFASRHQNx1    flip-flop   SLVT                  -          -
+DFFHQNH2V2Xx1  flip-flop   SLVT                  -          -
+DFFHQNH2V2Xx2  flip-flop   SLVT                  -          -
+DFFHQNH2V2Xx3  flip-flop   SLVT                  -          -
+DFFHQNV2Xx1    flip-flop   SLVT                  -          -
+DFFHQNV2Xx2    flip-flop   SLVT                  -          -
+DFFHQNV2Xx3    flip-flop   SLVT                  -          -
+DFFHQNV4Xx1    flip-flop   SLVT                  -          -
+DFFHQNV4Xx2    flip-flop   SLVT                  -          -
+DFFHQNV4Xx3    flip-flop   SLVT                  -          -
+DFFHQNx1       flip-flop   SLVT                  -          -
+DFFHQNx2       flip-flop   SLVT                  -          -
+DFFHQNx3       flip-flop   SLVT                  -          -
+DFFHQx4        flip-flop   SLVT                  -          -
+DFFLQNx1       flip-flop   SLVT                  -          -
+DFFLQNx2       flip-flop   SLVT                  -          -
+DFFLQNx3       flip-flop   SLVT                  -          -
+DFFLQx4        flip-flop   SLVT                  -          -
+DHLx1          latch       SLVT                  -          -
+DHLx2          latch       SLVT                  -          -
+DHLx3          latch       SLVT                  -          -
+DLLx1          latch       SLVT                  -          -
+DLLx2          latch       SLVT                  -          -
+DLLx3          latch       SLVT                  -          -
+ICGx1          clock gate  SLVT                  -          -
+ICGx2          clock gate  SLVT                  -          -
+ICGx2p67DC     clock gate  SLVT                  -          -
+ICGx3          clock gate  SLVT                  -          -
+ICGx4          clock gate  SLVT                  -          -
+ICGx4DC        clock gate  SLVT                  -          -
+ICGx5          clock gate  SLVT                  -          -
+ICGx5p33DC     clock gate  SLVT                  -          -
+ICGx6p67DC     clock gate  SLVT                  -          -
+ICGx8DC        clock gate  SLVT                  -          -
+SDFHx1         flip-flop   SLVT                  -          -
+SDFHx2         flip-flop   SLVT                  -          -
+SDFHx3         flip-flop   SLVT                  -          -
+SDFHx4         flip-flop   SLVT                  -          -
+SDFLx1         flip-flop   SLVT                  -          -
+SDFLx2         flip-flop   SLVT                  -          -
+SDFLx3         flip-flop   SLVT                  -          -
+SDFLx4         flip-flop   SLVT                  -          -
+=============  ==========  ====================  =========  =======
+
+Cells that are not banned
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The non-inverting AO and OA cells and the AND, OR, NAND and NOR cells are
+no AOI or OAI cells, so the rule does not ban them, even where a network of
+theirs has a depth of 3 or more. An AO or OA cell is an AOI or OAI stage
+followed by an inverter, and an AND or OR cell is a NAND or NOR stage
+followed by an inverter. The table lists these cells with the depths of
+their first stage. The inverting majority gate (MAJI) and the AOI21, AOI22,
+OAI21 and OAI22 cells keep a depth of 2 and stay.
+
+=========  ========  ====================  =========  =======
+Cell       Kind      Flavours              Pull-down  Pull-up
+=========  ========  ====================  =========  =======
+AND3x1     AND       LVT, RVT, SLVT, SRAM  3          1
+AND3x2     AND       LVT, RVT, SLVT, SRAM  3          1
+AND3x4     AND       LVT, RVT, SLVT, SRAM  3          1
+AND4x1     AND       LVT, RVT, SLVT, SRAM  4          1
+AND4x2     AND       LVT, RVT, SLVT, SRAM  4          1
+AND5x1     AND       LVT, RVT, SLVT, SRAM  5          1
+AND5x2     AND       LVT, RVT, SLVT, SRAM  5          1
+AO211x2    AO or OA  LVT, RVT, SLVT, SRAM  2          3
+AO221x1    AO or OA  LVT, RVT, SLVT, SRAM  2          3
+AO221x2    AO or OA  LVT, RVT, SLVT, SRAM  2          3
+AO222x2    AO or OA  LVT, RVT, SLVT, SRAM  2          3
+AO31x2     AO or OA  LVT, RVT, SLVT, SRAM  3          2
+AO322x2    AO or OA  LVT, RVT, SLVT, SRAM  3          3
+AO32x1     AO or OA  LVT, RVT, SLVT, SRAM  3          2
+AO32x2     AO or OA  LVT, RVT, SLVT, SRAM  3          2
+AO331x1    AO or OA  LVT, RVT, SLVT, SRAM  3          3
+AO331x2    AO or OA  LVT, RVT, SLVT, SRAM  3          3
+AO332x1    AO or OA  LVT, RVT, SLVT, SRAM  3          3
+AO332x2    AO or OA  LVT, RVT, SLVT, SRAM  3          3
+AO333x1    AO or OA  LVT, RVT, SLVT, SRAM  3          3
+AO333x2    AO or OA  LVT, RVT, SLVT, SRAM  3          3
+AO33x2     AO or OA  LVT, RVT, SLVT, SRAM  3          2
+NAND3x1    NAND      LVT, RVT, SLVT, SRAM  3          1
+NAND3x2    NAND      LVT, RVT, SLVT, SRAM  3          1
+NAND3xp33  NAND      LVT, RVT, SLVT, SRAM  3          1
+NAND4xp25  NAND      LVT, RVT, SLVT, SRAM  4          1
+NAND4xp75  NAND      LVT, RVT, SLVT, SRAM  4          1
+NAND5xp2   NAND      LVT, RVT, SLVT, SRAM  5          1
+NOR3x1     NOR       LVT, RVT, SLVT, SRAM  1          3
+NOR3x2     NOR       LVT, RVT, SLVT, SRAM  1          3
+NOR3xp33   NOR       LVT, RVT, SLVT, SRAM  1          3
+NOR4xp25   NOR       LVT, RVT, SLVT, SRAM  1          4
+NOR4xp75   NOR       LVT, RVT, SLVT, SRAM  1          4
+NOR5xp2    NOR       LVT, RVT, SLVT, SRAM  1          5
+OA211x2    AO or OA  LVT, RVT, SLVT, SRAM  3          2
+OA221x2    AO or OA  LVT, RVT, SLVT, SRAM  3          2
+OA222x2    AO or OA  LVT, RVT, SLVT, SRAM  3          2
+OA31x2     AO or OA  LVT, RVT, SLVT, SRAM  2          3
+OA331x1    AO or OA  LVT, RVT, SLVT, SRAM  3          3
+OA331x2    AO or OA  LVT, RVT, SLVT, SRAM  3          3
+OA332x1    AO or OA  LVT, RVT, SLVT, SRAM  3          3
+OA332x2    AO or OA  LVT, RVT, SLVT, SRAM  3          3
+OA333x1    AO or OA  LVT, RVT, SLVT, SRAM  3          3
+OA333x2    AO or OA  LVT, RVT, SLVT, SRAM  3          3
+OA33x2     AO or OA  LVT, RVT, SLVT, SRAM  2          3
+OR3x1      OR        LVT, RVT, SLVT, SRAM  1          3
+OR3x2      OR        LVT, RVT, SLVT, SRAM  1          3
+OR3x4      OR        LVT, RVT, SLVT, SRAM  1          3
+OR4x1      OR        LVT, RVT, SLVT, SRAM  1          4
+OR4x2      OR        LVT, RVT, SLVT, SRAM  1          4
+OR5x1      OR        LVT, RVT, SLVT, SRAM  1          5
+OR5x2      OR        LVT, RVT, SLVT, SRAM  1          5
+=========  ========  ====================  =========  =======
+
+Raised wire capacitance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Wire capacitance is raised on M1 to M3 by 10% and on M4 to M7 by 6%.
+Resistance is unchanged, and M8 and M9 are unchanged.
+
+====================  ==================
+Layer                 Capacitance factor
+====================  ==================
+M1                    1.10
+M2                    1.10
+M3                    1.10
+M4                    1.06
+M5                    1.06
+M6                    1.06
+M7                    1.06
+Signal wire estimate  1.0732
+Clock wire estimate   1.06
+====================  ==================
+
+The signal wire estimate of ``setRC.tcl`` is an average over the layers, so it
+takes the factor of the signal layers (M2 to M7) weighted by their
+capacitance. The clock tree is routed on M4 to M7.
+
+In the extraction rules every coupling and fringe value of a wire on each
+layer is scaled in every table (OVER, UNDER, DIAGUNDER and OVER with UNDER).
+The resistance tables are copied as they are.
+
+``make check-kit-rc`` extracts the final layout with the installed and the
+raised rules and fits the rise of each net's wire capacitance to the
+fractions of its wire length on M1 to M3 and on M4 to M7, by least squares
+over the nets of 0.1 fF or more. Each fitted rise must lie within 0.3 points
+of its factor, the rise of the total wire capacitance must lie between the
+two, and the total wire resistance must not change. The tolerance covers the
+capacitance that a net takes from wires of other nets on the next layer,
+which is scaled by that layer's factor. ``make check-kit-rc-fault`` runs the
+same check on an unscaled copy of the rules and must see both rises fail.
+
+ECO steps
+~~~~~~~~~
+
+``make kit-update`` runs the steps below, each into its own folder under
+``build/kit_update``. A step runs again only when the content of one of its
+inputs changes, the kit copy included. Timing sessions read one corner each,
+since a session with several corners can give the fast corner slow delays.
+
+====  ==========  ==============================================================
+Step  Folder      Work
+====  ==========  ==============================================================
+1     before      Time the start database on extracted wires with the raised
+                  rules, at SS, TT and FF in ``func`` and ``shift``
+2     swap        Take out the fill, note every cell and signal pin of the
+                  start, and swap each banned sequential cell to its LVT twin
+3     replace     Rebuild each banned AOI or OAI cell from allowed cells at its
+                  place
+4     repair      Repair slew, load, setup and hold at SS and FF with the clock
+                  trees held, then pad hold into the reset synchronizers under
+                  the scan shift constraints
+5     final       Legalize with every unchanged cell locked, route the changed
+                  nets, repair antennas, fill, check the router's report,
+                  wiring, supplies and macros, and write the GDS
+6     after       Time the result as in step 1
+7     record      Count the changed instances by kind and write the timing
+                  before and after
+====  ==========  ==============================================================
+
+A banned AOI or OAI cell is replaced by an AND-OR stage with two
+transistors in series, followed by a NOR2 that takes the last OR input. Both
+new cells keep the banned cell's threshold voltage and stand at its place
+until legalization. Before each replacement the script evaluates the new
+cells' Liberty functions over every input value against the banned cell's
+logic, and stops on any difference (``make kit-update-fault`` gives it a
+NOR2 that reads B twice and requires it to stop).
+
+==========  ==========================  =====================================
+Banned      Logic                       Replacement
+==========  ==========================  =====================================
+AOI211      ``!((A1*A2)+B+C)``          AO21 of A1, A2 and B, then NOR2 with C
+AOI221      ``!((A1*A2)+(B1*B2)+C)``    AO22 of A1, A2, B1 and B2, then NOR2
+                                        with C
+==========  ==========================  =====================================
+
+The repair runs with every clock net, every cell that drives one, every
+register and every macro set dont_touch, so that the clock trees keep their
+cells, places and sinks. It keeps 10 ps of setup margin at SS and 5 ps of
+hold margin at FF, and pads only ends that miss the margin. Legalization
+locks every cell that the start holds with the same master, place and
+orientation, so only new and resized cells move. The wires of each net whose
+pins changed or moved are removed and routed again, and a clock net among
+them stops the step.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO's sign-off configuration includes the specification's limits
+unchanged and reads the result with the kit copy's LEF, Liberty and
+extraction rules, so every target of the specification is judged under the
+raised capacitance at SS, TT and FF. Its equivalence check compares the
+result with the first synthesis whose banned instances are rebuilt by the
+same recipes (``make kit-update-synth``), because the kit copy has no view of
+the banned cells.
+
+=====================================  =============================================
+Target                                 Check
+=====================================  =============================================
+No banned instance                     ``check-eco`` counts the final DEF's
+                                       instances of every banned cell, and
+                                       sign-off reads the layout with views
+                                       that no longer define them
+Outline, ports, pins and pin order     [frozen] ``outline``, ``ports``,
+unchanged                              ``pins`` and ``pin_order``, and
+                                       ``check-eco`` for each port's net and
+                                       each pin's shapes
+Macros at their start places           ``check-eco``: each macro's master,
+                                       status, location and orientation
+Power grid unchanged                   [frozen] layers V7, M8, V8 and M9, and
+                                       ``check-eco`` for every supply wire and
+                                       via on every layer
+Clock trees unchanged                  [frozen] ``clock_tree``
+ECO stays small                        Goals on the [frozen] figures: at most
+                                       550 cells added and 550 removed (1% of
+                                       55,465 placed cells), 1,100 resized,
+                                       2,750 moved and 2,750 nets routed again
+Every target met, raised capacitance   Every other sign-off check
+=====================================  =============================================
+
+``check-eco-fault`` runs ``check-eco`` on three damaged copies of the
+result (one banned instance of the start put back, one macro moved by ten
+sites, one M7 strap removed) and requires each to fail on its own target
+alone. The clock trees hold only LVT buffers, clock gates and flops, so the
+[frozen] clock tree has no exception.
+
+Sign-off reads the [frozen] start with the same LEF files as the result, and
+the kit copy's LEF no longer defines the banned cells, so the first
+closure's final DEF cannot be read as it is. ``make eco-frozen-start``
+writes a copy without its six banned instances and their pins on nets, and
+[frozen] starts from that copy. None of them lies in the clock trees, the
+pins or the supply layers that [frozen] compares. Their replacements count
+as added cells, and the removed instances are not counted. ``check-eco``
+reads the original DEF. [frozen] keeps neither ``logic`` nor ``placement``,
+because the replacement changes gates and legalization moves neighbours, so
+function rests on sign-off's equivalence and RTL checks, and moves on the
+goal.
