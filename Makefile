@@ -180,11 +180,12 @@ clean-flow:
 	  build/cts build/route build/eco build/final build/gds build/layout_image build/views \
 	  build/kit_update build/kit_work build/handoff
 
-# Equivalence, scan shift and four-state netlist checks
-include tests/checks.mk
-include tests/signoff.mk
-
 # Late kit update
 include eco/kit.mk
 include eco/eco.mk
 include eco/checks.mk
+
+# Equivalence, scan shift and four-state netlist checks
+include tests/checks.mk
+include tests/signoff.mk
+

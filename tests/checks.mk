@@ -21,8 +21,8 @@ SCAN_STAGE ?= place
 $(CHECKS)/netlist/%.v: build/%/$(DESIGN).odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	@echo "== netlist of $*"
-	NETLIST_DB=$< NETLIST_OUT=$@ timeout 600 $(LAYOUT) scripts/write_netlist.tcl > $(@D)/$*.log 2>&1 \
-	  || { tail -20 $(@D)/$*.log; echo "netlist: FAIL, see $(@D)/$*.log"; exit 1; }
+	NETLIST_DB=$< NETLIST_OUT=$@ timeout 600 $(LAYOUT) scripts/write_netlist.tcl > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; echo "netlist: FAIL, see $(basename $@).log"; exit 1; }
 
 # Cell models of a netlist, from the kit Liberty
 $(CHECKS)/models/synth.v: build/synth/$(DESIGN).v scripts/liberty_models.py
@@ -114,3 +114,27 @@ $(CHECKS)/scan/stage: FORCE
 	@echo $(SCAN_STAGE) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 $(CHECKS)/scan/chains.txt: $(CHECKS)/scan/stage
+
+.PHONY: xprop-final xprop-kit-update equiv-kit-update
+
+# Four-state reset check on the final netlist of each closure, whose scan
+# chains end on scan_out
+$(CHECKS)/xprop_final/files.f: $(CHECKS)/models/final.v $(CHECKS)/netlist/final.v
+	@mkdir -p $(@D)
+	printf '%s\n' $< $(MACRO_MODELS) $(CHECKS)/netlist/final.v tests/xprop/xprop_tb.sv +stitched_scan > $@
+
+xprop-final: $(CHECKS)/xprop_final/files.f
+	tools/fourstate.sh $< xprop_tb
+
+$(CHECKS)/xprop_kit_update/files.f: $(CHECKS)/models/kit_update/final.v $(CHECKS)/netlist/kit_update/final.v
+	@mkdir -p $(@D)
+	printf '%s\n' $< $(MACRO_MODELS) $(CHECKS)/netlist/kit_update/final.v tests/xprop/xprop_tb.sv +stitched_scan > $@
+
+xprop-kit-update: $(CHECKS)/xprop_kit_update/files.f
+	tools/fourstate.sh $< xprop_tb
+
+# Equivalence of the kit update's final netlist to the RTL
+# The proof reads the installed kit's cell views. The kit copy only leaves
+# cells out, so every cell of the result has the same function in both.
+equiv-kit-update: $(CHECKS)/netlist/kit_update/final.v
+	tools/equiv.sh $< $(CHECKS)/equiv/kit_update

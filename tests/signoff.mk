@@ -3,7 +3,8 @@
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 CLOCK_CORNERS := SS TT FF
 
-.PHONY: signoff signoff-command check-clocks check-clocks-fault check-targets check-targets-fault
+.PHONY: signoff signoff-command check-clocks check-clocks-fault check-targets check-targets-fault \
+  signoff-command-kit-update check-clocks-kit-update check-targets-kit-update
 
 # Add up the "N passed, M failed" lines of some logs, failing a log that has none
 define add_tallies
@@ -15,27 +16,38 @@ for log in $(1); do \
 done
 endef
 
-# Clock trees of the final layout, one session a corner with both modes
+# Clock trees of a final layout, one session a corner with both modes:
+# ENVIRONMENT SPEF_DIR OUT_DIR
+define check_clocks
+@mkdir -p $(3)
+@rm -f $(3)/*.rpt $(3)/*.log $(3).rpt
+@for corner in $(CLOCK_CORNERS); do \
+  echo "== clocks at $$corner"; \
+  start=$$(date +%s); \
+  env $(1) CHECK_CORNER=$$corner CHECK_SPEF=$(2)/$(DESIGN)_$$corner.spef CHECK_REPORT=$(3)/$$corner.rpt \
+    timeout 900 $(LAYOUT) scripts/check_clocks.tcl > $(3)/$$corner.log 2>&1; \
+  status=$$?; \
+  grep -E '^(check_clocks|--|ok:|FAIL|      |[0-9]+ passed)' $(3)/$$corner.log; \
+  echo "clocks at $$corner: exit $$status in $$(( $$(date +%s) - start )) s"; \
+  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(3)/$$corner.log; then \
+    tail -20 $(3)/$$corner.log; echo "FAIL: the $$corner session ended with exit $$status"; echo "0 passed, 1 failed" >> $(3)/$$corner.log; \
+  fi; \
+done; \
+{ for corner in $(CLOCK_CORNERS); do sed -n '1,/^$$/p' $(3)/$$corner.rpt 2>/dev/null | sed '/^$$/d'; done \
+    | awk 'NR == 1 || !/^clock /'; echo; \
+  for corner in $(CLOCK_CORNERS); do sed '1,/^$$/d' $(3)/$$corner.rpt 2>/dev/null; done; } > $(3).rpt; \
+echo "== $(3).rpt"; cat $(3).rpt; \
+$(call add_tallies,$(addprefix $(3)/,$(addsuffix .log,$(CLOCK_CORNERS)))); \
+echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+endef
+
 check-clocks: build/views/done scripts/check_clocks.tcl
-	@mkdir -p $(CHECKS)/clocks
-	@rm -f $(CHECKS)/clocks/*.rpt $(CHECKS)/clocks/*.log $(CHECKS)/clocks.rpt
-	@for corner in $(CLOCK_CORNERS); do \
-	  echo "== clocks at $$corner"; \
-	  start=$$(date +%s); \
-	  CHECK_CORNER=$$corner timeout 900 $(LAYOUT) scripts/check_clocks.tcl > $(CHECKS)/clocks/$$corner.log 2>&1; \
-	  status=$$?; \
-	  grep -E '^(check_clocks|--|ok:|FAIL|      |[0-9]+ passed)' $(CHECKS)/clocks/$$corner.log; \
-	  echo "clocks at $$corner: exit $$status in $$(( $$(date +%s) - start )) s"; \
-	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECKS)/clocks/$$corner.log; then \
-	    tail -20 $(CHECKS)/clocks/$$corner.log; echo "FAIL: the $$corner session ended with exit $$status"; echo "0 passed, 1 failed" >> $(CHECKS)/clocks/$$corner.log; \
-	  fi; \
-	done; \
-	{ for corner in $(CLOCK_CORNERS); do sed -n '1,/^$$/p' $(CHECKS)/clocks/$$corner.rpt 2>/dev/null | sed '/^$$/d'; done \
-	    | awk 'NR == 1 || !/^clock /'; echo; \
-	  for corner in $(CLOCK_CORNERS); do sed '1,/^$$/d' $(CHECKS)/clocks/$$corner.rpt 2>/dev/null; done; } > $(CHECKS)/clocks.rpt; \
-	echo "== $(CHECKS)/clocks.rpt"; cat $(CHECKS)/clocks.rpt; \
-	$(call add_tallies,$(addprefix $(CHECKS)/clocks/,$(addsuffix .log,$(CLOCK_CORNERS)))); \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	$(call check_clocks,FLOW_BUILD=build,build/views,$(CHECKS)/clocks)
+
+# The same on the kit update's layout, with the kit copy and the parasitics
+# of its hand-off views
+check-clocks-kit-update: $(KIT_UPDATE_VIEWS)/done scripts/check_clocks.tcl
+	$(call check_clocks,$(KIT_UPDATE_ENV),$(KIT_UPDATE_VIEWS),$(CHECKS)/kit_update/clocks)
 
 # The same check at TT on parasitics whose leaf clock net to the transmit-in
 # registers carries twelve times its capacitance must fail on that net
@@ -73,6 +85,21 @@ check-targets: build/final/$(DESIGN).def build/floorplan/$(DESIGN).odb scripts/c
 	test -s $(CHECKS)/targets.rpt && cat $(CHECKS)/targets.rpt; \
 	[ $$status -eq 0 ] || { grep -q '^[0-9]* passed, [0-9]* failed$$' $(CHECKS)/targets.log || tail -20 $(CHECKS)/targets.log; exit 1; }
 
+# The same targets on the kit update's final layout. The check reads only
+# LEF views, and the installed kit's define every cell of the result.
+check-targets-kit-update: $(KIT_UPDATE)/final/$(DESIGN).def build/floorplan/$(DESIGN).odb scripts/check_floorplan.tcl
+	@mkdir -p $(CHECKS)/kit_update
+	@rm -f $(CHECKS)/kit_update/targets.rpt
+	@echo "== targets of the kit update's final layout"; \
+	start=$$(date +%s); \
+	CHECK_STAGE=final CHECK_PLACED_DEF=$(KIT_UPDATE)/final/$(DESIGN).def CHECK_TARGETS_REPORT=$(CHECKS)/kit_update/targets.rpt \
+	  timeout 900 openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/kit_update/targets.log 2>&1; \
+	status=$$?; \
+	grep -E '^(check_floorplan|--|ok:|FAIL|      |[0-9]+ passed)' $(CHECKS)/kit_update/targets.log; \
+	echo "targets: exit $$status in $$(( $$(date +%s) - start )) s"; \
+	test -s $(CHECKS)/kit_update/targets.rpt && cat $(CHECKS)/kit_update/targets.rpt; \
+	[ $$status -eq 0 ] || { grep -q '^[0-9]* passed, [0-9]* failed$$' $(CHECKS)/kit_update/targets.log || tail -20 $(CHECKS)/kit_update/targets.log; exit 1; }
+
 # The same check on a copy of the final DEF with one signal wire moved from
 # M7 to M8 must fail on the layers
 check-targets-fault: build/final/$(DESIGN).def build/floorplan/$(DESIGN).odb scripts/check_floorplan.tcl
@@ -100,19 +127,31 @@ check-targets-fault: build/final/$(DESIGN).def build/floorplan/$(DESIGN).odb scr
 	  || { echo "check-targets-fault: FAIL, the check did not fail on the die's ratio"; exit 1; }
 	@echo "check-targets-fault: PASS, the check caught the 164.970 x 127.980 um die"
 
-# The sign-off command on the final layout. Only SIGNOFF PASS passes, since
-# the design is signed off by that verdict alone.
-signoff-command:
-	@mkdir -p build/signoff
-	@{ timeout 14400 signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT); echo $$? > build/signoff/$(DESIGN).status; } 2>&1 \
-	  | tee build/signoff/$(DESIGN).log
-	@status=$$(cat build/signoff/$(DESIGN).status); \
-	verdict=$$(grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' build/signoff/$(DESIGN).log | tail -1); \
-	if [ "$$verdict" = "SIGNOFF PASS" ] && [ "$$status" -eq 0 ]; then echo "signoff-command: PASS"; \
-	else echo "signoff-command: FAIL, $${verdict:-no verdict} with exit $$status, see $(SIGNOFF_OUT)/report.json"; exit 1; fi
+# The sign-off command on a final layout: CONFIGURATION OUT_DIR. Only
+# SIGNOFF PASS passes, since the design is signed off by that verdict alone.
+# SIGNOFF_FLAGS can add --record or --release.
+SIGNOFF_FLAGS ?=
+define signoff_command
+@mkdir -p build/signoff
+@{ timeout 14400 signoff run signoff/$(1).toml --out $(2) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(1).status; } 2>&1 \
+  | tee build/signoff/$(1).log
+@status=$$(cat build/signoff/$(1).status); \
+verdict=$$(grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' build/signoff/$(1).log | tail -1); \
+if [ "$$verdict" = "SIGNOFF PASS" ] && [ "$$status" -eq 0 ]; then echo "signoff-command $(1): PASS"; \
+else echo "signoff-command $(1): FAIL, $${verdict:-no verdict} with exit $$status, see $(2)/report.json"; exit 1; fi
+endef
 
-# The layout to GDS and views, the sign-off command, then the project's own
-# checks of the final layout, each run even after a failure. Make is called
+signoff-command:
+	$(call signoff_command,$(DESIGN),$(SIGNOFF_OUT))
+
+# The kit update's configuration reads the start of its frozen items and the
+# first synthesis with the banned cells rebuilt
+signoff-command-kit-update: eco-frozen-start kit-update-synth
+	$(call signoff_command,$(DESIGN)_eco,build/signoff/$(DESIGN)_eco)
+
+# Both closures to GDS and views, the sign-off command on each, then the
+# project's own checks of each final layout and the faults of those checks,
+# each run even after a failure. Make is called
 # through a variable of its own, because make -n runs every line that names
 # $(MAKE) and would start the whole sign-off.
 PART_MAKE = $(MAKE) --no-print-directory
@@ -123,14 +162,27 @@ signoff:
 	  if "$$@"; then passed=$$((passed + 1)); echo "signoff: $$name PASS in $$(( $$(date +%s) - start )) s"; \
 	  else failed=$$((failed + 1)); missed="$$missed $$name"; echo "signoff: $$name FAIL in $$(( $$(date +%s) - start )) s"; fi; \
 	}; \
-	part layout $(PART_MAKE) gds views; \
+	part layout $(PART_MAKE) gds views handoff-original; \
 	part command $(PART_MAKE) signoff-command; \
 	part scan-sim $(PART_MAKE) scan-sim SCAN_STAGE=final; \
 	part xprop $(PART_MAKE) xprop; \
 	part xprop-netlist $(PART_MAKE) xprop-netlist; \
+	part xprop-final $(PART_MAKE) xprop-final; \
 	part equiv-final $(PART_MAKE) equiv-final; \
 	part check-clocks $(PART_MAKE) check-clocks; \
 	part check-targets $(PART_MAKE) check-targets; \
+	part kit-update $(PART_MAKE) kit-update handoff-kit-update; \
+	part command-kit-update $(PART_MAKE) signoff-command-kit-update; \
+	part scan-sim-kit-update $(PART_MAKE) scan-sim SCAN_STAGE=kit_update/final; \
+	part xprop-kit-update $(PART_MAKE) xprop-kit-update; \
+	part equiv-kit-update $(PART_MAKE) equiv-kit-update; \
+	part check-clocks-kit-update $(PART_MAKE) check-clocks-kit-update; \
+	part check-targets-kit-update $(PART_MAKE) check-targets-kit-update; \
+	part check-eco $(PART_MAKE) check-eco; \
+	part check-handoff $(PART_MAKE) check-handoff; \
+	part check-kit-rc $(PART_MAKE) check-kit-rc; \
+	part faults $(PART_MAKE) check-targets-fault check-clocks-fault check-eco-fault check-handoff-fault \
+	  check-kit-rc-fault kit-update-fault; \
 	[ -z "$$missed" ] || echo "signoff: failed:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -59,7 +59,10 @@ module xprop_tb;
       errors++;
       $display("xprop: %s: tuser %b tlast %b at %0t", phase, m_axis_tuser, m_axis_tlast, $time);
     end
-    if ($isunknown(scan_out)) begin
+    // Skip scan_out on a layout netlist: there the chains end on it, so in
+    // functional mode it shows the last flop of each chain, which may be a
+    // data register without reset.
+    if (!$test$plusargs("stitched_scan") && $isunknown(scan_out)) begin
       errors++;
       $display("xprop: %s: scan_out %h at %0t", phase, scan_out, $time);
     end
