@@ -20,7 +20,7 @@ include tests/tests.mk
         cts route eco finish gds layout-image views
 .DELETE_ON_ERROR:
 
-all: place image cells finish gds views
+all: place image cells finish gds views kit-update handoff
 
 # Inputs of each stage. A stage runs again when the content of its inputs
 # changes, since its hash file is rewritten only then.

@@ -41,6 +41,11 @@ run_step scan make scan-sim
 run_step scan-fault make scan-sim-fault
 run_step xprop-netlist make xprop-netlist
 run_step xprop-netlist-fault make xprop-netlist-fault
+run_step kit make kit
+run_step kit-signoff-config signoff validate signoff/feldspar_dpd_eco.toml
+run_step route make finish
+run_step kit-rc make check-kit-rc
+run_step kit-rc-fault make check-kit-rc-fault
 
 if [ "${failed}" -ne 0 ]; then
   echo "ci: failed steps: ${failed_steps[*]}"

@@ -1,0 +1,191 @@
+Feldspar-DPD integration notes
+==============================
+
+Feldspar-DPD is a hard block of 166.374 x 127.980 um on ASAP7 that
+predistorts four interleaved probe streams at 1.0 GHz and learns its
+coefficients from a feedback stream at 122.88 MHz. It is handed off as two
+closures of the same RTL: the original closure, and the kit update, an ECO
+of the original that takes the late update of the cell library and wire
+capacitance. Both have the same outline, pins, pin order, macros, power
+grid and clock trees, so you can place either in the same spot. Use the kit
+update's views with the updated kit. The ports, registers and their
+behaviour are described in the Feldspar-DPD interface description, and the
+design in the Feldspar-DPD specification.
+
+Views
+-----
+
+``make handoff`` builds both closures from a clean checkout and writes their
+views, one folder per closure with the same file names:
+
+=====================  ==========================================
+Closure                Folder
+=====================  ==========================================
+Original               ``build/handoff/original/``
+Kit update             ``build/handoff/kit_update/``
+=====================  ==========================================
+
+=============================  ==================================================
+File                           Contents
+=============================  ==================================================
+``feldspar_dpd.gds``           Layout, with the cells' GDS merged in
+``feldspar_dpd.lef``           Abstract: outline, pins, obstructions
+``feldspar_dpd_SS.lib``        Timing model at SS (also TT and FF)
+``feldspar_dpd.v``             Final netlist, without taps, fill and decaps
+``feldspar_dpd_SS.spef``       Parasitics at SS (also TT and FF)
+``feldspar_dpd_func.sdc``      Constraints of the functional mode
+``feldspar_dpd_shift.sdc``     Constraints of the scan shift mode
+``feldspar_dpd_pins.txt``      Pins by edge, in order, with layer and position
+=============================  ==================================================
+
+Each timing model was written in a session with only its corner loaded,
+from the mode's constraints without ``set_driving_cell``, so that the
+models count no driving cell into their arcs. The kit update's models and
+parasitics come from the updated Liberty and the raised extraction rules.
+``make check-handoff`` compares the two closures' pin orders and abstracts
+and fails on any difference in SIZE, ORIGIN or pin shapes.
+
+Pins
+----
+
+The block has 146 signal pins and its two supply nets. Signal pins are on
+M4 on the west and east edges and on M5 on the south and north edges. The
+order along each edge is in ``feldspar_dpd_pins.txt``, counted from the
+south or west end.
+
+=====  =====  =====  ==========================================================
+Edge   Pins   Layer  Ports
+=====  =====  =====  ==========================================================
+West   38     M4     ``s_axis_*``, in the north half
+East   37     M4     ``m_axis_*``, in the north half
+South  35     M5     ``fb_clk``, ``fb_rst_n``, ``fb_data``, ``fb_valid``
+North  36     M5     ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+                     ``scan_in``, ``scan_out``
+=====  =====  =====  ==========================================================
+
+The supply pins of ``VDD`` and ``VSS`` are the block's M9 mesh straps,
+1.6 um wide at a pitch of 10.8 um. The block's signals stay on M1 to M7 and
+leave M8 and M9 to the supplies, so keep other top-level wiring off M8 and
+M9 over the block.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` runs at 1.0 GHz and ``fb_clk`` at 122.88 MHz (8.138 ns). They are
+asynchronous, and every crossing between them is inside the block. In scan
+shift both run at 100 MHz. Every input goes straight to a register and every
+output comes straight from one.
+
+The port budgets count from the mean clock arrival at the block's port
+registers, not from the clock pin, so your clock tree must deliver the edge
+at the pins with that insertion delay. The registers lie within 7.3 ps of
+the mean (kit update, run kit-update-1).
+
+==========  ======  ==============  ==============
+Clock       Corner  Original        Kit update
+==========  ======  ==============  ==============
+``clk``     SS      225.1 ps        228.7 ps
+``clk``     TT      164.0 ps        166.5 ps
+``clk``     FF      130.1 ps        131.9 ps
+``fb_clk``  SS      96.3 ps         97.3 ps
+``fb_clk``  TT      69.9 ps         70.5 ps
+``fb_clk``  FF      55.4 ps         55.9 ps
+==========  ======  ==============  ==============
+
+The mean arrivals come from runs signoff-4 and kit-update-1. Outside the
+block, the specification gives the transmit input 400 ps, the transmit
+output and ``s_axis_tready`` 550 ps, and the feedback input 3.7 ns of each
+period, with 5 fF of load on every output.
+
+Resets
+------
+
+``rst_n`` resets the core and ``fb_rst_n`` the feedback side. Both are
+active low and may be asserted and released at any time, since each passes
+a two-flop synchronizer on both edges in every clock domain it enters. Hold
+``rst_n`` low for at least 48 ``clk`` cycles and ``fb_rst_n`` for at least 6
+``fb_clk`` cycles, both with the clocks running. ``s_axis_tready`` falls
+within 4 cycles of ``rst_n`` and rises within 5 cycles of its release.
+
+Scan
+----
+
+Every flop is a scan flop, in 16 chains. Chains 0 to 14 hold the ``clk``
+flops (553 or 554 each) and chain 15 the ``fb_clk`` flops (321), so no chain
+crosses between the clocks. The scan flops have only an inverting output,
+so each chain inverts at every flop.
+
+==============  =============================================================
+Port            Use
+==============  =============================================================
+``test_mode``   1 for all of test, so that each reset pin reaches its domain
+                without the synchronizers and the tester controls reset
+``scan_en``     1 to shift, 0 to capture. It also opens every clock gate
+``scan_in``     Chain inputs, bit N for chain N
+``scan_out``    Chain outputs, bit N for chain N
+==============  =============================================================
+
+Hold ``scan_en`` and ``test_mode`` at 0 in functional operation. The shift
+mode's constraints are ``feldspar_dpd_shift.sdc``.
+
+Power
+-----
+
+The block was analyzed at TT with the activity of a sustained workload at
+the specified 491.52 Msps. Power is 53.0 mW in the original closure and 53.2
+mW in the kit update (runs signoff-4 and kit-update-1). The worst static IR
+drop inside the block, from its M9 pins to the cells, is 1.35% of the
+supply (9.4 mV), on either closure. The specification allows 2% in all, and
+in a hierarchy the drops add, so your grid must keep its own drop from the
+bumps to the block's M9 pins within the remaining 0.65% (4.6 mV at 0.70 V).
+
+Power and IR drop are estimates. The SRAMs have only typical timing and
+power views in the kit, so each is taken at 3 mW, and timing through them at
+SS and FF rests on the typical view.
+
+SRAMs in the GDS
+----------------
+
+The kit ships no layout for its SRAMs (four ``fakeram_256x64``, one
+``fakeram7_128x64`` and one ``fakeram7_64x28``). The block's GDS draws each
+as a black box from its LEF: the outline, the pins and the obstructions. The
+LEF ends each M4 supply rail 24 nm from the signal pin on the same track, so
+the drawing pulls each rail end back to 40 nm from that pin to meet the M4
+spacing rule. Replace each black box with the macro's own layout before you
+stream out the chip, and check the spacing there, because nothing inside a
+real macro has been checked.
+
+Kit update
+----------
+
+The late kit update bans every SLVT sequential cell and every AOI or OAI
+cell with three transistors in series in either network, in every Vt, and
+raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7. It was taken
+by ECO on the original's final database, as listed in the plan (section
+Late kit update) and in run kit-update-1.
+
+The original held six banned instances (three AOI211 and three AOI221) and
+no SLVT sequential cell. Each was rebuilt as an AO21 or AO22 stage and a
+NOR2 in its place, which adds six cells, and sign-off counts 36 nets routed
+again. Nothing
+else was resized, buffered or moved. Under the raised capacitance the kit
+update has +49.5 ps of setup slack at SS and +6.6 ps of hold slack at FF,
+against +59.9 and +6.5 ps for the original with the installed kit.
+
+Known limitations
+-----------------
+
+- Replies to configuration packets can leave out of command order: a
+  REG_READ sent straight after a COMMIT or REVERT is answered before the
+  SET_DONE. The interface description specifies this order.
+- The data bits [21:16] of a CMD_ERROR status differ between errors that the
+  packet decoder raises and those that the update controller raises (see
+  the interface description, section Known limitations).
+- The host may send at most four configuration packets between an UPDATE
+  and its capture, and that rule has no spare packet.
+- Hold slack at FF is about 6.5 ps on both closures. The worst ends are
+  direct scan hops, from one flop's output straight to the next flop's scan
+  input.
+- The DRC deck ran on 45 of the die's 221 windows in each sign-off run.
+- The SRAMs are black boxes in the GDS, and every figure that involves them
+  (timing through them, power, IR drop) is an estimate.
