@@ -75,7 +75,8 @@
       "+test=align",
       "+test=faults",
       "+test=extremes",
-      "+test=pacing"
+      "+test=pacing",
+      "+test=meet"
     ]
   },
   "spec": "doc/plan.rst",

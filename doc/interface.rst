@@ -449,3 +449,24 @@ Event                    Effect
 ``fb_rst_n`` high        Once the feedback side is out of reset and the core has seen it
                          (``STATE.fb_live``), updates are accepted again
 =======================  ==========================================================================
+
+Known limitations
+-----------------
+
+The block behaves as described above in the two cases below. Both are
+candidates for a later functional change, and a receiver written against this
+description must allow for them.
+
+* Replies can leave out of command order. The packet decoder raises its reply
+  at the edge after the argument beat, while the update controller raises
+  SET_DONE 12 or 20 cycles after edge r (see `Where requests meet`_). A
+  REG_READ sent straight after a COMMIT or REVERT is therefore answered
+  before the SET_DONE, so you must match a reply to its command by code,
+  probe and tag, not by its position.
+* The data word of CMD_ERROR treats bits [21:16] of the command beat in two
+  ways. The packet decoder returns the reported beat whole, with bits
+  [21:16] as sent, for reasons 1 and 2 and for reason 3 when the operation
+  code or the register address is unknown. The update controller returns the
+  beat with bits [21:16] cleared, for reason 3 when COEF_READ selects set 3
+  and for reasons 4 to 6. A command beat with any of these bits set therefore
+  comes back unchanged from one unit and changed from the other.

@@ -78,7 +78,7 @@ module feldspar_dpd_tb;
     bit          logged;
   } beat_t;
 
-  typedef enum int {CHECK_EXACT, CHECK_EITHER, CHECK_DEFER} check_t;
+  typedef enum int {CHECK_EXACT, CHECK_DEFER} check_t;
 
   typedef struct {
     longint      due;
@@ -89,7 +89,6 @@ module feldspar_dpd_tb;
     hist_t       hist;
     check_t      check;
     logic [31:0] old_z;
-    logic [31:0] new_z;
     bit          droppable;
     bit          must_drop;
     longint      tick;
@@ -108,11 +107,20 @@ module feldspar_dpd_tb;
     logic [31:0] head;
     logic [31:0] data;
     longint      edge_;
+    longint      serial;
   } status_t;
+
+  typedef struct {
+    logic [31:0] word;
+    longint      arg_edge;
+    longint      ready;
+  } packet_t;
 
   typedef enum int {SRC_OFF, SRC_FILE, SRC_STIM, SRC_CONST} source_t;
   typedef enum int {FB_LOOP, FB_ZERO, FB_NONE} feedback_t;
-  typedef enum int {SET_STEADY, SET_WINDOW, SET_DEFER} set_state_t;
+  typedef enum int {SET_STEADY, SET_SCHEDULED, SET_DEFER} set_state_t;
+  typedef enum int {FRAME_COMMAND, FRAME_ARGUMENT, FRAME_DISCARD} frame_t;
+  typedef enum int {OUT_IDLE, OUT_SAMPLE, OUT_STATUS} out_kind_t;
 
   // Ports
   logic        clk = 1'b0;
@@ -251,7 +259,6 @@ module feldspar_dpd_tb;
   set_t        set_next [4];
   set_state_t  set_state [4];
   longint      set_deadline [4];
-  bit          win_switched [4];
   defer_t      defer_log [4][$];
   expect_t     exp_q [$];
   int          file_run [4];
@@ -278,6 +285,33 @@ module feldspar_dpd_tb;
   longint      status_head_edge;
   status_t     reply_q [$];
   status_t     update_q [$];
+  longint      status_serial = 0;
+  out_kind_t   out_kind [8192];
+
+  // Packets as the block frames them, and the raise order of their replies
+  frame_t      frame_state = FRAME_COMMAND;
+  logic [31:0] frame_command;
+  packet_t     decoder_log [$];
+  packet_t     control_log [$];
+  packet_t     start_log [$];
+  longint      ready_at [longint];
+  bit          order_valid = 1'b0;
+  longint      order_raised;
+  int          order_rank;
+  logic [31:0] order_head;
+  int          raise_checked = 0;
+  int          raise_waited = 0;
+
+  // Commands sent back to back by a process of their own
+  logic [31:0] flood [$];
+  longint      flood_edge [$];
+  bit          flood_stop;
+  bit          flood_stopped;
+
+  // Take edge of one chosen sample
+  int          watch_probe = -1;
+  longint      watch_tick = -1;
+  longint      watch_edge = -1;
 
   // Reset tracking
   bit          core_reset_active = 1'b0;
@@ -610,6 +644,7 @@ module feldspar_dpd_tb;
     int p;
     logic [31:0] file_z;
 
+    if (!core_reset_active) frame_beat(b);
     if (b.is_config) begin
       taken_edge[b.id] = cyc;
       last_config_edge = cyc;
@@ -619,6 +654,7 @@ module feldspar_dpd_tb;
     p = b.user[1:0];
     hist[p] = {hist[p][2:0], b.data};
     samples_taken++;
+    if (p == watch_probe && b.tick == watch_tick) watch_edge = cyc;
 
     e.due = cyc + LATENCY;
     e.taken = cyc;
@@ -631,22 +667,15 @@ module feldspar_dpd_tb;
     e.line = b.line;
     e.droppable = 1'b0;
     e.must_drop = core_reset_active && (e.due >= rst_fall_edge + cleared_from);
-    e.new_z = '0;
 
-    if (set_state[p] == SET_WINDOW && set_deadline[p] >= 0 && cyc >= set_deadline[p]) begin
+    // A scheduled set change applies from its first edge on
+    if (set_state[p] == SET_SCHEDULED && cyc >= set_deadline[p]) begin
       set_cur[p] = set_next[p];
       set_state[p] = SET_STEADY;
     end
 
     e.old_z = predistort(hist[p], set_cur[p]);
-    case (set_state[p])
-      SET_WINDOW: begin
-        e.check = CHECK_EITHER;
-        e.new_z = predistort(hist[p], set_next[p]);
-      end
-      SET_DEFER: e.check = CHECK_DEFER;
-      default: e.check = CHECK_EXACT;
-    endcase
+    e.check = (set_state[p] == SET_DEFER) ? CHECK_DEFER : CHECK_EXACT;
 
     // Hold the reference model to the case file where the history matches it
     if (src_kind[p] == SRC_FILE && b.line >= 0 && !e.must_drop) begin
@@ -696,15 +725,6 @@ module feldspar_dpd_tb;
         if (z != e.old_z)
           fail($sformatf("probe %0d sample %08h taken at edge %0d: output %08h, expected %08h", e.probe, e.x, e.taken, z, e.old_z));
       end
-      CHECK_EITHER: begin
-        if (z == e.new_z) begin
-          win_switched[e.probe] = (e.new_z != e.old_z) ? 1'b1 : win_switched[e.probe];
-        end else if (z == e.old_z) begin
-          if (win_switched[e.probe]) fail($sformatf("probe %0d used its old set after the new one (sample taken at edge %0d)", e.probe, e.taken));
-        end else begin
-          fail($sformatf("probe %0d sample taken at edge %0d: output %08h is neither the old set's %08h nor the new set's %08h", e.probe, e.taken, z, e.old_z, e.new_z));
-        end
-      end
       default: begin
         defer_t d;
         d.hist = e.hist;
@@ -724,6 +744,197 @@ module feldspar_dpd_tb;
     end
   endfunction
 
+  // Packet framing, as the decoder sees the beats
+  function automatic void frame_beat(input beat_t b);
+    packet_t packet;
+    if (!b.is_config) begin
+      if (frame_state == FRAME_ARGUMENT) frame_state = FRAME_COMMAND;
+      return;
+    end
+    case (frame_state)
+      FRAME_COMMAND: begin
+        if (!b.last) begin
+          frame_command = b.data;
+          frame_state = FRAME_ARGUMENT;
+        end
+      end
+      FRAME_ARGUMENT: begin
+        frame_state = b.last ? FRAME_COMMAND : FRAME_DISCARD;
+        if (b.last) begin
+          packet.word = frame_command;
+          packet.arg_edge = cyc;
+          packet.ready = -1;
+          if (is_control_op(frame_command[31:24])) control_log.push_back(packet);
+          else decoder_log.push_back(packet);
+        end
+      end
+      default: if (b.last) frame_state = FRAME_COMMAND;
+    endcase
+  endfunction
+
+  function automatic bit is_control_op(input logic [7:0] op);
+    return op >= OP_COEF_WRITE && op <= OP_ALIGN_CHECK;
+  endfunction
+
+  function automatic void forget_packets();
+    decoder_log.delete();
+    control_log.delete();
+    start_log.delete();
+    frame_state = FRAME_COMMAND;
+    order_valid = 1'b0;
+  endfunction
+
+  // Edge r of a command for the update controller: the first edge after its argument beat with tready high again
+  function automatic void track_ready();
+    foreach (control_log[i]) begin
+      if (control_log[i].ready < 0) begin
+        if (s_axis_tready && cyc - 1 > control_log[i].arg_edge) begin
+          control_log[i].ready = cyc - 1;
+          ready_at[control_log[i].arg_edge] = cyc - 1;
+        end
+        return;
+      end
+    end
+  endfunction
+
+  function automatic bit decoder_match(input packet_t packet, input status_t s);
+    logic [7:0] op;
+    op = packet.word[31:24];
+    if (s.head[31:24] == ST_REG_DATA)
+      return op == OP_REG_READ && packet.word[15:0] <= REG_STATE && s.head[23:22] == packet.word[23:22]
+             && s.head[15:0] == packet.word[15:0];
+    return s.data == packet.word && s.head[15:0] == packet.word[15:0];
+  endfunction
+
+  function automatic bit control_match(input packet_t packet, input status_t s);
+    logic [7:0] op;
+    op = packet.word[31:24];
+    if (s.head[23:22] != packet.word[23:22]) return 1'b0;
+    case (s.head[31:24])
+      ST_CMD_ERROR: return s.data == {packet.word[31:22], 6'd0, packet.word[15:0]} && s.head[15:0] == packet.word[15:0];
+      ST_COEF_DATA: return op == OP_COEF_READ && s.head[15:0] == packet.word[15:0];
+      default: return (op == OP_COMMIT || op == OP_REVERT) && s.head[15:0] == 16'(op);
+    endcase
+  endfunction
+
+  // The decoder's packet that a reply answers. Only a valid REG_WRITE has no reply.
+  function automatic bit decoder_packet(input status_t s, output packet_t packet);
+    logic [7:0] op;
+    while (decoder_log.size() > 0) begin
+      packet = decoder_log.pop_front();
+      if (decoder_match(packet, s)) return 1'b1;
+      op = packet.word[31:24];
+      if (!(op == OP_REG_WRITE && packet.word[15:0] >= REG_FB_ALIGN && packet.word[15:0] <= REG_TAP0_MAX)) begin
+        fail($sformatf("status %08h %08h answers no packet of the decoder in order (the next is %08h at edge %0d)",
+                       s.head, s.data, packet.word, packet.arg_edge));
+        return 1'b0;
+      end
+    end
+    fail($sformatf("status %08h %08h answers no packet of the decoder", s.head, s.data));
+    return 1'b0;
+  endfunction
+
+  // The controller's command that a reply answers. An accepted COEF_WRITE, UPDATE or ALIGN_CHECK has none.
+  function automatic bit control_packet(input status_t s, output packet_t packet);
+    logic [7:0] op;
+    while (control_log.size() > 0) begin
+      packet = control_log.pop_front();
+      if (control_match(packet, s)) return 1'b1;
+      op = packet.word[31:24];
+      if (op == OP_UPDATE || op == OP_ALIGN_CHECK) start_log.push_back(packet);
+      else if (op != OP_COEF_WRITE) begin
+        fail($sformatf("status %08h %08h answers no command of the update controller in order (the next is %08h at edge %0d)",
+                       s.head, s.data, packet.word, packet.arg_edge));
+        return 1'b0;
+      end
+    end
+    fail($sformatf("status %08h %08h answers no command of the update controller", s.head, s.data));
+    return 1'b0;
+  endfunction
+
+  // The UPDATE or ALIGN_CHECK that an update status ends
+  function automatic bit start_packet(input status_t s, output packet_t packet);
+    if (start_log.size() == 0) begin
+      foreach (control_log[i]) begin
+        if (control_log[i].word[31:24] == OP_UPDATE || control_log[i].word[31:24] == OP_ALIGN_CHECK) begin
+          start_log.push_back(control_log[i]);
+          control_log.delete(i);
+          break;
+        end
+      end
+    end
+    if (start_log.size() == 0) begin
+      fail($sformatf("update status %08h %08h with no UPDATE or ALIGN_CHECK running", s.head, s.data));
+      return 1'b0;
+    end
+    packet = start_log.pop_front();
+    if (packet.word[23:22] != s.head[23:22]) fail($sformatf("update status %08h for the command %08h", s.head, packet.word));
+    return 1'b1;
+  endfunction
+
+  // Hold a status packet to the edge X at which the interface description says it is raised. It leaves in the
+  // order raised, the decoder's reply first in a tie, then the controller's, then an UPDATE_FAIL or ALIGN_RESULT,
+  // and no output cycle from X + 2 to its head may go unused.
+  function automatic void check_raise(input status_t s);
+    packet_t packet;
+    longint raised;
+    int rank;
+    logic [5:0] reason;
+
+    raised = -1;
+    rank = 1;
+    reason = s.head[21:16];
+    case (s.head[31:24])
+      ST_REG_DATA: begin
+        if (decoder_packet(s, packet)) raised = packet.arg_edge + 1;
+        rank = 0;
+      end
+      ST_CMD_ERROR: begin
+        if (reason == 6'd1 || reason == 6'd2) return;
+        if (reason == 6'd3 && !is_control_op(s.data[31:24])) begin
+          if (decoder_packet(s, packet)) raised = packet.arg_edge + 1;
+          rank = 0;
+        end else if (control_packet(s, packet)) begin
+          raised = packet.ready;
+        end
+      end
+      ST_COEF_DATA: if (control_packet(s, packet)) raised = packet.ready + ((s.head[4:3] == 2'd2) ? 0 : 3);
+      ST_SET_DONE: if (control_packet(s, packet)) raised = packet.ready + ((s.head[7:0] == OP_REVERT) ? 12 : 20);
+      ST_UPDATE_DONE: if (start_packet(s, packet)) raised = packet.ready + longint'(s.data);
+      default: begin
+        rank = 2;
+        if (start_packet(s, packet) && s.head[31:24] == ST_UPDATE_FAIL && reason == 6'd8) raised = packet.ready + CAPTURE_LIMIT;
+      end
+    endcase
+    if (raised < 0) return;
+    if (packet.ready < 0 && s.head[31:24] != ST_REG_DATA && rank != 0) begin
+      fail($sformatf("status %08h: no edge r seen for its command %08h", s.head, packet.word));
+      return;
+    end
+
+    if (s.edge_ < raised + 2)
+      fail($sformatf("status %08h raised at edge %0d left at edge %0d, before edge %0d", s.head, raised, s.edge_, raised + 2));
+    else if (s.edge_ - raised > 4000)
+      fail($sformatf("status %08h raised at edge %0d left only at edge %0d", s.head, raised, s.edge_));
+    else begin
+      for (longint e = raised + 2; e < s.edge_; e++) begin
+        if (out_kind[e % 8192] == OUT_IDLE) begin
+          fail($sformatf("status %08h raised at edge %0d waited past the idle output cycle of edge %0d to edge %0d",
+                         s.head, raised, e, s.edge_));
+          break;
+        end
+      end
+    end
+    if (order_valid && (raised < order_raised || (raised == order_raised && rank < order_rank)))
+      fail($sformatf("status %08h raised at edge %0d left after %08h raised at edge %0d", s.head, raised, order_head, order_raised));
+    order_valid = 1'b1;
+    order_raised = raised;
+    order_rank = rank;
+    order_head = s.head;
+    raise_checked++;
+    if (s.edge_ > raised + 2) raise_waited++;
+  endfunction
+
   function automatic void status_beat(input longint out_edge);
     status_t s;
     if (!status_open) begin
@@ -734,11 +945,15 @@ module feldspar_dpd_tb;
       return;
     end
     if (!m_axis_tlast) fail($sformatf("status data word %08h (head %08h) has no tlast", m_axis_tdata, status_head));
+    for (longint e = status_head_edge + 1; e < out_edge; e++)
+      if (out_kind[e % 8192] == OUT_IDLE) fail($sformatf("status data word of head %08h left past an idle output cycle", status_head));
     s.head = status_head;
     s.data = m_axis_tdata;
     s.edge_ = status_head_edge;
+    s.serial = status_serial++;
     status_open = 1'b0;
     if (verbose) note($sformatf("status %08h %08h", s.head, s.data));
+    if (!core_reset_active) check_raise(s);
     case (s.head[31:24])
       ST_REG_DATA, ST_COEF_DATA, ST_SET_DONE, ST_CMD_ERROR: reply_q.push_back(s);
       ST_UPDATE_DONE, ST_UPDATE_FAIL, ST_ALIGN_RESULT: update_q.push_back(s);
@@ -749,6 +964,7 @@ module feldspar_dpd_tb;
   // Output beats seen at this edge were loaded at the previous one
   function automatic void monitor_output(input longint out_edge);
     while (exp_q.size() > 0 && exp_q[0].due < out_edge) sample_missing(exp_q.pop_front());
+    out_kind[out_edge % 8192] = !m_axis_tvalid ? OUT_IDLE : m_axis_tuser[2] ? OUT_STATUS : OUT_SAMPLE;
 
     if (m_axis_tvalid && quiet_from >= 0 && out_edge >= quiet_from && (quiet_to < 0 || out_edge <= quiet_to))
       fail($sformatf("m_axis_tvalid high at edge %0d while the core is in reset", out_edge));
@@ -785,6 +1001,7 @@ module feldspar_dpd_tb;
     if (mon_on && !core_reset_active && rst_rise_edge >= 0 && cyc == rst_rise_edge + 5 && !tready_seen)
       fail("s_axis_tready did not rise within 5 cycles of the reset release");
 
+    track_ready();
     if (taken) begin
       if (!showing) fail("handshake on a cycle with no beat offered");
       on_take(shown);
@@ -1134,13 +1351,30 @@ module feldspar_dpd_tb;
     for (int j = 0; j < 8; j++) coef_write(p, j, s[j]);
   endtask
 
-  // Open the window in which the probe's samples may use either set
-  function automatic void open_window(input int p, input set_t next);
+  // Edge r of the controller command whose argument beat was taken at arg_edge
+  task automatic ready_edge(input longint arg_edge, output longint r);
+    int waited;
+    waited = 0;
+    while (!ready_at.exists(arg_edge)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("tready never rose again after the argument beat at edge %0d", arg_edge));
+        r = arg_edge + READY_AGAIN;
+        return;
+      end
+    end
+    r = ready_at[arg_edge];
+  endtask
+
+  // Samples taken at edge L - 5 or later use the set that is loaded at edge L
+  task automatic schedule_change(input int p, input set_t next, input longint arg_edge, input int load_after);
+    longint r;
+    ready_edge(arg_edge, r);
     set_next[p] = next;
-    set_state[p] = SET_WINDOW;
-    set_deadline[p] = -1;
-    win_switched[p] = 1'b0;
-  endfunction
+    set_deadline[p] = r + load_after - 5;
+    set_state[p] = SET_SCHEDULED;
+  endtask
 
   task automatic set_change(input logic [7:0] op, input int p);
     longint e;
@@ -1153,8 +1387,8 @@ module feldspar_dpd_tb;
     busy = upd_running && upd_probe == p;
     next = (op == OP_COMMIT) ? shadow_model[p] : lastgood_model[p];
     command = command_word(op, p, 0);
-    if (valid && !busy) open_window(p, next);
     send_packet(command, 32'(random32()), e);
+    if (valid && !busy) schedule_change(p, next, e, (op == OP_COMMIT) ? 20 : 12);
     next_reply(s, (op == OP_COMMIT) ? "COMMIT" : "REVERT");
     if (busy) begin
       check_error(s, command, 4, "set change of the probe under update");
@@ -1165,7 +1399,6 @@ module feldspar_dpd_tb;
       return;
     end
     check_status(s, ST_SET_DONE, p, 0, op, 32'h0, 32'hFFFF_FFFF, (op == OP_COMMIT) ? "COMMIT" : "REVERT");
-    set_deadline[p] = s.edge_;
     set_cur[p] = next;
     set_state[p] = SET_STEADY;
     if (op == OP_COMMIT) begin
@@ -1212,6 +1445,7 @@ module feldspar_dpd_tb;
   // Samples in flight may leave until the reset takes effect, later ones must not
   function automatic void core_reset_fall();
     smp_q.delete();
+    forget_packets();
     rst_fall_edge = cyc;
     core_reset_active = 1'b1;
     drop_started = 1'b0;
@@ -1246,6 +1480,7 @@ module feldspar_dpd_tb;
     status_open = 1'b0;
     reply_q.delete();
     update_q.delete();
+    forget_packets();
     model_reset();
   endfunction
 
@@ -1602,6 +1837,10 @@ module feldspar_dpd_tb;
   bit      solve_overflow;
   longint  post_capture = -1;
 
+  // Registers that the solver took at the start of the solve, where a run writes them during the update
+  bit          solver_held = 1'b0;
+  logic [31:0] solver_regs [8];
+
   // Tick of z(0), the first sample of probe p that the output register loads at edge r + 1,024 or later
   function automatic longint capture_tick(input int p, input longint arg_edge);
     longint t;
@@ -1835,8 +2074,9 @@ module feldspar_dpd_tb;
       return;
     end
     reference_sums(p, t0);
-    code = reference_solve(reg_model[REG_LOADING][15:0], reg_model[REG_ENERGY_FLOOR], reg_model[REG_TAP0_MIN][15:0],
-                           reg_model[REG_TAP0_MAX][15:0], detail, coefs);
+    if (!solver_held) solver_regs = reg_model;
+    code = reference_solve(solver_regs[REG_LOADING][15:0], solver_regs[REG_ENERGY_FLOOR], solver_regs[REG_TAP0_MIN][15:0],
+                           solver_regs[REG_TAP0_MAX][15:0], detail, coefs);
     if (done) begin
       if (code != 0) fail($sformatf("UPDATE_DONE, but the reference solve ends with reason %0d, detail %0d", code, detail));
       else if (new_set != coefs) fail($sformatf("new set of probe %0d is%s, the reference solve gives%s", p, set_text(new_set), set_text(coefs)));
@@ -1853,44 +2093,43 @@ module feldspar_dpd_tb;
 
   // Every sample of the probe during the update used the old set or the new one whole
   task automatic resolve_update(input int p, input set_t old_set, input set_t new_set, input bit success,
-                                input longint done_edge, input longint arg_edge, input logic [31:0] done_data);
+                                input longint arg_edge, input logic [31:0] done_data);
     logic [31:0] old_z;
     logic [31:0] new_z;
     longint last_old;
     longint first_new;
-    longint reported;
-    bit seen_new;
+    longint load_edge;
+    longint r;
+    bit use_new;
     set_cur[p] = success ? new_set : old_set;
     set_state[p] = SET_STEADY;
     cycles(LATENCY + 4);
     last_old = -1;
     first_new = -1;
-    seen_new = 1'b0;
+    load_edge = -1;
+    if (success) begin
+      ready_edge(arg_edge, r);
+      load_edge = r + longint'(done_data);
+    end
+
+    // Samples taken from edge r + N - 5 on use the new set, earlier ones the old set
     foreach (defer_log[p][i]) begin
       old_z = predistort(defer_log[p][i].hist, old_set);
       new_z = success ? predistort(defer_log[p][i].hist, new_set) : old_z;
-      if (defer_log[p][i].z == old_z && (old_z != new_z)) begin
-        if (seen_new) fail($sformatf("probe %0d used the old set after the new one (sample taken at edge %0d)", p, defer_log[p][i].taken));
-        if (defer_log[p][i].taken >= done_edge) fail($sformatf("probe %0d sample taken at edge %0d, after UPDATE_DONE, used the old set", p, defer_log[p][i].taken));
-        last_old = defer_log[p][i].taken;
-      end else if (defer_log[p][i].z == new_z) begin
-        if (old_z != new_z && !seen_new) first_new = defer_log[p][i].taken;
-        if (old_z != new_z) seen_new = 1'b1;
-      end else begin
-        fail($sformatf("probe %0d sample taken at edge %0d during the update: output %08h, old set gives %08h, new set %08h",
-                       p, defer_log[p][i].taken, defer_log[p][i].z, old_z, new_z));
-      end
+      use_new = success && defer_log[p][i].taken >= load_edge - 5;
+      if (defer_log[p][i].z != (use_new ? new_z : old_z))
+        fail($sformatf("probe %0d sample taken at edge %0d during the update: output %08h, old set gives %08h, new set %08h, and the %s set is due%s",
+                       p, defer_log[p][i].taken, defer_log[p][i].z, old_z, new_z, use_new ? "new" : "old",
+                       success ? $sformatf(" (active set loaded at edge %0d)", load_edge) : ""));
+      if (old_z != new_z && !use_new) last_old = defer_log[p][i].taken;
+      if (old_z != new_z && use_new && first_new < 0) first_new = defer_log[p][i].taken;
     end
     defer_log[p].delete();
 
-    // Check that the reported count lands on the swap seen in the samples
     if (success) begin
-      reported = arg_edge + longint'(done_data);
-      note($sformatf("swap of probe %0d: last old sample taken at edge %0d, first new at %0d, UPDATE_DONE reports edge %0d",
-                     p, last_old, first_new, reported));
+      note($sformatf("swap of probe %0d: active set loaded at edge r + N = %0d, last old sample taken at edge %0d, first new at %0d",
+                     p, load_edge, last_old, first_new));
       if (first_new < 0) fail("no sample of the probe under update used the new set");
-      else if (reported > first_new + 5 + 4 || (last_old >= 0 && reported < last_old + 6 - 4))
-        fail($sformatf("UPDATE_DONE data %0d does not match the swap seen between edges %0d and %0d", done_data, last_old, first_new));
     end
   endtask
 
@@ -1918,32 +2157,29 @@ module feldspar_dpd_tb;
     end
   endtask
 
-  // UPDATE of probe p. Reason 0 expects UPDATE_DONE with a set inside the level's bounds.
-  task automatic run_update(input int p, input int reason, input int level, input int trace_spacing,
-                            output status_t s, output longint arg_edge);
-    logic [31:0] command;
-    set_t old_set;
+  // Send UPDATE of probe p and hand its samples to the swap check
+  task automatic start_update(input int p, output longint arg_edge, output set_t old_set);
+    old_set = set_cur[p];
+    set_state[p] = SET_DEFER;
+    defer_log[p].delete();
+    loop_strict = (fb_mode == FB_LOOP);
+    send_packet(command_word(OP_UPDATE, p, 0), 32'h0, arg_edge);
+    upd_running = 1'b1;
+    upd_probe = p;
+    note($sformatf("UPDATE of probe %0d at edge %0d", p, arg_edge));
+  endtask
+
+  // Check an ended update. Reason 0 expects UPDATE_DONE with a set inside the level's bounds.
+  task automatic close_update(input int p, input int reason, input int level, input status_t s, input longint arg_edge,
+                              input set_t old_set);
     set_t new_set;
     string text;
-    int phase_seen;
     int phase;
     int probe;
     bit live;
     bit dropped;
     int result;
 
-    command = command_word(OP_UPDATE, p, 0);
-    old_set = set_cur[p];
-    set_state[p] = SET_DEFER;
-    defer_log[p].delete();
-    loop_strict = (fb_mode == FB_LOOP);
-    send_packet(command, 32'h0, arg_edge);
-    upd_running = 1'b1;
-    upd_probe = p;
-    note($sformatf("UPDATE of probe %0d at edge %0d", p, arg_edge));
-
-    if (trace_spacing > 0) trace_update(p, arg_edge, trace_spacing, -1, phase_seen);
-    next_update_status(s, CAPTURE_LIMIT + 70000, "UPDATE");
     if (tp_first_tick >= 0) tp_close = 1'b1;
     upd_running = 1'b0;
     loop_strict = 1'b0;
@@ -1952,14 +2188,14 @@ module feldspar_dpd_tb;
     if (reason == 0) begin
       check_status(s, ST_UPDATE_DONE, p, 0, 0, 32'h0, 32'h0, "UPDATE");
       if (s.head[31:24] != ST_UPDATE_DONE) begin
-        resolve_update(p, old_set, old_set, 1'b0, s.edge_, arg_edge, s.data);
+        resolve_update(p, old_set, old_set, 1'b0, arg_edge, s.data);
         return;
       end
       read_set(p, 2, new_set);
       note($sformatf("new set of probe %0d:%s", p, set_text(new_set)));
       if (!within_bounds(level, new_set, text)) fail($sformatf("new set of probe %0d outside the expected bounds:%s", p, text));
       check_solve(p, arg_edge, s, new_set);
-      resolve_update(p, old_set, new_set, 1'b1, s.edge_, arg_edge, s.data);
+      resolve_update(p, old_set, new_set, 1'b1, arg_edge, s.data);
       shadow_model[p] = new_set;
       shadow_valid[p] = 1'b1;
       shadow_written[p] = 8'hFF;
@@ -1972,13 +2208,23 @@ module feldspar_dpd_tb;
           || (reason > 0 && s.head[21:16] != reason[5:0]))
         fail($sformatf("UPDATE expected to fail with reason %0d, ended with head %08h data %08h", reason, s.head, s.data));
       check_solve(p, arg_edge, s, old_set);
-      resolve_update(p, old_set, old_set, 1'b0, s.edge_, arg_edge, s.data);
+      resolve_update(p, old_set, old_set, 1'b0, arg_edge, s.data);
       check_sets(p, "after UPDATE_FAIL");
     end
 
     read_state(phase, probe, live, dropped, result);
     if (phase != PH_IDLE || probe != p || result != int'(s.head[21:16]) && s.head[31:24] != ST_UPDATE_DONE || (s.head[31:24] == ST_UPDATE_DONE && result != 0))
       fail($sformatf("STATE after the update: phase %0d probe %0d result %0d", phase, probe, result));
+  endtask
+
+  task automatic run_update(input int p, input int reason, input int level, input int trace_spacing,
+                            output status_t s, output longint arg_edge);
+    set_t old_set;
+    int phase_seen;
+    start_update(p, arg_edge, old_set);
+    if (trace_spacing > 0) trace_update(p, arg_edge, trace_spacing, -1, phase_seen);
+    next_update_status(s, CAPTURE_LIMIT + 70000, "UPDATE");
+    close_update(p, reason, level, s, arg_edge, old_set);
   endtask
 
   // The stimulus line of z(0), from the capture start after the quiet wait
@@ -2032,6 +2278,8 @@ module feldspar_dpd_tb;
     if (dropped) fail("STATE.dropped is set: a status packet was lost");
     no_replies(40, "end of run");
     if (exp_q.size() > 0) fail($sformatf("%0d samples still expected at the end", exp_q.size()));
+    note($sformatf("%0d status packets held to the edges at which they were raised, %0d of them behind samples or other statuses",
+                   raise_checked, raise_waited));
   endtask
 
   // Run workload
@@ -2263,7 +2511,7 @@ module feldspar_dpd_tb;
     next_update_status(s, 3000, "UPDATE ended by a feedback reset");
     upd_running = 1'b0;
     check_status(s, ST_UPDATE_FAIL, 2, 6, 0, 32'h0, 32'hFFFF_FFFF, "UPDATE ended by a feedback reset");
-    resolve_update(2, active_model[2], active_model[2], 1'b0, s.edge_, arg_edge, s.data);
+    resolve_update(2, active_model[2], active_model[2], 1'b0, arg_edge, s.data);
     check_sets(2, "after UPDATE_FAIL");
     wait_fb_live(3000, "the feedback reset");
 
@@ -2562,7 +2810,7 @@ module feldspar_dpd_tb;
     next_update_status(s, 3000, "UPDATE with a feedback reset in its capture");
     upd_running = 1'b0;
     check_status(s, ST_UPDATE_FAIL, up, 6, 0, 32'h0, 32'hFFFF_FFFF, "feedback reset in the capture");
-    resolve_update(up, set_cur[up], set_cur[up], 1'b0, s.edge_, arg_edge, s.data);
+    resolve_update(up, set_cur[up], set_cur[up], 1'b0, arg_edge, s.data);
     update_first_cycle(up, "fb_rst_n");
     wait_fb_live(3000, "fb_rst_n");
     check_sets(up, "after the feedback reset");
@@ -2602,7 +2850,7 @@ module feldspar_dpd_tb;
     if (new_set[0] != previous_word && changed) fail("COEF_READ during the swap returned a word of neither set");
     if (!within_bounds(LEVEL_RMS25, new_set, text)) fail($sformatf("new set outside the expected bounds:%s", text));
     check_solve(up, arg_edge, s, new_set);
-    resolve_update(up, old_set, new_set, 1'b1, s.edge_, arg_edge, s.data);
+    resolve_update(up, old_set, new_set, 1'b1, arg_edge, s.data);
     shadow_model[up] = new_set;
     shadow_valid[up] = 1'b1;
     shadow_written[up] = 8'hFF;
@@ -2934,7 +3182,7 @@ module feldspar_dpd_tb;
     check_gap(p, seg, arg_edge);
     check_status(s, ST_UPDATE_FAIL, p, 7, 0, index, 32'hFFFF_FFFF, $sformatf("UPDATE with a feedback gap at y(%0d)", index));
     note($sformatf("faults: gap at y(%0d) reported at pair %0d", index, s.data));
-    resolve_update(p, set_cur[p], set_cur[p], 1'b0, s.edge_, arg_edge, s.data);
+    resolve_update(p, set_cur[p], set_cur[p], 1'b0, arg_edge, s.data);
     check_sets(p, "after the gap");
     read_state(phase, probe, live, dropped, result);
     if (phase != PH_IDLE || probe != p || result != 7)
@@ -2991,7 +3239,7 @@ module feldspar_dpd_tb;
     if (s.edge_ - arg_edge < CAPTURE_LIMIT - 4 || s.edge_ - arg_edge > CAPTURE_LIMIT + 64)
       fail($sformatf("capture timeout after %0d cycles", s.edge_ - arg_edge));
     note($sformatf("faults: transmit stream stopped after %0d pairs, timeout after %0d cycles with %0d pairs", pairs, s.edge_ - arg_edge, s.data));
-    resolve_update(p, set_cur[p], set_cur[p], 1'b0, s.edge_, arg_edge, s.data);
+    resolve_update(p, set_cur[p], set_cur[p], 1'b0, arg_edge, s.data);
     check_sets(p, "after the capture timeout");
     read_state(phase, probe, live, dropped, result);
     if (phase != PH_IDLE || probe != p || result != 8)
@@ -3297,6 +3545,477 @@ module feldspar_dpd_tb;
     final_checks();
   endtask
 
+  // Run meet
+
+  // Queue one packet without waiting for it
+  task automatic post_packet(input logic [31:0] command, input logic [31:0] argument, output int arg_id);
+    beat_t b;
+    cfg_q.push_back(config_beat(command, 1'b0));
+    b = config_beat(argument, 1'b1);
+    arg_id = b.id;
+    cfg_q.push_back(b);
+  endtask
+
+  // Send a packet whose argument beat the block takes exactly at edge target
+  task automatic packet_at(input logic [31:0] command, input logic [31:0] argument, input longint target, input string what);
+    int id;
+    longint e;
+    if (cyc > target - 4) fail($sformatf("bench: %s planned for edge %0d at edge %0d", what, target, cyc));
+    cfg_from_edge = target - 2;
+    post_packet(command, argument, id);
+    wait_taken(id, e);
+    cfg_from_edge = 0;
+    if (e != target) fail($sformatf("bench: argument beat of %s taken at edge %0d, planned for %0d", what, e, target));
+  endtask
+
+  // A controller command, then a REG_READ whose argument beat comes gap cycles after its own
+  task automatic meet_pair(input logic [31:0] command, input logic [7:0] code, input int reason, input int raise_after,
+                           input logic [27:0] word, input int read_addr, input int gap, input string what);
+    int id;
+    longint first_edge;
+    longint r;
+    longint control_raised;
+    longint decoder_raised;
+    bit read_first;
+    status_t s [2];
+    status_t read_reply;
+    status_t control_reply;
+    logic [31:0] read_command;
+    string first_name;
+    string tie;
+
+    post_packet(command, 32'(random32()), id);
+    wait_taken(id, first_edge);
+    read_command = command_word(OP_REG_READ, 0, read_addr);
+    packet_at(read_command, 32'(random32()), first_edge + gap, "the REG_READ");
+    ready_edge(first_edge, r);
+    control_raised = r + raise_after;
+    decoder_raised = first_edge + gap + 1;
+    read_first = decoder_raised <= control_raised;
+
+    // Take both replies and check which left first
+    next_reply(s[0], what);
+    next_reply(s[1], what);
+    read_reply = (s[0].head[31:24] == ST_REG_DATA || s[0].data == read_command) ? s[0] : s[1];
+    control_reply = (read_reply.serial == s[0].serial) ? s[1] : s[0];
+    if ((read_reply.serial < control_reply.serial) != read_first)
+      fail($sformatf("%s: REG_READ raised at edge %0d and %02h raised at edge %0d left in the other order", what, decoder_raised,
+                     code, control_raised));
+    if (read_addr <= REG_STATE) check_status(read_reply, ST_REG_DATA, 0, 0, read_addr, reg_model[read_addr], 32'hFFFF_FFFF, what);
+    else check_error(read_reply, read_command, 3, what);
+    if (code == ST_CMD_ERROR) check_error(control_reply, command, reason, what);
+    else check_status(control_reply, code, command[23:22], 0, (code == ST_SET_DONE) ? command[31:24] : command[15:0],
+                      {4'h0, word}, (code == ST_SET_DONE || code == ST_COEF_DATA) ? 32'hFFFF_FFFF : 32'h0, what);
+    first_name = "controller";
+    if (read_first) first_name = "REG_READ";
+    tie = "";
+    if (decoder_raised == control_raised) tie = ", raised in one cycle";
+    note($sformatf("meet: %s, REG_READ %0d cycles after it: raised at edges %0d and %0d, the %s first%s", what, gap,
+                   control_raised, decoder_raised, first_name, tie));
+  endtask
+
+  // UPDATE without feedback, with replies raised at the edge r + 16,384 of its capture timeout
+  task automatic meet_timeout(input int p, input bit three_way);
+    longint arg_edge;
+    longint r;
+    longint raised;
+    status_t reply [2];
+    status_t s;
+    logic [31:0] commit_command;
+    logic [31:0] read_command;
+
+    fb_mode = FB_NONE;
+    send_packet(command_word(OP_UPDATE, p, 0), 32'h0, arg_edge);
+    upd_running = 1'b1;
+    upd_probe = p;
+    ready_edge(arg_edge, r);
+    raised = r + CAPTURE_LIMIT;
+    until_edge(raised - 40);
+    if (three_way) begin
+      commit_command = command_word(OP_COMMIT, 0, 0);
+      read_command = command_word(OP_REG_READ, 0, REG_LOADING);
+      packet_at(commit_command, 32'(random32()), raised - 23, "the COMMIT");
+      packet_at(read_command, 32'(random32()), raised - 1, "the REG_READ");
+    end else begin
+      read_command = command_word(OP_COEF_READ, 0, 16 + 6);
+      packet_at(read_command, 32'(random32()), raised - 3, "the COEF_READ");
+    end
+    next_update_status(s, CAPTURE_LIMIT + 1000, "UPDATE without feedback");
+    upd_running = 1'b0;
+    fb_mode = FB_LOOP;
+    check_status(s, ST_UPDATE_FAIL, p, 8, 0, 32'h0, 32'hFFFF_FFFF, "UPDATE without feedback");
+    next_reply(reply[0], "reply at the capture timeout");
+    if (three_way) begin
+      next_reply(reply[1], "reply at the capture timeout");
+      check_status(reply[0], ST_REG_DATA, 0, 0, REG_LOADING, reg_model[REG_LOADING], 32'hFFFF_FFFF, "REG_READ at the capture timeout");
+      check_status(reply[1], ST_SET_DONE, 0, 0, OP_COMMIT, 32'h0, 32'hFFFF_FFFF, "COMMIT at the capture timeout");
+      if (!(reply[0].serial < reply[1].serial && reply[1].serial < s.serial))
+        fail("REG_DATA, SET_DONE and UPDATE_FAIL raised in one cycle left in the wrong order");
+      lastgood_model[0] = active_model[0];
+      note($sformatf("meet: REG_DATA, SET_DONE and UPDATE_FAIL 8 raised at edge %0d left in that order", raised));
+    end else begin
+      check_status(reply[0], ST_COEF_DATA, 0, 0, 16 + 6, {4'h0, active_model[0][6]}, 32'hFFFF_FFFF, "COEF_READ at the capture timeout");
+      if (reply[0].serial > s.serial) fail("COEF_DATA and UPDATE_FAIL raised in one cycle left in the wrong order");
+      note($sformatf("meet: COEF_DATA and UPDATE_FAIL 8 raised at edge %0d left in that order", raised));
+    end
+  endtask
+
+  // ALIGN_CHECK of probe p with a register write in the quiet wait (0), in the capture (1), just before the
+  // edge that loads z(0) (2) or just after it (3). Returns the pairing offset that explains the result.
+  task automatic align_with_write(input int p, input int addr, input logic [31:0] value, input int when, output int offset);
+    longint arg_edge;
+    longint start;
+    longint seg;
+    longint r;
+    longint target;
+    status_t s;
+    int phase;
+    int probe;
+    bit live;
+    bit dropped;
+    int result;
+    string where;
+
+    loop_probe = p;
+    logged_probe[p] = 1'b1;
+    loop_strict = 1'b1;
+    send_packet(command_word(OP_ALIGN_CHECK, p, 0), 32'h0, arg_edge);
+    upd_running = 1'b1;
+    upd_probe = p;
+    ready_edge(arg_edge, r);
+    start = arg_edge;
+    seg = place_gap(p, arg_edge);
+    case (when)
+      0: begin
+        where = "in the quiet wait";
+        until_edge(arg_edge + 500);
+        reg_write(addr, value);
+        start = last_config_edge;
+        seg = place_gap(p, start);
+      end
+      1: begin
+        where = "in the capture";
+        until_edge(arg_edge + QUIET_CYCLES + 800);
+        read_state(phase, probe, live, dropped, result);
+        if (phase != PH_CAPTURE) fail($sformatf("bench: STATE.phase %0d where the capture should run", phase));
+        reg_write(addr, value);
+      end
+      default: begin
+        where = "just after the edge that loads z(0)";
+        if (when == 2) where = "just before the edge that loads z(0)";
+        watch_probe = p;
+        watch_tick = seg;
+        watch_edge = -1;
+        while (watch_edge < 0) @(posedge clk);
+        hold_samples = 1'b1;
+        target = watch_edge + LATENCY + ((when == 2) ? -1 : 1);
+        if (target - 2 < r + QUIET_CYCLES) fail($sformatf("bench: write planned for edge %0d, before the capture starts", target));
+        packet_at(command_word(OP_REG_WRITE, 0, addr), value, target, "the REG_WRITE");
+        hold_samples = 1'b0;
+        watch_probe = -1;
+        reg_model[addr] = value & reg_mask(addr);
+        note($sformatf("meet: REG_WRITE %0d taken at edge %0d, z(0) loaded at edge %0d", addr, target, watch_edge + LATENCY));
+      end
+    endcase
+
+    next_update_status(s, 2 * QUIET_CYCLES + 6000, "ALIGN_CHECK with a register write");
+    upd_running = 1'b0;
+    loop_strict = 1'b0;
+    if (s.head[31:24] != ST_ALIGN_RESULT || s.head[23:22] != p[1:0]) begin
+      fail($sformatf("ALIGN_CHECK with a register write ended with %08h %08h", s.head, s.data));
+      offset = 99;
+      return;
+    end
+    check_gap(p, seg, start);
+    offset = explain_align(p, seg, lag_of(s.head[21:16]), s.data, $sformatf("ALIGN_CHECK with a write %s", where));
+    note($sformatf("meet: register %0d written %s, pairing offset %0d", addr, where, offset));
+  endtask
+
+  task automatic expect_offset(input int offset, input int expected, input string what);
+    if (offset != expected) fail($sformatf("%s: pairing offset %0d, expected %0d", what, offset, expected));
+  endtask
+
+  task automatic test_meet();
+    int up;
+    int phase;
+    int align;
+    int offset;
+    int shift;
+    int lag;
+    logic [31:0] metric;
+    longint seg;
+    int waited;
+    int phase_seen;
+    int st_phase;
+    int st_probe;
+    bit live;
+    bit dropped;
+    int result;
+    logic [31:0] value;
+    logic [31:0] command;
+    logic [27:0] word;
+    longint arg_edge;
+    longint e;
+    longint first_post_capture;
+    status_t s;
+    set_t old_set;
+    set_t sets_before [3];
+    set_t sets_after [3];
+    set_t other;
+    logic [31:0] detail;
+
+    up = 1;
+    power_up(64, 6);
+    load_case_set(0);
+    load_case_set(2);
+    for (int p = 0; p < 4; p++) if (p != up) stream_probe(p, SRC_FILE, 0, 0);
+    stream_probe(up, SRC_STIM, LEVEL_RMS25, 0);
+    fill_probe = 0;
+    loop_probe = up;
+    logged_probe[up] = 1'b1;
+    start_stream();
+
+    // Send requests during an ALIGN_CHECK of a probe with no valid set
+    note("meet: requests during an ALIGN_CHECK");
+    send_packet(command_word(OP_ALIGN_CHECK, up, 0), 32'h0, arg_edge);
+    upd_running = 1'b1;
+    upd_probe = up;
+    commit(up);
+    revert(up);
+    coef_write(up, 2, 28'h0123456);
+    for (int set = 0; set < 3; set++) coef_read(up, set, 5, word);
+    if (word != identity_set()[5]) fail($sformatf("COEF_READ of the active set under ALIGN_CHECK returned %07h", word));
+    command = command_word(OP_UPDATE, 0, 0);
+    send_packet(command, 32'h0, e);
+    expect_error(command, 4, "UPDATE during ALIGN_CHECK");
+    command = command_word(OP_ALIGN_CHECK, 2, 0);
+    send_packet(command, 32'h0, e);
+    expect_error(command, 4, "ALIGN_CHECK during ALIGN_CHECK");
+    commit(3);
+    commit(0);
+    next_update_status(s, 2 * QUIET_CYCLES + 6000, "ALIGN_CHECK with requests");
+    upd_running = 1'b0;
+    if (s.head[31:24] != ST_ALIGN_RESULT || s.head[23:22] != up[1:0]) fail($sformatf("ALIGN_CHECK with requests ended with %08h", s.head));
+    check_sets(up, "after the ALIGN_CHECK with requests");
+    calibrate(up, phase, align);
+
+    // Write FB_ALIGN in the quiet wait and in the capture
+    note("meet: FB_ALIGN and FB_PHASE written during ALIGN_CHECK");
+    align_with_write(up, REG_FB_ALIGN, align + 1, 0, offset);
+    expect_offset(offset, 1, "FB_ALIGN written in the quiet wait");
+    align_with_write(up, REG_FB_ALIGN, align, 1, offset);
+    expect_offset(offset, 1, "FB_ALIGN written in the capture");
+
+    // Write FB_PHASE one cycle after and one cycle before the edge that loads z(0)
+    shift = (phase >= 8) ? -8 : 8;
+    align_with_write(up, REG_FB_PHASE, phase + shift, 3, offset);
+    expect_offset(offset, 0, "FB_PHASE written after z(0)");
+    align_check(up, -1, -1, lag, metric, seg, e);
+    offset = explain_align(up, seg, lag, metric, "ALIGN_CHECK after the FB_PHASE write");
+    expect_offset(offset, (shift > 0) ? 1 : -1, "FB_PHASE written in the last capture");
+    align_with_write(up, REG_FB_PHASE, phase, 2, offset);
+    expect_offset(offset, 0, "FB_PHASE written before z(0)");
+
+    // Replies and set changes with samples in every other output cycle
+    note("meet: replies and set changes at the full sample rate");
+    stop_stream();
+    saturate = 1'b1;
+    idle_percent = 30;
+    waited = raise_waited;
+    for (int i = 0; i < 8; i++) begin
+      reg_read(i % 8, value);
+      cycles(below(7));
+    end
+    for (int i = 0; i < 4; i++) begin
+      other = random_set();
+      write_set(0, other);
+      commit(0);
+      cycles(below(9));
+      revert(0);
+      cycles(below(9));
+    end
+    if (raise_waited == waited) fail("bench: no reply met a sample at the output");
+    saturate = 1'b0;
+    idle_percent = 0;
+    drain(10);
+    write_set(0, case_set(0));
+    commit(0);
+    commit(0);
+
+    // Send a REG_READ at each distance from a controller command, with the output free of samples
+    note("meet: replies of the decoder and the controller");
+    cycles(20);
+    for (int gap = 6; gap <= 24; gap += 2)
+      meet_pair(command_word(OP_COMMIT, 0, 0), ST_SET_DONE, 0, 20, 28'h0, REG_FB_PHASE, gap, "COMMIT");
+    for (int gap = 10; gap <= 16; gap += 2)
+      meet_pair(command_word(OP_REVERT, 0, 0), ST_SET_DONE, 0, 12, 28'h0, REG_FB_PHASE, gap, "REVERT");
+    meet_pair(command_word(OP_COEF_READ, 0, 3), ST_COEF_DATA, 0, 3, shadow_model[0][3], REG_FB_PHASE, 6, "COEF_READ of the shadow set");
+    meet_pair(command_word(OP_COEF_READ, 0, 8 + 4), ST_COEF_DATA, 0, 3, lastgood_model[0][4], REG_FB_PHASE, 6, "COEF_READ of the last-good set");
+    meet_pair(command_word(OP_COEF_READ, 0, 16 + 5), ST_COEF_DATA, 0, 0, active_model[0][5], REG_FB_PHASE, 6, "COEF_READ of the active set");
+    meet_pair(command_word(OP_COMMIT, 3, 0), ST_CMD_ERROR, 5, 0, 28'h0, REG_FB_PHASE, 6, "COMMIT with no valid set");
+    meet_pair(command_word(OP_COEF_READ, 2, 24), ST_CMD_ERROR, 3, 0, 28'h0, REG_FB_PHASE, 6, "COEF_READ of set 3");
+    meet_pair(command_word(OP_COMMIT, 0, 0), ST_SET_DONE, 0, 20, 28'h0, 8, 22, "COMMIT, then an unknown register");
+    lastgood_model[0] = active_model[0];
+
+    // Raise three statuses at the edge of a capture timeout, then two
+    note("meet: replies raised at the edge of a capture timeout");
+    meet_timeout(up, 1'b1);
+    meet_timeout(up, 1'b0);
+    check_sets(0, "after the replies");
+
+    // Update with register writes in the accumulation and the solve, and the feedback side reset meanwhile
+    note("meet: UPDATE with register writes and a feedback reset");
+    start_stream();
+    stream_probe(up, SRC_STIM, LEVEL_RMS25, 900);
+    while (src_line[up] < 1000) @(posedge clk);
+    start_update(up, arg_edge, old_set);
+    trace_update(up, arg_edge, 400, PH_ACCUMULATE, phase_seen);
+    loop_strict = 1'b0;
+    reg_write(REG_LOADING, 32'h0004);
+    @(posedge fb_clk);
+    #(2.3);
+    fb_rst_n = 1'b0;
+    cycles(60);
+    read_state(st_phase, st_probe, live, dropped, result);
+    if (live || st_phase != PH_ACCUMULATE) fail($sformatf("bench: STATE.phase %0d fb_live %0b with fb_rst_n low", st_phase, live));
+    command = command_word(OP_UPDATE, 2, 0);
+    send_packet(command, 32'h0, e);
+    expect_error(command, 4, "UPDATE during an UPDATE, with the feedback side in reset");
+    command = command_word(OP_ALIGN_CHECK, 0, 0);
+    send_packet(command, 32'h0, e);
+    expect_error(command, 4, "ALIGN_CHECK during an UPDATE, with the feedback side in reset");
+    fb_rst_n = 1'b1;
+    trace_update(up, arg_edge, 300, PH_SOLVE, phase_seen);
+    solver_regs = reg_model;
+    solver_held = 1'b1;
+    reg_write(REG_LOADING, 32'h0002);
+    reg_write(REG_ENERGY_FLOOR, 32'hFFFF_FFFF);
+    reg_write(REG_TAP0_MIN, 32'hFFFF);
+    reg_write(REG_TAP0_MAX, 32'h0);
+
+    // Take the probe's samples every other cycle until the swap, so that two adjacent samples fall around it
+    for (int p = 0; p < 4; p++) if (p != up) src_kind[p] = SRC_OFF;
+    saturate = 1'b1;
+    next_update_status(s, 20000, "UPDATE with register writes");
+    saturate = 1'b0;
+    for (int p = 0; p < 4; p++) if (p != up) src_kind[p] = SRC_FILE;
+    close_update(up, 0, LEVEL_RMS25, s, arg_edge, old_set);
+    solver_held = 1'b0;
+    first_post_capture = post_capture;
+    if (reference_solve(16'h0001, 32'h400, 16'h400, 16'h4000, detail, other) == 0 && other == active_model[up])
+      fail("bench: LOADING 0x0004 gives the same set as the reset value");
+    reg_write(REG_ENERGY_FLOOR, 32'h0000_0400);
+    reg_write(REG_TAP0_MIN, 32'h0400);
+    reg_write(REG_TAP0_MAX, 32'h4000);
+    wait_fb_live(3000, "the feedback reset");
+
+    // Update again from the identity set, with commands back to back from the solve on
+    note("meet: commands back to back across the swap");
+    revert(up);
+    for (int set = 0; set < 3; set++) read_set(up, set, sets_before[set]);
+    stream_probe(up, SRC_STIM, LEVEL_RMS25, 900);
+    while (src_line[up] < 1000) @(posedge clk);
+    start_update(up, arg_edge, old_set);
+    trace_update(up, arg_edge, 300, PH_SOLVE, phase_seen);
+    begin
+      status_t replies [$];
+      longint flood_ready;
+      longint longest;
+      int after;
+      status_t done;
+      status_t reply;
+      int set;
+      int index;
+      string when;
+      int told_before;
+      int told_after;
+
+      // Stop the other probes, so that every command gets the next input slot
+      loop_strict = 1'b0;
+      for (int p = 0; p < 4; p++) if (p != up) src_kind[p] = SRC_OFF;
+      saturate = 1'b1;
+      flood.delete();
+      flood_edge.delete();
+      flood_stop = 1'b0;
+      flood_stopped = 1'b0;
+      fork
+        begin
+          int k;
+          int id;
+          int read_addr [5];
+          longint taken_at;
+          logic [31:0] next;
+          read_addr = '{0, 16, 4, 16 + 4, 8};
+          k = 0;
+          while (!flood_stop) begin
+            next = (k % 2 == 0) ? command_word(OP_COMMIT, 0, 0) : command_word(OP_COEF_READ, up, read_addr[(k / 2) % 5]);
+            post_packet(next, 32'(random32()), id);
+            wait_taken(id, taken_at);
+            flood.push_back(next);
+            flood_edge.push_back(taken_at);
+            k++;
+          end
+          flood_stopped = 1'b1;
+        end
+      join_none
+      next_update_status(done, 20000, "UPDATE with commands across the swap");
+      after = flood.size() + 10;
+      while (flood.size() < after) @(posedge clk);
+      flood_stop = 1'b1;
+      while (!flood_stopped) @(posedge clk);
+      saturate = 1'b0;
+      for (int p = 0; p < 4; p++) if (p != up) src_kind[p] = SRC_FILE;
+      foreach (flood[i]) begin
+        next_reply(reply, "command across the swap");
+        replies.push_back(reply);
+      end
+      close_update(up, 0, LEVEL_RMS25, done, arg_edge, old_set);
+      note($sformatf("meet: %0d commands sent from the solve on, UPDATE_DONE %0d cycles after y(1023), %0d in the quiet update",
+                     flood.size(), post_capture, first_post_capture));
+      if (post_capture < first_post_capture - 1 || post_capture > first_post_capture + 22)
+        fail($sformatf("the swap started %0d cycles late, more than one command's length", post_capture - first_post_capture));
+
+      // Each COEF_READ returns the set from before the swap if it left before UPDATE_DONE, else the new one
+      for (int i = 0; i < 3; i++) read_set(up, i, sets_after[i]);
+      longest = 0;
+      told_before = 0;
+      told_after = 0;
+      foreach (flood[i]) begin
+        ready_edge(flood_edge[i], flood_ready);
+        if (flood_ready - flood_edge[i] > longest) longest = flood_ready - flood_edge[i];
+        if (flood[i][31:24] == OP_COMMIT) begin
+          check_status(replies[i], ST_SET_DONE, 0, 0, OP_COMMIT, 32'h0, 32'hFFFF_FFFF, "COMMIT across the swap");
+          continue;
+        end
+        set = flood[i][4:3];
+        index = flood[i][2:0];
+        when = "after";
+        word = sets_after[set][index];
+        if (replies[i].serial < done.serial) begin
+          when = "before";
+          word = sets_before[set][index];
+        end
+        if (sets_before[set][index] != sets_after[set][index]) begin
+          if (replies[i].serial < done.serial) told_before++;
+          else told_after++;
+        end
+        check_status(replies[i], ST_COEF_DATA, up, 0, flood[i][15:0], {4'h0, word}, 32'hFFFF_FFFF,
+                     $sformatf("COEF_READ of set %0d %s UPDATE_DONE", set, when));
+      end
+      lastgood_model[0] = active_model[0];
+      if (longest < 26) fail($sformatf("bench: no command waited through the swap (longest wait %0d cycles)", longest));
+      else note($sformatf("meet: the longest wait for the controller was %0d cycles", longest));
+      if (told_before == 0 || told_after == 0)
+        fail($sformatf("bench: %0d COEF_READ replies before UPDATE_DONE and %0d after it tell the sets apart", told_before, told_after));
+      else note($sformatf("meet: %0d COEF_READ replies before UPDATE_DONE and %0d after it tell the sets apart", told_before, told_after));
+    end
+    check_sets(0, "after the commands across the swap");
+    reg_write(REG_LOADING, 32'h0001);
+    ticks(20);
+    stop_stream();
+    final_checks();
+  endtask
+
   // Start
 
   initial begin
@@ -3331,6 +4050,7 @@ module feldspar_dpd_tb;
       "faults":     watchdog = 260000;
       "extremes":   watchdog = 260000;
       "pacing":     watchdog = 50000;
+      "meet":       watchdog = 300000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         watchdog = 10;
@@ -3368,6 +4088,7 @@ module feldspar_dpd_tb;
           "faults":     test_faults();
           "extremes":   test_extremes();
           "pacing":     test_pacing();
+          "meet":       test_meet();
           default: ;
         endcase
         if (!finished) begin
