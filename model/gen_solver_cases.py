@@ -162,6 +162,9 @@ def all_cases():
         cubic = float(rng.uniform(-0.15, 0.05))
         memory = float(rng.uniform(-0.1, 0.1))
         cases.append(update_case(f"mixed {number}: rms {rms}, loading {loading:#06x}", gaussian(rms, 100 + number), loading=loading, cubic=cubic, memory=memory))
+
+    # A pivot below -2^31, which no Gram matrix of captured pairs can give
+    cases.append(synthetic("pivot overflow", [1 << 30] * 8, [(1 << 20, 0)] * 8, upper={(0, 1): (3 << 31, 0)}))
     return cases
 
 
