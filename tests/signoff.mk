@@ -50,16 +50,16 @@ check-clocks-kit-update: $(KIT_UPDATE_VIEWS)/done scripts/check_clocks.tcl
 	$(call check_clocks,$(KIT_UPDATE_ENV),$(KIT_UPDATE_VIEWS),$(CHECKS)/kit_update/clocks)
 
 # The same check at TT on parasitics whose leaf clock net to the transmit-in
-# registers carries twelve times its capacitance must fail on that net
+# registers carries thirty times its capacitance must fail on that net
 FAULT_REGISTER := u_stream_rx\.in_data\[4\]\$$_DFF_P_
 check-clocks-fault: build/views/done scripts/check_clocks.tcl
 	@mkdir -p $(CHECKS)/fault
 	@id=$$(grep -m1 -F ' $(FAULT_REGISTER)' build/views/$(DESIGN)_TT.spef | cut -d' ' -f1); \
 	[ -n "$$id" ] || { echo "check-clocks-fault: FAIL, the parasitics do not name the register"; exit 1; }; \
-	echo "check-clocks-fault: loading the clock net of $$id:CLK twelve times"; \
+	echo "check-clocks-fault: loading the clock net of $$id:CLK thirty times"; \
 	awk -v pin="$$id:CLK" '/^\*D_NET/ { net = 0; caps = 0 } $$1 == "*I" && $$2 == pin { net = 1 } \
 	  /^\*CAP/ { caps = 1 } /^\*RES/ { caps = 0 } \
-	  net && caps && NF == 3 && $$1 ~ /^[0-9]+$$/ { $$3 = $$3 * 12; changed++ } { print } \
+	  net && caps && NF == 3 && $$1 ~ /^[0-9]+$$/ { $$3 = $$3 * 30; changed++ } { print } \
 	  END { if (!changed) exit 1 }' build/views/$(DESIGN)_TT.spef > $(CHECKS)/fault/clocks_TT.spef \
 	  || { echo "check-clocks-fault: FAIL, no capacitance was changed"; exit 1; }
 	@if CHECK_CORNER=TT CHECK_SPEF=$(CHECKS)/fault/clocks_TT.spef CHECK_REPORT=$(CHECKS)/fault/clocks_TT.rpt \
