@@ -3,15 +3,18 @@ Feldspar-DPD design review
 
 The plan was reviewed twice, each time by working concrete cases through it
 on paper. Nothing was simulated, synthesized or placed for either review.
-The first review gave DR-1 to DR-10 and the second SR-1 to SR-5. Each fix
-below is part of the specification, and no requirement was eased.
+The first review gave DR-1 to DR-10 and the second SR-1 to SR-5. A review
+of the signed-off layout and its records, before the kit update, gave HR-1
+to HR-4. Each fix below is part of the specification, and no requirement
+was eased.
 
 The last column says which tests and runs cover each finding, and which of
-them have been run. The nine testbench runs on the RTL, the model tests, the
+them have been run. The ten testbench runs on the RTL, the model tests, the
 solver unit testbench and the four-state reset check have been run and pass.
 The layout items were run in placement run place-1 and in the whole
-sign-off runs signoff-1 and signoff-2 (see the runs' records); signoff-2
-passed. The table is kept true as further runs are made.
+sign-off runs signoff-1, signoff-2, signoff-4 and signoff-5 (see the runs'
+records); every run from signoff-2 on passed. The table is kept true as
+further runs are made.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +210,62 @@ passed. The table is kept true as further runs are made.
      - Run: reset_fb, and reset_both (``fb_rst_n`` at eight positions
        across a feedback period, at the minimum length), signoff-2 (the
        crossings check on the final netlist)
+   * - HR-1
+     - The specification's outline is the die, the footprint that
+       integration places. The die was 164.970 x 127.980 um, which is
+       1.289:1, and only the core was 1.3:1. The README and the target check
+       measured the core, so both passed.
+     - Serious
+     - The core stays at 160.650 x 123.660 um. The west and east die
+       margins grow to 53 sites (2.862 um), so the die is 166.374 x 127.980
+       um, 3,081 sites wide and exactly 1.3:1 (21,292 um2). The core straps
+       keep their die positions and the macro straps their tracks. The
+       target check measures the die, and the specification's limits gained
+       a goal of at most 21,300 um2.
+     - Runs: signoff-4 (whole sign-off, goals), check-targets on both
+       closures, and check-targets-fault, which fails the check on a copy
+       of the final layout with the old die
+   * - HR-2
+     - The sign-off records gave figures but no paths, so a reader could
+       not tell where the 5.2 ps of hold margin at FF lay or what to try
+       next.
+     - Moderate
+     - Each run record from signoff-4 on gives the worst setup path at SS
+       and the worst hold path at FF in each mode, with their largest
+       stages, the ten worst hold endpoints at FF, and what would be tried
+       where a margin is thin. Every one of the ten ends on a direct scan
+       hop.
+     - Records of signoff-4, signoff-5 and kit-update-1
+   * - HR-3
+     - Seven mutants survived signoff-2 (the FIFO's full flag, two read
+       registers loaded in idle cycles, a solver counter whose lost reset is
+       overwritten, the solver's clock-gate enable, the pivot overflow code,
+       the solver's idle memory enable), and the record gave no reason for
+       them.
+     - Moderate
+     - The testbench description gives, for each survivor, the reading of
+       the RTL that shows why no run at the ports can see it. The pivot
+       overflow code needs a sums image that no Gram matrix gives, since
+       the correlator's R is positive semidefinite. The solver's unit
+       testbench loads such an image and checks reason 3 with data 0. The
+       design was not changed.
+     - Solver unit testbench case 43 (fails with that mutant applied to a
+       copy of the RTL), sign-off's mutants check in signoff-5 (90% and
+       80%, the seven survivors listed)
+   * - HR-4
+     - The testbench description said that replies return in command
+       order, while the interface description's table of meeting requests
+       says that a REG_READ sent straight after a COMMIT or REVERT is
+       answered first. That row was never driven, and the bench's rule was
+       not the interface's.
+     - Serious
+     - A testbench run drives every row of the table and checks the
+       outcome that the row gives. The reply order of every run is checked
+       against the raise edges that the interface gives. The reply order and
+       the CMD_ERROR bits [21:16], which differ between the packet decoder
+       and the update controller, are listed as known limitations in the
+       interface description and the README, as candidates for a later
+       functional change.
+     - Run: meet (every row, with a REG_READ 6 to 24 cycles after a
+       COMMIT), and the raise-order check of every run; the testbench
+       description names the run of each row

@@ -9,4 +9,6 @@ signoff-1  2da8c8b  sign-off   +68.3      0    +5.9 FF  0          0           5
 signoff-2  03d1c1c  sign-off   +68.1      0    +5.2 FF  0          0           55,465  8,517     signoff-2 (PASS)
 signoff-3  4b0f782  sign-off   +68.1      0    +5.2 FF  0          0           55,465  8,517     signoff-2 (make signoff: PASS, own checks 8 of 8)
 signoff-4  7f727c6  sign-off   +59.9      0    +6.5 FF  0          0           55,216  8,508     signoff-4 (die 1.3:1, PASS, not recorded)
+signoff-5  dc30bda  sign-off   +59.9      0    +6.5 FF  0          0           55,216  8,508     signoff-5 (recorded, PASS, own checks)
+kit-upd-1  dc30bda  sign-off   +49.5      0    +6.6 FF  0          0           55,222  8,508     kit-update-1 (ECO, recorded, PASS)
 =========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================

@@ -2,16 +2,32 @@ name,figure,value
 feldspar_dpd,bench_latency_cycles,13
 feldspar_dpd,bench_throughput_msps,491.521
 feldspar_dpd,bench_update_cycles,53164
-feldspar_dpd,cell_area_um2,8517.07
+feldspar_dpd,cell_area_um2,8508.35
 feldspar_dpd,core_area_um2,19866
-feldspar_dpd,die_area_um2,21112.9
+feldspar_dpd,die_area_um2,21292.5
 feldspar_dpd,excepted_endpoints,176
 feldspar_dpd,exceptions,16
-feldspar_dpd,hold_slack_ns,0.005185
+feldspar_dpd,hold_slack_ns,0.006521
 feldspar_dpd,max_delays_ns,1
 feldspar_dpd,period_ns,1
-feldspar_dpd,power_mw,52.677
-feldspar_dpd,setup_slack_ns,0.068111
+feldspar_dpd,power_mw,53.0334
+feldspar_dpd,setup_slack_ns,0.059895
 feldspar_dpd,synth_cells,48958
 feldspar_dpd,timed_endpoints,35352
-feldspar_dpd,wire_length_um,276955
+feldspar_dpd,wire_length_um,273816
+feldspar_dpd_eco,bench_latency_cycles,13
+feldspar_dpd_eco,bench_throughput_msps,491.521
+feldspar_dpd_eco,bench_update_cycles,53164
+feldspar_dpd_eco,cell_area_um2,8508.39
+feldspar_dpd_eco,core_area_um2,19866
+feldspar_dpd_eco,die_area_um2,21292.5
+feldspar_dpd_eco,excepted_endpoints,176
+feldspar_dpd_eco,exceptions,16
+feldspar_dpd_eco,hold_slack_ns,0.006572
+feldspar_dpd_eco,max_delays_ns,1
+feldspar_dpd_eco,period_ns,1
+feldspar_dpd_eco,power_mw,53.1837
+feldspar_dpd_eco,setup_slack_ns,0.049504
+feldspar_dpd_eco,synth_cells,48962
+feldspar_dpd_eco,timed_endpoints,35352
+feldspar_dpd_eco,wire_length_um,273818
