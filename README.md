@@ -8,48 +8,80 @@ the observation receiver's feedback. It is closed flat as one level,
 `feldspar_dpd`, on the ASAP7 kit at 1.0 GHz at the slow corner, with about
 50,000 cells and six SRAM macros.
 
-![Routed layout](runs/img/route-2.png)
+![Routed layout of the kit update](runs/img/kit-update-1.png)
 
-The original closure is signed off: the whole sign-off run signoff-2 at
-commit 03d1c1c gave SIGNOFF PASS, and the project's own checks (clocks,
-targets, scan shift through every chain, four-state reset checks, and
-equivalence of the final netlist to the RTL) passed on the same layout.
-`make signoff` at commit 4b0f782, on the same layout, then ran the whole
-sign-off again (SIGNOFF PASS, 29 checks, the record check included) and
-every own check, with 8 passed and 0 failed. The RTL is
-frozen at commit 071752b with a die of 164.970 x 127.980 um
-(`runs/rtl-freeze.rst`). The late kit update has not been taken yet.
+Release 1.0 hands off two closures of the same RTL, both signed off with the
+specification's limits unchanged:
+
+- the original closure, on a 1.3:1 die of 166.374 x 127.980 um, signed off
+  in run signoff-5 (commit dc30bda, SIGNOFF PASS, recorded in
+  `runs/signoff.csv`);
+- the kit update, an ECO of the original's routed database that takes the
+  late kit update (no SLVT sequential cell, no AOI or OAI cell with three
+  transistors in series, wire capacitance raised 10% on M1 to M3 and 6% on
+  M4 to M7), signed off with `signoff/feldspar_dpd_eco.toml` in run
+  kit-update-1 (same commit, SIGNOFF PASS, recorded).
+
+The project's own checks (scan shift through every chain, four-state reset
+checks, equivalence of each final netlist to the RTL, clocks at every corner
+and mode, the targets, the ECO's own targets, the hand-off comparison and
+the raised capacitance) passed on both layouts in the same `make signoff`.
+The release run of `make signoff` with `signoff run --release` on both
+configurations is recorded in `runs/release-1.0.rst`. The RTL is frozen at
+commit 071752b (`runs/rtl-freeze.rst`). Nothing is open. The known
+limitations are listed below and in `doc/integration.rst`.
 
 ## Targets
 
-Figures name the run and the commit that made them. "Placed" figures use
-estimated wires and ideal clocks.
+Figures name the run that made them. Runs signoff-5 and kit-update-1 are
+from commit dc30bda. "Placed" figures use estimated wires and ideal clocks.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, func and shift | 1.0 GHz, setup slack not negative | +68.1 ps setup, every mode and corner | signoff-2 |
-| Hold, every mode and corner | not negative | +5.2 ps (FF) | signoff-2 |
-| Setup slack kept for the kit update | at least 30 ps at SS | +68.1 ps | signoff-2 |
-| Throughput | at least 491.52 Msps | 491.52 Msps | signoff-2, bench workload |
-| Latency, input register to output register | at most 14 cycles | 13 cycles | signoff-2, bench workload |
-| One probe's update | at most 60,000 cycles | 53,164 cycles | signoff-2, bench workload |
-| Cells | about 50,000 as placed | 50,832 placed, 55,465 after the clock tree and ECO | place-1, signoff-2 |
-| SLVT share of cells | at most 35% | 4.8% | signoff-2, check-targets |
-| Starting utilization | 56% | 56.0% (59.7% final) | place-1, signoff-2 |
-| Outline | rectangle, 1.3:1 | core 160.650 x 123.660 um (1.299:1) | signoff-2, check-targets |
-| Pin edges | in west, out east, feedback south | as specified | signoff-2, check-targets |
-| Signal layers | M1 to M7, M8 and M9 power | as specified | signoff-2, check-targets |
-| Clock slew at TT | at most 60 ps | 37.9 ps | signoff-2 |
-| Port registers near the mean clock arrival | within 30 ps | 10.6 ps | signoff-2 |
-| Setup and hold uncertainty, port budgets | as specified | sdc check passes | signoff-2 |
-| Static IR drop | at most 2% per rail | VDD 1.45%, VSS 1.18% | signoff-2 |
-| DRC, LVS | no class beyond a stock block's | none | signoff-2 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | coverage passes; 90% and 80% | signoff-2 |
+| Target | Specification | Original | Kit update | Run |
+|---|---|---|---|---|
+| Core clock at SS, func and shift | 1.0 GHz, setup slack not negative | +59.9 ps | +49.5 ps (raised capacitance) | signoff-5, kit-update-1 |
+| Hold, every mode and corner | not negative | +6.5 ps (FF) | +6.6 ps (FF) | signoff-5, kit-update-1 |
+| Setup slack kept for the kit update | at least 30 ps at SS | +59.9 ps | - | signoff-5 |
+| Throughput | at least 491.52 Msps | 491.52 Msps | 491.52 Msps | bench workload in both |
+| Latency, input register to output register | at most 14 cycles | 13 cycles | 13 cycles | bench workload in both |
+| One probe's update | at most 60,000 cycles | 53,164 cycles | 53,164 cycles | bench workload in both |
+| Cells | about 50,000 as placed | 50,832 placed, 55,216 final | 55,222 final | place-1, signoff-5, kit-update-1 |
+| SLVT share of cells | at most 35% | 7.6% | 7.6% | check-targets in both |
+| Starting utilization | 56% | 56.0% (59.6% final) | 59.6% final | place-1, check-targets |
+| Outline | 1.3:1 die, at most 21,300 um2 | die 166.374 x 127.980 um (1.3000:1, 21,293 um2), core 160.650 x 123.660 um | the same, frozen | signoff-5, kit-update-1 |
+| Pin edges | in west, out east, feedback south | as specified | the same pins and order | check-targets, check-handoff |
+| Signal layers | M1 to M7, M8 and M9 power | as specified | as specified, M8 and M9 frozen | check-targets, kit-update-1 |
+| Clock slew at TT | at most 60 ps | 34.9 ps | 35.3 ps | signoff-5, kit-update-1 |
+| Port registers near the mean clock arrival | within 30 ps | 6.7 ps | 7.3 ps | signoff-5, kit-update-1 |
+| Setup and hold uncertainty, port budgets | as specified | sdc check passes | sdc check passes | signoff-5, kit-update-1 |
+| Static IR drop | at most 2% per rail | 1.35% | 1.35% | signoff-5, kit-update-1 |
+| DRC, LVS | no class beyond a stock block's | none | none | signoff-5, kit-update-1 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.2% and 98.0%; 90% and 80% | the same | signoff-5, kit-update-1 |
+| Banned cells | none after the kit update | 6 instances | none | check-eco, kit-update-1 |
+| Macros, pins, power grid | unchanged by the kit update | - | unchanged | frozen, check-eco |
 
-Every figure comes from commit 03d1c1c. Power is 52.7 mW on the workload.
-Power, IR drop and timing through the SRAMs rest on typical-only macro views
-and 3 mW a macro, so they are estimates. The SRAMs are drawn in the GDS as
-black boxes from their LEF, because the kit ships no layout for them.
+Power is 53.0 mW on the workload for the original and 53.2 mW for the kit
+update. Power, IR drop and timing through the SRAMs rest on typical-only
+macro views and 3 mW a macro, so they are estimates. The SRAMs are drawn in
+the GDS as black boxes from their LEF, because the kit ships no layout for
+them.
+
+## Known limitations
+
+- Replies to configuration packets can leave out of command order: a
+  REG_READ sent straight after a COMMIT or REVERT is answered before the
+  SET_DONE. This is specified in the interface description, and is a
+  candidate for a later functional change.
+- CMD_ERROR data bits [21:16] are returned as sent by the packet decoder and
+  as zero by the update controller. Also specified, and also a candidate for
+  a later change.
+- The host rule of at most four configuration packets before an UPDATE's
+  capture has no spare packet.
+- Hold margin at FF is about 6.5 ps, on direct scan hops.
+- Seven mutants survive. The testbench description gives the reason for
+  each, and the pivot overflow code is checked by the solver's unit
+  testbench instead.
+- The DRC deck runs on 45 of the die's 221 windows, and the inside of the
+  SRAMs is unchecked.
 
 ## Use
 
@@ -57,15 +89,19 @@ The test command is `make ci`. It runs the model's tests, the solver's unit
 testbench, the four-state reset checks on RTL and netlist, the sign-off
 subset for the RTL and testbench with coverage and mutants, the flow
 through global placement with its floorplan check, equivalence of the
-placed netlist to the RTL, the scan shift simulation, and the early
-sign-off run on the placed layout. Each check also runs once on a seeded
-fault that it must catch.
+placed netlist to the RTL, the scan shift simulation, the early sign-off
+run on the placed layout, the kit copy of the late update with its
+capacitance check, and a check that the kit update's sign-off configuration
+reads. Each check also runs once on a seeded fault that it must catch.
 
-`make` runs synthesis and the layout to the final routed database, the
-GDS and the hand-off views (`build/views/`: LEF, Liberty for SS, TT and FF,
-netlist, SPEF, SDC for each mode and the pin order). `make signoff` runs the
-whole sign-off and the project's own checks. Every result is rebuilt from
-committed files into `build/`.
+`make` runs synthesis and the layout to the final routed database and GDS,
+the kit update's ECO on that database (`build/kit_update/`), and the
+hand-off views of both closures (`build/handoff/original/` and
+`build/handoff/kit_update/`: GDS, LEF, Liberty for SS, TT and FF, netlist,
+SPEF for each corner, SDC for each mode and the pin order). `make signoff`
+runs the whole sign-off on both configurations and the project's own checks
+on both layouts; `SIGNOFF_FLAGS=--release` makes it a release run. Every
+result is rebuilt from committed files into `build/`.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed in
@@ -78,6 +114,7 @@ Python 3 with NumPy and pytest runs the reference model.
   memories, clocks and resets, floorplan, power and timing budget.
 - `doc/solver.rst`: the solver's bit-exact arithmetic.
 - `doc/interface.rst`: ports, registers, packets and where requests meet.
+- `doc/integration.rst`: the integration notes for both closures.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `runs/runs.rst`: the runs and their records.
 - `tools/README.rst`: the tools, their versions and which runs each step.
