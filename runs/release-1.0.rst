@@ -57,7 +57,8 @@ Clock slew, TT                 34.9 ps         35.3 ps
 Port registers from the mean   6.7 ps          7.3 ps
 IR drop, worst rail            1.35%           1.35%
 Power, workload                53.0 mW         53.2 mW
-Die                            166.374 x 127.980 um, both
+Die                            166.374 x       166.374 x
+                               127.980 um      127.980 um
 Cells, final                   55,216          55,222
 =============================  ==============  ==============
 
