@@ -7,6 +7,10 @@ result on one AXI4-Stream output. Configuration packets ride in-band on the
 input, and status packets return in-band on the output. A feedback port takes
 the observation receiver's samples for the indirect-learning update.
 
+This description is that of release 1.1, the closure of the functional ECO.
+Release 1.0's two closures differ from it only in the reply order and in the
+data word of CMD_ERROR, given in `Release 1.0`_.
+
 Ports
 -----
 
@@ -47,7 +51,7 @@ offered or not. A source therefore sees a beat taken only at alternate edges,
 and the block takes at most one beat every two cycles. A beat offered while
 ``tready`` is low is taken at the next edge at which it is high.
 
-``tready`` is also held low in two cases:
+``tready`` is also held low in three cases:
 
 * After the argument beat of a command for the update controller (operation
   codes 0x03 to 0x08), until the controller takes the command. If the
@@ -56,6 +60,8 @@ and the block takes at most one beat every two cycles. A beat offered while
   so the next beat can be taken at edge a + 4. The edge from which
   ``tready`` is high again is called edge r below. A command that must wait
   for an earlier one keeps ``tready`` low longer.
+* While a reply of the packet decoder waits for a reply that the update
+  controller owes to an earlier command (see `Reply order`_).
 * While either internal copy of the core reset is asserted (see `Resets`_).
 
 A beat with ``tuser[2]`` low is a sample of probe ``tuser[1:0]``. Samples of
@@ -76,8 +82,8 @@ of the head. A sample may fall between the two beats of a status packet, and
 status beats may fall between the samples of a frame. A receiver separates
 the two streams by ``tuser[2]``.
 
-Status packets leave in the order in which they were raised. A packet raised
-at edge X enters the status queue at edge X + 1, and its head can be loaded
+Status packets leave in the order in which they were raised, and replies
+leave in command order (see `Reply order`_). A packet raised at edge X enters the status queue at edge X + 1, and its head can be loaded
 into the output register at edge X + 2 at the earliest. The queue holds four
 packets. If it is full, a new packet is dropped and the ``STATE`` register's
 ``dropped`` bit is set until the next reset. Each configuration beat raises
@@ -251,10 +257,10 @@ bits, as it was sent.
 CMD_ERROR reasons: 1 malformed, 2 interrupted, 3 unknown operation or
 address, 4 busy, 5 no valid set, 6 feedback side in reset. The reported beat
 is the command beat, except when ``tlast`` comes on a command beat, where it
-is that beat. The data word returns bits [21:16] of the beat as sent for
-reasons 1 and 2 and for reason 3 from the packet decoder, and as zero for the
-reasons that the update controller raises (3 for COEF_READ of set 3, and 4
-to 6).
+is that beat. The data word is the reported beat whole, bits [21:16] as
+sent, for every reason 1 to 6, whether the packet decoder raises it (1, 2, and
+3 for an unknown operation or register) or the update controller (3 for
+COEF_READ of set 3, and 4 to 6).
 
 A packet can meet only one of reasons 1 to 3, and the packet decoder finds
 these before the update controller sees the command. Of the controller's
@@ -363,12 +369,82 @@ UPDATE. STATE.result is set to 0 by ALIGN_RESULT and to the reason by
 UPDATE_FAIL. While it runs, its probe counts as the probe under update in
 `Where requests meet`_.
 
-The quiet wait absorbs the delay of about eight configuration beats, since
-each beat delays the following samples by one input slot and the spare slots
-drain that delay in about 118 cycles. Send no more than four configuration
-packets, the command included, in the 1,024 cycles before UPDATE or
-ALIGN_CHECK, or the pairs can slip and the alignment check will end the
-update.
+The quiet wait absorbs a delay of about eight input slots, since each slot
+lost delays the following samples by one slot and the spare slots drain that
+delay in about 118 cycles each. A configuration beat costs one slot. A
+command for the update controller costs one more, for the three cycles of
+``tready`` low after its argument beat, and a command or a reply that waits
+for an earlier command costs one slot for every two cycles of its wait: a
+command that waits for a COMMIT up to 8, for a REVERT up to 4 (see `Where
+requests meet`_), and a reply of the packet decoder as in `Reply order`_. In
+the 1,024 cycles before UPDATE or ALIGN_CHECK, the configuration traffic, the
+command's two beats and its own slot included, may cost at most nine slots,
+or the pairs can slip and the alignment check will end the update. Three
+REG_WRITE or REG_READ packets and the command cost nine, which is the limit.
+A COEF_WRITE, COEF_READ, COMMIT or REVERT in those 1,024 cycles, or a packet
+that waits for one, leaves less room, and a COMMIT or REVERT alone, with the
+command that waits for it, costs more than nine: wait for its SET_DONE, and
+then 1,024 cycles, before the command. Release 1.0's description gave this rule as four
+packets of any kind, which holds only for REG_WRITE and REG_READ.
+
+Reply order
+-----------
+
+A reply is the status that answers a command: REG_DATA, COEF_DATA, SET_DONE
+or CMD_ERROR. Each packet has at most one reply, except an interrupted
+packet, whose two CMD_ERROR statuses leave in the order of their beats. The
+reply to a command never leaves before the reply to an earlier command.
+
+UPDATE_DONE, UPDATE_FAIL and ALIGN_RESULT end an UPDATE or ALIGN_CHECK and
+are outside this rule. They come 1,024 to about 16,500 cycles after the
+command, or later when the swap waits, and holding every later reply that long
+would stop the REG_READ of STATE by which a host follows an update, and every
+other configuration packet, for as long. They leave in the order raised, as
+every status does. An UPDATE or ALIGN_CHECK that is refused gets a CMD_ERROR,
+which is a reply and keeps the rule.
+
+The update controller serves its commands one at a time in arrival order, so
+its own replies are in order. The packet decoder serves REG_WRITE and
+REG_READ itself and finds reasons 1 to 3, and raises its reply at the edge
+after the beat that completes or breaks the packet, unless the update
+controller still owes a reply to an earlier command. The controller owes one
+from the edge after the argument beat of a command for it until the edge at
+which it raises that command's reply, or until edge r for a COEF_WRITE,
+UPDATE or ALIGN_CHECK that it accepts, which has no reply. While the
+controller owes a reply, the decoder keeps its own reply and holds ``tready``
+low. It raises its reply at the edge after the controller raises its one, and
+``tready`` is high again from that edge.
+
+With edge r of the earlier command as in `Transmit input`_:
+
+======================================  ===========================  ==================  ===========
+Earlier command                         Its reply raised at          Decoder's reply     Slots lost
+======================================  ===========================  ==================  ===========
+COMMIT                                  r + 20 (SET_DONE)            r + 21              up to 10
+REVERT                                  r + 12 (SET_DONE)            r + 13              up to 6
+COEF_READ of the shadow or last-good    r + 3 (COEF_DATA)            r + 4               up to 1
+set
+COEF_READ of the active set, or a       r                            as before           0
+refused command (CMD_ERROR)
+COEF_WRITE, UPDATE, ALIGN_CHECK         no reply                     as before           0
+accepted
+======================================  ===========================  ==================  ===========
+
+The cost is in the input. ``tready`` is low for at most 19 cycles on this
+account, from the edge after a beat taken at r + 1 that completes or breaks
+a packet (a configuration beat with ``tlast`` as the first beat after a
+COMMIT) to edge r + 21. A slot is one of the input's alternate edges, and the
+table gives the slots in which no beat can be taken, against a source that
+offers one at every slot. A REG_READ whose beats are taken at r + 1 and r + 3
+after a COMMIT loses 9 slots. Samples already taken keep their latency of 13
+cycles. Samples offered while ``tready`` is low are taken and sent later by
+the same time, and none is dropped. The status queue is unchanged, since a
+waiting reply is kept in the decoder. A decoder's reply that does not follow
+an owed reply costs nothing, so a host that waits for SET_DONE or COEF_DATA
+before it sends the next configuration packet never meets the wait.
+
+For the quiet wait of an update and the host rule of `Update`_, each slot
+lost counts as one configuration beat.
 
 Where requests meet
 -------------------
@@ -394,15 +470,22 @@ The update's swap and a waiting command         The swap goes first. It starts o
                                                 the update controller is free
 Two commands for the update controller          Served one at a time in arrival order. The second waits, with
                                                 ``tready`` low, until the first has finished
-A reply of the packet decoder and a reply of    Each leaves in the order raised. The decoder raises its reply
-the update controller to an earlier command     at the edge after the beat that completes or breaks the
-                                                packet. The controller raises CMD_ERROR and COEF_READ of the
-                                                active set at edge r, COEF_READ of another set at r + 3,
-                                                SET_DONE of REVERT at r + 12 and of COMMIT at r + 20. A
-                                                REG_READ sent straight after a COMMIT or REVERT is therefore
-                                                answered first
-Two status packets raised in one cycle          The packet decoder's reply goes first, then a reply of the
-                                                update controller, then an UPDATE_FAIL or ALIGN_RESULT
+A reply of the packet decoder and a reply of    The controller's reply leaves first. The decoder keeps its reply,
+the update controller to an earlier command     with ``tready`` low, until the edge after the controller raises
+                                                its reply (see `Reply order`_). The controller raises CMD_ERROR
+                                                and COEF_READ of the active set at edge r, COEF_READ of another
+                                                set at r + 3, SET_DONE of REVERT at r + 12 and of COMMIT at
+                                                r + 20. A REG_READ sent straight after a COMMIT or REVERT is
+                                                therefore answered after its SET_DONE
+A reply of the packet decoder while an UPDATE   The reply leaves at once. UPDATE_DONE, UPDATE_FAIL and
+or ALIGN_CHECK runs                             ALIGN_RESULT are outside the reply order
+Two status packets raised in one cycle          Only the packet decoder's reply and a status of the update
+                                                controller can meet, and the controller's is then an
+                                                UPDATE_DONE, UPDATE_FAIL or ALIGN_RESULT. The decoder's reply
+                                                goes first. A reply of the controller and an UPDATE_FAIL or
+                                                ALIGN_RESULT raised in one cycle leave in that order
+A status packet raised while the queue is full  It is dropped and ``STATE.dropped`` is set. The replies that
+                                                leave are still in command order
 A status packet and a sample in one cycle       The sample leaves, the status waits
 A sample and a set change of its probe          The sample uses the old or the new set whole (see
                                                 `Coefficient sets`_)
@@ -450,19 +533,23 @@ Event                    Effect
                          (``STATE.fb_live``), updates are accepted again
 =======================  ==========================================================================
 
-Known limitations
------------------
+Release 1.0
+-----------
 
-The block behaves as described above in the two cases below. Both are
-candidates for a later functional change, and a receiver written against this
-description must allow for them.
+Release 1.0's two closures, the first closure and the kit update, behave as
+described above except in the two points below. Both were listed as known
+limitations of release 1.0, and both are fixed in release 1.1 by the
+functional ECO, which changes no port and no other behaviour.
 
 * Replies can leave out of command order. The packet decoder raises its reply
-  at the edge after the argument beat, while the update controller raises
-  SET_DONE 12 or 20 cycles after edge r (see `Where requests meet`_). A
-  REG_READ sent straight after a COMMIT or REVERT is therefore answered
-  before the SET_DONE, so you must match a reply to its command by code,
-  probe and tag, not by its position.
+  at the edge after the argument beat, even while the update controller
+  still owes a reply, which it raises SET_DONE 12 or 20 cycles after edge r.
+  A REG_READ sent straight after a COMMIT or REVERT is therefore answered
+  before the SET_DONE, so a host must match a reply to its command by code,
+  probe and tag, not by its position. ``tready`` is never held for a reply
+  (the second case of `Transmit input`_ does not exist), and a reply of the
+  packet decoder and one of the update controller can be raised in one cycle,
+  the decoder's first.
 * The data word of CMD_ERROR treats bits [21:16] of the command beat in two
   ways. The packet decoder returns the reported beat whole, with bits
   [21:16] as sent, for reasons 1 and 2 and for reason 3 when the operation
@@ -470,3 +557,6 @@ description must allow for them.
   beat with bits [21:16] cleared, for reason 3 when COEF_READ selects set 3
   and for reasons 4 to 6. A command beat with any of these bits set therefore
   comes back unchanged from one unit and changed from the other.
+
+The host rule of `Update`_ applies to release 1.0 too, without the reply
+waits.
