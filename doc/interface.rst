@@ -83,8 +83,9 @@ status beats may fall between the samples of a frame. A receiver separates
 the two streams by ``tuser[2]``.
 
 Status packets leave in the order in which they were raised, and replies
-leave in command order (see `Reply order`_). A packet raised at edge X enters the status queue at edge X + 1, and its head can be loaded
-into the output register at edge X + 2 at the earliest. The queue holds four
+leave in command order (see `Reply order`_). A packet raised at edge X
+enters the status queue at edge X + 1, and its head can be loaded into the
+output register at edge X + 2 at the earliest. The queue holds four
 packets. If it is full, a new packet is dropped and the ``STATE`` register's
 ``dropped`` bit is set until the next reset. Each configuration beat raises
 at most one status and takes an input slot that a sample would otherwise
@@ -341,7 +342,8 @@ UPDATE command (see `Transmit input`_), and the phases run as follows:
    y(0). The capture fails with reason 7 if ``fb_valid`` was low for a
    ``fb_clk`` cycle between y(0) and the last captured y, and with reason 6
    if the core sees the feedback side enter reset during the quiet wait or
-   the capture. UPDATE_FAIL with reason 8 is raised at edge r + 16,384 if
+   the capture. UPDATE_FAIL with reason 8 is raised at edge r + 16,384 (one
+   edge later if it meets a reply of the update controller) if
    the capture has not finished by then. A quiet wait that configuration
    beats keep restarting also ends this way, with data word 0.
 3. Alignment check, accumulation and solve, as in the plan.
@@ -371,21 +373,29 @@ UPDATE_FAIL. While it runs, its probe counts as the probe under update in
 
 The quiet wait absorbs a delay of about eight input slots, since each slot
 lost delays the following samples by one slot and the spare slots drain that
-delay in about 118 cycles each. A configuration beat costs one slot. A
-command for the update controller costs one more, for the three cycles of
-``tready`` low after its argument beat, and a command or a reply that waits
-for an earlier command costs one slot for every two cycles of its wait: a
-command that waits for a COMMIT up to 8, for a REVERT up to 4 (see `Where
-requests meet`_), and a reply of the packet decoder as in `Reply order`_. In
-the 1,024 cycles before UPDATE or ALIGN_CHECK, the configuration traffic, the
-command's two beats and its own slot included, may cost at most nine slots,
-or the pairs can slip and the alignment check will end the update. Three
-REG_WRITE or REG_READ packets and the command cost nine, which is the limit.
-A COEF_WRITE, COEF_READ, COMMIT or REVERT in those 1,024 cycles, or a packet
-that waits for one, leaves less room, and a COMMIT or REVERT alone, with the
-command that waits for it, costs more than nine: wait for its SET_DONE, and
-then 1,024 cycles, before the command. Release 1.0's description gave this rule as four
-packets of any kind, which holds only for REG_WRITE and REG_READ.
+delay in about 118 cycles each. The configuration traffic of the 1,024
+cycles before the capture starts (edge S) may therefore cost at most nine
+slots, counting the slots lost after the last configuration beat, or the
+pairs can slip and the alignment check will end the update. The costs are:
+
+=======================================================  ==================
+Traffic                                                  Slots
+=======================================================  ==================
+A configuration beat                                     1
+A command for the update controller, for the cycles of   1 more
+``tready`` low after its argument beat
+A command that waits for a COMMIT or a REVERT            8 or 4 more
+A reply of the packet decoder that waits                 0 to 9.5, as given
+                                                         in `Reply order`_
+=======================================================  ==================
+
+Three REG_WRITE or REG_READ packets and the command cost nine, which is the
+limit. In the 1,024 cycles before UPDATE or ALIGN_CHECK and in its quiet
+wait, send no packet after a COMMIT, REVERT or COEF_READ until that
+command's reply has been seen. A COMMIT sent then still costs three slots,
+and the command sent after its SET_DONE three more. Release 1.0's
+description gave this rule as four packets of any kind before the command,
+which holds only for REG_WRITE and REG_READ.
 
 Reply order
 -----------
@@ -405,46 +415,56 @@ which is a reply and keeps the rule.
 
 The update controller serves its commands one at a time in arrival order, so
 its own replies are in order. The packet decoder serves REG_WRITE and
-REG_READ itself and finds reasons 1 to 3, and raises its reply at the edge
-after the beat that completes or breaks the packet, unless the update
-controller still owes a reply to an earlier command. The controller owes one
-from the edge after the argument beat of a command for it until the edge at
-which it raises that command's reply, or until edge r for a COEF_WRITE,
-UPDATE or ALIGN_CHECK that it accepts, which has no reply. While the
-controller owes a reply, the decoder keeps its own reply and holds ``tready``
-low. It raises its reply at the edge after the controller raises its one, and
-``tready`` is high again from that edge.
+REG_READ itself and finds reasons 1 and 2, and reason 3 for an unknown
+operation or register. It raises its reply at the edge after the beat that
+completes or breaks the packet, unless the update controller still owes a
+reply to an earlier command. The controller owes one from the edge after the
+argument beat of a command for it until the edge at which it raises that
+command's reply, or until edge r for a COEF_WRITE, UPDATE or ALIGN_CHECK
+that it accepts, which has no reply. While the controller owes a reply, the
+decoder keeps its own reply and holds ``tready`` low. If the controller
+raises its reply at edge X, the decoder raises its one at edge X + 1,
+``tready`` is high again from edge X + 1, and the next beat can be taken at
+edge X + 2.
 
 With edge r of the earlier command as in `Transmit input`_:
 
-======================================  ===========================  ==================  ===========
-Earlier command                         Its reply raised at          Decoder's reply     Slots lost
-======================================  ===========================  ==================  ===========
-COMMIT                                  r + 20 (SET_DONE)            r + 21              up to 10
-REVERT                                  r + 12 (SET_DONE)            r + 13              up to 6
-COEF_READ of the shadow or last-good    r + 3 (COEF_DATA)            r + 4               up to 1
+=====================================  =================  ===============  =========  ============
+Earlier command                        Its reply raised   Decoder's reply  Next beat  Slots lost
+=====================================  =================  ===============  =========  ============
+COMMIT                                 r + 20 (SET_DONE)  r + 21           r + 22     8.5 or 9.5
+REVERT                                 r + 12 (SET_DONE)  r + 13           r + 14     4.5 or 5.5
+COEF_READ of the shadow or last-good   r + 3 (COEF_DATA)  r + 4            r + 5      0 or 1
 set
-COEF_READ of the active set, or a       r                            as before           0
+COEF_READ of the active set, or a      r                  as before        as before  0
 refused command (CMD_ERROR)
-COEF_WRITE, UPDATE, ALIGN_CHECK         no reply                     as before           0
+COEF_WRITE, UPDATE, ALIGN_CHECK        no reply           as before        as before  0
 accepted
-======================================  ===========================  ==================  ===========
+=====================================  =================  ===============  =========  ============
 
-The cost is in the input. ``tready`` is low for at most 19 cycles on this
-account, from the edge after a beat taken at r + 1 that completes or breaks
-a packet (a configuration beat with ``tlast`` as the first beat after a
-COMMIT) to edge r + 21. A slot is one of the input's alternate edges, and the
-table gives the slots in which no beat can be taken, against a source that
-offers one at every slot. A REG_READ whose beats are taken at r + 1 and r + 3
-after a COMMIT loses 9 slots. Samples already taken keep their latency of 13
-cycles. Samples offered while ``tready`` is low are taken and sent later by
-the same time, and none is dropped. The status queue is unchanged, since a
-waiting reply is kept in the decoder. A decoder's reply that does not follow
-an owed reply costs nothing, so a host that waits for SET_DONE or COEF_DATA
-before it sends the next configuration packet never meets the wait.
+A slot is one of the input's alternate edges, and the last column gives the
+slots in which no beat can be taken, against a source that offers one at
+every slot. The first figure is that of a REG_READ whose beats are taken at
+r + 1 and r + 3, which would otherwise let the next beat in at r + 5. The
+second is that of a single configuration beat with ``tlast`` taken at r + 1,
+rejected as malformed, which would otherwise let the next beat in at r + 3.
+The wait ends on an odd edge, so the beats after it are taken one cycle off
+their former grid. The longest time with ``tready`` low is 20 cycles, from
+edge r + 1 to edge r + 21 after a COMMIT, the first of them the cycle that
+the pacing of ``tready`` holds low anyway.
 
-For the quiet wait of an update and the host rule of `Update`_, each slot
-lost counts as one configuration beat.
+Samples already taken keep their latency of 13 cycles. Samples offered while
+``tready`` is low are taken and sent later by the same time, and none is
+dropped. The status queue is unchanged, since a waiting reply is kept in the
+decoder. A reply of the decoder that does not follow an owed reply costs
+nothing, so a host that waits for SET_DONE or COEF_DATA before it sends the
+next configuration packet never meets the wait. The slots lost count in the
+budget of the host rule in `Update`_.
+
+A waiting REG_READ returns the register as it was in the cycle after its
+argument beat, as every REG_READ does, even when the reply leaves after a
+status raised later. A REG_READ of STATE that waits behind a COMMIT can thus
+leave after an UPDATE_FAIL and still show the update running.
 
 Where requests meet
 -------------------
@@ -477,13 +497,16 @@ the update controller to an earlier command     with ``tready`` low, until the e
                                                 set at r + 3, SET_DONE of REVERT at r + 12 and of COMMIT at
                                                 r + 20. A REG_READ sent straight after a COMMIT or REVERT is
                                                 therefore answered after its SET_DONE
-A reply of the packet decoder while an UPDATE   The reply leaves at once. UPDATE_DONE, UPDATE_FAIL and
-or ALIGN_CHECK runs                             ALIGN_RESULT are outside the reply order
+A reply of the packet decoder while an UPDATE   The reply is not held for the update's status. UPDATE_DONE,
+or ALIGN_CHECK runs                             UPDATE_FAIL and ALIGN_RESULT are outside the reply order
 Two status packets raised in one cycle          Only the packet decoder's reply and a status of the update
                                                 controller can meet, and the controller's is then an
                                                 UPDATE_DONE, UPDATE_FAIL or ALIGN_RESULT. The decoder's reply
-                                                goes first. A reply of the controller and an UPDATE_FAIL or
-                                                ALIGN_RESULT raised in one cycle leave in that order
+                                                goes first
+An UPDATE_FAIL or ALIGN_RESULT and a reply of   The reply is raised first, and the update's status one edge
+the update controller due at one edge           later. A reply of the packet decoder that waited for that
+                                                reply is raised at the same later edge and leaves before the
+                                                update's status
 A status packet raised while the queue is full  It is dropped and ``STATE.dropped`` is set. The replies that
                                                 leave are still in command order
 A status packet and a sample in one cycle       The sample leaves, the status waits
@@ -521,8 +544,9 @@ Event                    Effect
                          due on ``m_axis`` in the first 4 cycles, the earlier ones leave and the
                          rest are cleared, and nothing leaves from the fifth cycle until the
                          release. The pipeline, the status queue, the registers and the active sets
-                         return to their reset values. Any update, and any command that waits or
-                         runs, ends without a status. The feedback FIFO is cleared on both sides
+                         return to their reset values. Any update, any command that waits or
+                         runs, and any reply that waits in the packet decoder end without a status.
+                         The feedback FIFO is cleared on both sides
 ``rst_n`` high           ``s_axis_tready`` rises within 5 cycles, and the first beat it takes is
                          processed normally
 ``fb_rst_n`` low alone   Feedback samples are dropped and the FIFO is cleared on both sides. An
@@ -543,7 +567,8 @@ functional ECO, which changes no port and no other behaviour.
 
 * Replies can leave out of command order. The packet decoder raises its reply
   at the edge after the argument beat, even while the update controller
-  still owes a reply, which it raises SET_DONE 12 or 20 cycles after edge r.
+  still owes a reply, such as a SET_DONE that comes 12 or 20 cycles after
+  edge r.
   A REG_READ sent straight after a COMMIT or REVERT is therefore answered
   before the SET_DONE, so a host must match a reply to its command by code,
   probe and tag, not by its position. ``tready`` is never held for a reply
