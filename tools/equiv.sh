@@ -2,6 +2,8 @@
 # Equivalence of a netlist to the RTL with eqcheck
 #
 # Usage: tools/equiv.sh NETLIST WORK_DIR [BUDGET_S]
+# EQUIV_DESIGN names another design file and EQUIV_STAGES other synthesis
+# stages, for the patched RTL of the functional ECO.
 # Exits 0 when eqcheck proves the netlist equal to the RTL, 1 when it finds
 # a difference, and 2 when it gives no answer or cannot run.
 set -euo pipefail
@@ -10,7 +12,8 @@ netlist="$1"
 work="$2"
 budget="${3:-240}"
 root="$(pwd -P)"
-stages="${root}/build/synth/stages"
+stages="${EQUIV_STAGES:-${root}/build/synth/stages}"
+design="${EQUIV_DESIGN:-design.json}"
 lib_dir="$(readlink -f "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM")"
 start=$(date +%s)
 
@@ -25,6 +28,7 @@ command -v eqcheck >/dev/null || fail "eqcheck is not installed"
 command -v gatesyn >/dev/null || fail "gatesyn is not installed"
 [ -s "${netlist}" ] || fail "${netlist} is missing"
 [ -s "${stages}/hints.lec" ] || fail "${stages} holds no synthesis stages"
+[ -s "${design}" ] || fail "${design} is missing"
 
 # Work in the real folder, since eqcheck refuses paths through links
 mkdir -p "${work}"
@@ -34,9 +38,9 @@ mkdir -p "${work}/in"
 echo "equiv: working in ${work}"
 
 # Write the reference with the macros as boxes and without scan_out
-top="$(python3 -c "import json; print(json.load(open('design.json'))['top'])")"
-read -r -a rtl_files <<< "$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")"
-read -r -a macros <<< "$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")"
+top="$(python3 -c "import json; print(json.load(open('${design}'))['top'])")"
+read -r -a rtl_files <<< "$(python3 -c "import json; print(' '.join(json.load(open('${design}'))['files']))")"
+read -r -a macros <<< "$(python3 -c "import json; print(' '.join(json.load(open('${design}'))['macros']))")"
 reference_options=(--lib "${lib_dir}/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib")
 for macro in "${macros[@]}"; do
   reference_options+=(--lib "${lib_dir}/${macro}.lib" --blackbox "${macro}")
