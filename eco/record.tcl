@@ -1,9 +1,12 @@
 # Kit update record
 
-lassign $argv start_def final_def banned_file folder report
+lassign $argv start_def final_def banned_file folder report title
 if {$report eq ""} {
-  puts stderr "usage: record.tcl START_DEF FINAL_DEF BANNED_CELLS FOLDER REPORT"
+  puts stderr "usage: record.tcl START_DEF FINAL_DEF BANNED_CELLS FOLDER REPORT \[TITLE\]"
   exit 2
+}
+if {$title eq ""} {
+  set title "kit update"
 }
 
 # Read the components of a DEF: name to master, place and orientation
@@ -148,7 +151,7 @@ close $channel
 
 # Write the report
 set channel [open $report w]
-puts $channel "Feldspar-DPD kit update: [file normalize $start_def] to [file normalize $final_def]"
+puts $channel "Feldspar-DPD $title: [file normalize $start_def] to [file normalize $final_def]"
 puts $channel ""
 puts $channel "Worst slack and TNS in ps on extracted wires with the raised rules, failing ends in brackets"
 puts $channel [format "%-6s %-6s %18s %18s %18s %18s" corner mode "setup before" "setup after" "hold before" "hold after"]

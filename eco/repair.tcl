@@ -1,7 +1,11 @@
 # Repair under the raised capacitance
 
 source eco/common.tcl
-open_stage replace $timing_corners
+set edit_stage replace
+if {[info exists ::env(ECO_EDIT_STAGE)]} {
+  set edit_stage $::env(ECO_EDIT_STAGE)
+}
+open_stage $edit_stage $timing_corners
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]

@@ -10,9 +10,16 @@ set block [ord::get_db_block]
 set reports $build/final/reports
 file mkdir $reports
 
-# Read the cells and pins of the start
+# Read the cells and pins of the start, and the clock leaves that a
+# functional patch gave a new flop
 set cells [read_records $start_cells]
 set pins [read_records $start_pins]
+set clock_leaves {}
+if {[file exists $build/patch/clock_leaves.txt]} {
+  set channel [open $build/patch/clock_leaves.txt]
+  set clock_leaves [split [string trim [read $channel]] \n]
+  close $channel
+}
 global_route -start_incremental
 
 # Legalize new and resized cells around the others
@@ -46,7 +53,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $pins $name] && [dict get $pins $name] eq [net_pins $net]} continue
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK" && $name ni $clock_leaves} {
     error "the pins of clock net $name changed"
   }
   if {[$net getWire] ne "NULL"} {
