@@ -183,6 +183,7 @@ clean-flow:
 # Late kit update
 include eco/kit.mk
 include eco/eco.mk
+include eco/functional.mk
 include eco/checks.mk
 
 # Equivalence, scan shift and four-state netlist checks

@@ -171,12 +171,15 @@ without such a delay, so z(0) is taken only after 1,024 cycles in which no
 configuration beat was taken. Every configuration beat restarts the wait. The
 wait applies to ALIGN_CHECK as well as to UPDATE.
 
-The wait absorbs the delay of eight beats (1,024 / 118 = 8.7). A burst of up
-to four configuration packets, the command included, has therefore drained
-when the capture starts. A longer burst just before the command leaves z(0)
-late, which the alignment check reports as a lag, so after such a burst you
-should wait about 118 cycles for each beat beyond eight before you send the
-command.
+The wait absorbs the delay of about eight slots (1,024 / 118 = 8.7). The
+host rule in the interface description (Update) counts the slots that the
+configuration traffic costs in the 1,024 cycles before the capture starts,
+including the slots lost while ``tready`` is held for a waiting command or
+reply, and allows nine. Three REG_WRITE or REG_READ packets and the command
+cost exactly nine, which the align run sends back to back. A longer burst
+just before the command leaves z(0) late, which the alignment check reports
+as a lag, so after such a burst you should wait about 118 cycles for each
+slot beyond nine before you send the command.
 
 Capture
 ~~~~~~~
@@ -988,10 +991,8 @@ Power grid unchanged                   [frozen] layers V7, M8, V8 and M9, and
                                        ``check-eco`` for every supply wire and
                                        via on every layer
 Clock trees unchanged                  [frozen] ``clock_tree``
-ECO stays small                        Goals on the [frozen] figures: at most
-                                       550 cells added and 550 removed (1% of
-                                       55,465 placed cells), 1,100 resized,
-                                       2,750 moved and 2,750 nets routed again
+ECO stays small                        Goals on the [frozen] figures, three
+                                       times the change (below)
 Every target met, raised capacitance   Every other sign-off check
 =====================================  =============================================
 
@@ -1000,6 +1001,14 @@ result (one banned instance of the start put back, one macro moved by ten
 sites, one M7 strap removed) and requires each to fail on its own target
 alone. The clock trees hold only LVT buffers, clock gates and flops, so the
 [frozen] clock tree has no exception.
+
+The size goals are three times what the change needs. The change rebuilds
+six banned instances as 12 cells, and 35 nets lie on their pins or between
+the two cells of a pair. The goals are therefore at most 36 cells added, 18
+removed, 18 resized, 36 moved and 105 nets routed again. The change itself
+added 12 cells, moved and resized none, and routed 36 nets again (run
+kit-update-1), and a run that disturbs many more cells than the change fails
+the goals.
 
 Sign-off reads the [frozen] start with the same LEF files as the result, and
 the kit copy's LEF no longer defines the banned cells, so the first
@@ -1012,3 +1021,97 @@ reads the original DEF. [frozen] keeps neither ``logic`` nor ``placement``,
 because the replacement changes gates and legalization moves neighbours, so
 function rests on sign-off's equivalence and RTL checks, and moves on the
 goal.
+
+Functional ECO
+--------------
+
+Release 1.1 changes the function of the routed kit update by ECO: replies
+leave in command order, and CMD_ERROR returns the reported beat whole (see
+the interface description, Reply order and Release 1.0). The frozen RTL,
+the scripts of both earlier closures and their results stay as they are.
+The change is a patch against the frozen RTL, and one against the frozen
+testbench, which ``make functional-sources`` applies to copies under
+``build/eco2/src``.
+
+RTL change
+~~~~~~~~~~
+
+===============  =============================================================
+Unit             Change
+===============  =============================================================
+``stream_rx``    A register ``reply_wait`` keeps the decoder's reply while the
+                 update controller owes one (``cmd_valid`` or the
+                 controller's ``ctrl_owes``). The reply is raised when
+                 nothing is owed, and ``tready`` is held low while a reply
+                 waits. ``cmd_flags`` carries bits [21:16] of the stored
+                 command
+``update_ctrl``  ``ctrl_owes`` is high in TAKE and READ, and in COPY, LOAD and
+                 APPLY of a command but not of the swap. The status word to
+                 the queue ORs ``cmd_flags`` into bits [21:16] when the head
+                 holds CMD_ERROR, the only code of the controller with bit 30
+                 set
+===============  =============================================================
+
+The OR stands after the status registers, so that the patch needs no
+decode of the controller's refusal in the routed netlist. It reads the
+decoder's command register, which keeps the refused command until the next
+command beat is taken, two cycles after the error is raised at the earliest,
+because ``tready`` is low until the controller takes the command. The path
+runs from the command register to the queue's entries in one cycle and is
+timed as any other.
+
+Netlist edit
+~~~~~~~~~~~~
+
+The routed netlist is edited by ``eco/patch.tcl``, a scripted edit written
+from the patch and checked by equivalence with the patched RTL. The
+reference is the synthesis of the patched RTL with the kit copy
+(``make functional-synth``), which sign-off's equivalence check reads.
+Registers keep their names, so the edit finds its inputs by register name
+and reads each register's value as the complement of its QN net. The old
+input nets of the reply register and of ``tready`` already hold the decoder's
+raise and ``tready``'s pacing, so the edit keeps them and adds only the
+new terms.
+
+===========================  ======================================  =====
+Function                     Cells                                   Count
+===========================  ======================================  =====
+``ctrl_owes``, owed and its  XOR2, AND2, OR2, NAND2, NOR2, NOR2,      8
+complement                   NAND2, AND2
+Reply wait register          SDFHx1 on the reply register's clock     2
+                             leaf and scan enable, and an INV after
+                             it in the chain
+Raise, wait and ``tready``   NOR2 for the waiting reply outside       5
+                             reset, NOR2 for the reply ready, NOR2
+                             for the raise, NOR2 for the wait, OA21
+                             for ``tready``
+CMD_ERROR bits [21:16]       One OA21 a bit, between the data          6
+                             register and its four entry gates
+Total                                                                21
+===========================  ======================================  =====
+
+The new flop joins scan chain 6 right after the reply register, whose
+place and clock leaf it shares. Chain 6 grows from 553 to 554 flops, still
+within the 554 of the longest chains. The inverter after it keeps the bits
+of the rest of the chain as they were, so ``scan_out`` still repeats
+``scan_in`` as many cycles later as the chain is long. ``make
+functional`` then repairs, routes and times the result with the kit
+update's own scripts (``eco/repair.tcl``, ``eco/route.tcl``,
+``eco/time.tcl``), in ``build/eco2``. The route step's clock-net guard
+allows only the leaf that the patch names.
+
+Size goals
+~~~~~~~~~~
+
+The goals are three times what the patch needs: it adds 21 cells, rewires
+pins of 27 existing cells (two register inputs, one scan input and 24 entry
+gates), touches 45 nets and removes no cell. The functional ECO's
+configuration therefore allows at most 63 cells added, none removed, 81
+resized, 144 moved (three times the 48 cells added or rewired) and 135 nets
+routed again.
+
+The [frozen] start is the kit update's final DEF, which the kit copy's LEF
+reads as it is. The configuration keeps ports, pins, pin order, outline,
+the clock tree and the supply layers V7 to M9. The reply register's clock
+leaf gains one sink, the new flop.
+

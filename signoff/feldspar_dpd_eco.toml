@@ -117,30 +117,29 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 
 # ECO size
+# Three times the change: six banned instances rebuilt as 12 cells, with 35
+# nets on their pins or between each pair (see the plan, Late kit update).
 # The banned instances are not in the start, so their replacements count as
-# added cells. The bounds are 1% of the first closure's 55,465 placed cells
-# for added and removed cells, 2% for resized ones, and 5% of those cells and
-# of its 55,656 nets for what legalization and the router move. A run that
-# rebuilds much of the layout fails here.
+# added cells.
 [[goal]]
 figure = "cells_added"
-max = 550
+max = 36
 
 [[goal]]
 figure = "cells_removed"
-max = 550
+max = 18
 
 [[goal]]
 figure = "cells_resized"
-max = 1100
+max = 18
 
 [[goal]]
 figure = "cells_moved"
-max = 2750
+max = 36
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2750
+max = 105
 
 # Macros with the kit copy's LEF and the project's own behavioural models
 # Each macro's LEF is named here and not under [platform], because sign-off
