@@ -10,7 +10,7 @@ FUNCTIONAL_PATCHES ?= eco/rtl.patch eco/tb.patch
 FUNCTIONAL_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" \
   | sed 's|rtl/|$(FUNCTIONAL_SOURCES)/rtl/|g')
 
-.PHONY: functional-sources functional-synth functional functional-before functional-after functional-equiv
+.PHONY: functional-sources functional-synth functional functional-before functional-after functional-image
 
 functional: $(FUNCTIONAL)/functional.rpt $(FUNCTIONAL)/final/$(DESIGN).gds
 	@cat $(FUNCTIONAL)/functional.rpt
@@ -137,3 +137,13 @@ $(filter $(FUNCTIONAL)/after/%,$(functional_reports)): $(FUNCTIONAL)/after/done
 $(FUNCTIONAL)/functional.rpt: $(FUNCTIONAL)/hash/record.sha256
 	$(call functional_run,record,$(TCLSH) eco/record.tcl $(KIT_UPDATE)/final/$(DESIGN).def \
 	  $(FUNCTIONAL)/final/$(DESIGN).def $(KIT_UPDATE_KIT)/banned_cells.txt $(FUNCTIONAL) $@ "functional ECO")
+
+# Picture of the added cells, highlighted among the others
+functional-image: $(FUNCTIONAL)/image/added.png
+$(FUNCTIONAL)/image/added.png: eco/image.tcl $(FUNCTIONAL)/final/$(DESIGN).def $(FUNCTIONAL)/patch/added.txt
+	@mkdir -p $(@D)
+	FLOW_HOME=$(abspath $(FUNCTIONAL_FLOW_HOME)) IMAGE_DEF=$(FUNCTIONAL)/final/$(DESIGN).def \
+	  IMAGE_ADDED=$(FUNCTIONAL)/patch/added.txt IMAGE_PNG=$(@D)/full.png \
+	  timeout 300 openroad -no_init -gui eco/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
+	@grep '^image:' $(@D)/image.log
+	convert $(@D)/full.png -colors 16 $@
