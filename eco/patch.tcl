@@ -239,10 +239,10 @@ foreach row $rows {
 close $channel
 puts "patch: [$wait_flop getName] stitched into chain $chain at position [expr {$position + 1}]"
 
-# Note the clock leaf that gains the flop
+# Note the clock leaf that gains the flop, and its new pin
 set leaf [pin_net $reply_valid CLK]
 set channel [open $reports/clock_leaves.txt w]
-puts $channel [$leaf getName]
+puts $channel [list [$leaf getName] [$wait_flop getName] CLK]
 close $channel
 puts "patch: [$wait_flop getName] clocked from [$leaf getName]"
 

@@ -10,14 +10,17 @@ set block [ord::get_db_block]
 set reports $build/final/reports
 file mkdir $reports
 
-# Read the cells and pins of the start, and the clock leaves that a
-# functional patch gave a new flop
+# Read the cells and pins of the start, and the clock pins that a
+# functional patch added, each as its net, instance and pin
 set cells [read_records $start_cells]
 set pins [read_records $start_pins]
-set clock_leaves {}
+set clock_pins [dict create]
 if {[file exists $build/patch/clock_leaves.txt]} {
   set channel [open $build/patch/clock_leaves.txt]
-  set clock_leaves [split [string trim [read $channel]] \n]
+  while {[gets $channel line] >= 0} {
+    lassign $line leaf inst pin
+    dict lappend clock_pins $leaf [list $inst $pin]
+  }
   close $channel
 }
 global_route -start_incremental
@@ -53,8 +56,16 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $pins $name] && [dict get $pins $name] eq [net_pins $net]} continue
-  if {[$net getSigType] eq "CLOCK" && $name ni $clock_leaves} {
-    error "the pins of clock net $name changed"
+  if {[$net getSigType] eq "CLOCK"} {
+    set allowed [expr {[dict exists $clock_pins $name] ? [dict get $clock_pins $name] : {}}]
+    set kept [lmap pin [net_pins $net] {
+      if {[lrange $pin 0 1] in $allowed} continue
+      set pin
+    }]
+    set before [expr {[dict exists $pins $name] ? [dict get $pins $name] : {}}]
+    if {$kept ne $before} {
+      error "the pins of clock net $name changed"
+    }
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
