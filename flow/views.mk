@@ -2,7 +2,8 @@
 
 # Closures and their folders
 # The kit update's views read the ECO's database from KIT_UPDATE_BUILD/final
-# and the updated kit from KIT_UPDATE_PLATFORM. Either can be moved on make's
+# and the updated kit from KIT_UPDATE_PLATFORM, and the functional ECO's from
+# FUNCTIONAL_BUILD/final with the same kit. Each can be moved on make's
 # command line, as can HANDOFF.
 HANDOFF ?= build/handoff
 ORIGINAL_VIEWS := build/views
@@ -11,6 +12,10 @@ KIT_UPDATE_BUILD ?= build/kit_update
 KIT_UPDATE_PLATFORM ?= $(KIT_UPDATE_BUILD)/kit
 KIT_UPDATE_VIEWS := $(HANDOFF)/views/kit_update
 KIT_UPDATE_HANDOFF := $(HANDOFF)/kit_update
+FUNCTIONAL_BUILD ?= build/eco2
+FUNCTIONAL_PLATFORM ?= $(KIT_UPDATE_PLATFORM)
+FUNCTIONAL_VIEWS := $(HANDOFF)/views/functional
+FUNCTIONAL_HANDOFF := $(HANDOFF)/functional
 INSTALLED_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # Sessions, each one corner and mode
@@ -19,7 +24,8 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SRAMS := fakeram_256x64 fakeram7_128x64 fakeram7_64x28
 
-.PHONY: views handoff handoff-original handoff-kit-update check-handoff check-handoff-fault
+.PHONY: views handoff handoff-original handoff-kit-update handoff-functional check-handoff check-handoff-fault \
+  check-handoff-functional
 
 # Kit files that a session reads
 view_kit = $(1)/lef/asap7_tech_1x_201209.lef \
@@ -90,17 +96,26 @@ $(5)/done: $(5)/inputs.sha256
 endef
 $(eval $(call closure_views,original,build,$(INSTALLED_PLATFORM),$(ORIGINAL_VIEWS),$(ORIGINAL_HANDOFF)))
 $(eval $(call closure_views,kit_update,$(KIT_UPDATE_BUILD),$(KIT_UPDATE_PLATFORM),$(KIT_UPDATE_VIEWS),$(KIT_UPDATE_HANDOFF)))
+$(eval $(call closure_views,functional,$(FUNCTIONAL_BUILD),$(FUNCTIONAL_PLATFORM),$(FUNCTIONAL_VIEWS),$(FUNCTIONAL_HANDOFF)))
 
 views: $(ORIGINAL_VIEWS)/done
 handoff-original: $(ORIGINAL_HANDOFF)/done
 handoff-kit-update: $(KIT_UPDATE_HANDOFF)/done
-handoff: handoff-original handoff-kit-update
+handoff-functional: $(FUNCTIONAL_HANDOFF)/done
+handoff: handoff-original handoff-kit-update handoff-functional
 
-# Pin order and abstract outline of the two closures
+# Pin order and abstract outline of two closures: FIRST SECOND NAME
+define compare_handoff
+@{ tclsh scripts/check_handoff.tcl $(1) $(2); echo $$? > $(HANDOFF)/$(3).status; } | tee $(HANDOFF)/$(3).log
+@exit $$(cat $(HANDOFF)/$(3).status)
+endef
+
 check-handoff: $(ORIGINAL_HANDOFF)/done $(KIT_UPDATE_HANDOFF)/done scripts/check_handoff.tcl
-	@{ tclsh scripts/check_handoff.tcl $(ORIGINAL_HANDOFF) $(KIT_UPDATE_HANDOFF); echo $$? > $(HANDOFF)/check.status; } \
-	  | tee $(HANDOFF)/check.log
-	@exit $$(cat $(HANDOFF)/check.status)
+	$(call compare_handoff,$(ORIGINAL_HANDOFF),$(KIT_UPDATE_HANDOFF),check)
+
+# The functional ECO against the kit update, whose routed database it starts from
+check-handoff-functional: $(KIT_UPDATE_HANDOFF)/done $(FUNCTIONAL_HANDOFF)/done scripts/check_handoff.tcl
+	$(call compare_handoff,$(KIT_UPDATE_HANDOFF),$(FUNCTIONAL_HANDOFF),check_functional)
 
 # The same check against a copy of the original with two pins swapped in its
 # pin order must fail on those two pins, and against a copy whose abstract is

@@ -1,4 +1,4 @@
-# Kit update ECO targets
+# ECO targets
 
 import argparse
 import collections
@@ -242,7 +242,7 @@ def read_banned(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--start', required=True, help='DEF of the first closure')
+    parser.add_argument('--start', required=True, help='DEF before the ECO')
     parser.add_argument('--final', required=True, help="DEF of the ECO's result")
     parser.add_argument('--banned', required=True, help='banned cells, one a line')
     parser.add_argument('--macros', default='fakeram*', help='pattern of the macro masters')

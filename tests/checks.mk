@@ -9,8 +9,9 @@ CELL_LIBERTY := $(foreach vt,LVT RVT SLVT, \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
 
-# The layout stage whose netlist the scan shift runs on
+# The layout stage whose netlist the scan shift runs on, and its chains
 SCAN_STAGE ?= place
+SCAN_CHAINS ?= build/scan/chains.tsv
 
 # Keep the netlists and models that the pattern rules write
 .PRECIOUS: $(CHECKS)/netlist/%.v $(CHECKS)/models/%.v
@@ -56,9 +57,9 @@ equiv-fault: $(CHECKS)/netlist/place.v
 
 # Scan shift through every chain of the layout's netlist
 build/scan/chains.tsv: build/scan/$(DESIGN).odb
-$(CHECKS)/scan/chains.txt: build/scan/chains.tsv $(CHECKS)/netlist/$(SCAN_STAGE).v scripts/scan_chains.py
+$(CHECKS)/scan/chains.txt: $(SCAN_CHAINS) $(CHECKS)/netlist/$(SCAN_STAGE).v scripts/scan_chains.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/scan_chains.py --chains $< --netlist $(CHECKS)/netlist/$(SCAN_STAGE).v --out $@
+	$(PYTHON) scripts/scan_chains.py --chains $(SCAN_CHAINS) --netlist $(CHECKS)/netlist/$(SCAN_STAGE).v --out $@
 
 $(CHECKS)/scan/files.f: $(CHECKS)/models/$(SCAN_STAGE).v $(CHECKS)/scan/chains.txt
 	printf '%s\n' $< $(MACRO_MODELS) $(CHECKS)/netlist/$(SCAN_STAGE).v tests/scan/scan_tb.sv \
@@ -71,7 +72,7 @@ scan-sim: $(CHECKS)/scan/files.f
 scan-sim-fault: $(CHECKS)/scan/files.f
 	@mkdir -p $(CHECKS)/fault
 	$(PYTHON) scripts/netlist_fault.py swap-scan $(CHECKS)/netlist/$(SCAN_STAGE).v $(CHECKS)/fault/scan_swap.v \
-	  --chains build/scan/chains.tsv --chain 5 --positions 200 300
+	  --chains $(SCAN_CHAINS) --chain 5 --positions 200 300
 	sed -e 's|^$(CHECKS)/netlist/$(SCAN_STAGE).v$$|$(CHECKS)/fault/scan_swap.v|' $< > $(CHECKS)/fault/scan_files.f
 	@grep -qx '$(CHECKS)/fault/scan_swap.v' $(CHECKS)/fault/scan_files.f || { echo "scan-sim-fault: FAIL, the copy is not listed"; exit 1; }
 	@if tools/fourstate.sh $(CHECKS)/fault/scan_files.f scan_tb > $(CHECKS)/fault/scan.log 2>&1; then \
@@ -107,11 +108,11 @@ xprop-netlist-fault: $(CHECKS)/xprop/files.f
 equiv-final: $(CHECKS)/netlist/final.v
 	tools/equiv.sh $< $(CHECKS)/equiv/final
 
-# Note the stage of the scan shift's files, so that a change of SCAN_STAGE
-# writes the chain list and the file list again
+# Note the stage and chains of the scan shift's files, so that a change of
+# SCAN_STAGE or SCAN_CHAINS writes the chain list and the file list again
 $(CHECKS)/scan/stage: FORCE
 	@mkdir -p $(@D)
-	@echo $(SCAN_STAGE) > $@.new
+	@echo $(SCAN_STAGE) $(SCAN_CHAINS) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 $(CHECKS)/scan/chains.txt: $(CHECKS)/scan/stage
 
@@ -138,3 +139,39 @@ xprop-kit-update: $(CHECKS)/xprop_kit_update/files.f
 # cells out, so every cell of the result has the same function in both.
 equiv-kit-update: $(CHECKS)/netlist/kit_update/final.v
 	tools/equiv.sh $< $(CHECKS)/equiv/kit_update
+
+.PHONY: scan-sim-functional xprop-functional xprop-functional-rtl xprop-functional-final equiv-functional
+
+# Netlists of the functional ECO's final layout are named by its stage
+FUNCTIONAL_STAGE := $(FUNCTIONAL:build/%=%)/final
+
+# Scan shift through the functional ECO's chains, which hold the new reply
+# wait register in chain 6
+scan-sim-functional:
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=$(FUNCTIONAL_STAGE) SCAN_CHAINS=$(FUNCTIONAL)/patch/chains.tsv
+
+# Four-state reset check on the patched RTL, with the patched copy's cell models
+$(CHECKS)/xprop_functional/rtl.f: $(FUNCTIONAL_SOURCES)/done
+	@mkdir -p $(@D)
+	printf '%s\n' $(FUNCTIONAL_SOURCES)/tb/cell_models.sv $(MACRO_MODELS) $(FUNCTIONAL_RTL) tests/xprop/xprop_tb.sv > $@
+
+xprop-functional-rtl: $(CHECKS)/xprop_functional/rtl.f
+	tools/fourstate.sh $< xprop_tb
+
+# The same check on the functional ECO's final netlist
+$(CHECKS)/xprop_functional/final.f: $(CHECKS)/models/$(FUNCTIONAL_STAGE).v $(CHECKS)/netlist/$(FUNCTIONAL_STAGE).v
+	@mkdir -p $(@D)
+	printf '%s\n' $< $(MACRO_MODELS) $(CHECKS)/netlist/$(FUNCTIONAL_STAGE).v tests/xprop/xprop_tb.sv +stitched_scan > $@
+
+xprop-functional-final: $(CHECKS)/xprop_functional/final.f
+	tools/fourstate.sh $< xprop_tb
+
+xprop-functional: xprop-functional-rtl xprop-functional-final
+
+# Equivalence of the functional ECO's final netlist to the patched RTL
+# The proof takes its hints from the synthesis of the patched RTL, since the
+# first synthesis has no register for the new reply wait. It reads the
+# installed kit's cell views, as for the kit update.
+equiv-functional: $(CHECKS)/netlist/$(FUNCTIONAL_STAGE).v $(FUNCTIONAL_DESIGN) $(FUNCTIONAL)/synth/$(DESIGN).v
+	EQUIV_DESIGN=$(FUNCTIONAL_DESIGN) EQUIV_STAGES=$(FUNCTIONAL)/synth/stages \
+	  tools/equiv.sh $< $(CHECKS)/equiv/functional

@@ -4,7 +4,8 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)
 CLOCK_CORNERS := SS TT FF
 
 .PHONY: signoff signoff-command check-clocks check-clocks-fault check-targets check-targets-fault \
-  signoff-command-kit-update check-clocks-kit-update check-targets-kit-update
+  signoff-command-kit-update check-clocks-kit-update check-targets-kit-update \
+  signoff-command-functional check-clocks-functional check-targets-functional
 
 # Add up the "N passed, M failed" lines of some logs, failing a log that has none
 define add_tallies
@@ -49,6 +50,10 @@ check-clocks: build/views/done scripts/check_clocks.tcl
 check-clocks-kit-update: $(KIT_UPDATE_VIEWS)/done scripts/check_clocks.tcl
 	$(call check_clocks,$(KIT_UPDATE_ENV),$(KIT_UPDATE_VIEWS),$(CHECKS)/kit_update/clocks)
 
+# The same on the functional ECO's layout, with the same kit copy
+check-clocks-functional: $(FUNCTIONAL_VIEWS)/done scripts/check_clocks.tcl
+	$(call check_clocks,$(FUNCTIONAL_ENV),$(FUNCTIONAL_VIEWS),$(CHECKS)/functional/clocks)
+
 # The same check at TT on parasitics whose leaf clock net to the transmit-in
 # registers carries thirty times its capacitance must fail on that net
 FAULT_REGISTER := u_stream_rx\.in_data\[4\]\$$_DFF_P_
@@ -85,20 +90,28 @@ check-targets: build/final/$(DESIGN).def build/floorplan/$(DESIGN).odb scripts/c
 	test -s $(CHECKS)/targets.rpt && cat $(CHECKS)/targets.rpt; \
 	[ $$status -eq 0 ] || { grep -q '^[0-9]* passed, [0-9]* failed$$' $(CHECKS)/targets.log || tail -20 $(CHECKS)/targets.log; exit 1; }
 
-# The same targets on the kit update's final layout. The check reads only
-# LEF views, and the installed kit's define every cell of the result.
+# Targets of an ECO's final layout: TITLE DEF OUT_DIR
+# The check reads only LEF views, and the installed kit's define every cell
+# of the result.
+define eco_targets
+@mkdir -p $(3)
+@rm -f $(3)/targets.rpt
+@echo "== targets of $(1)"; \
+start=$$(date +%s); \
+CHECK_STAGE=final CHECK_PLACED_DEF=$(2) CHECK_TARGETS_REPORT=$(3)/targets.rpt \
+  timeout 900 openroad -no_init -exit scripts/check_floorplan.tcl > $(3)/targets.log 2>&1; \
+status=$$?; \
+grep -E '^(check_floorplan|--|ok:|FAIL|      |[0-9]+ passed)' $(3)/targets.log; \
+echo "targets: exit $$status in $$(( $$(date +%s) - start )) s"; \
+test -s $(3)/targets.rpt && cat $(3)/targets.rpt; \
+[ $$status -eq 0 ] || { grep -q '^[0-9]* passed, [0-9]* failed$$' $(3)/targets.log || tail -20 $(3)/targets.log; exit 1; }
+endef
+
 check-targets-kit-update: $(KIT_UPDATE)/final/$(DESIGN).def build/floorplan/$(DESIGN).odb scripts/check_floorplan.tcl
-	@mkdir -p $(CHECKS)/kit_update
-	@rm -f $(CHECKS)/kit_update/targets.rpt
-	@echo "== targets of the kit update's final layout"; \
-	start=$$(date +%s); \
-	CHECK_STAGE=final CHECK_PLACED_DEF=$(KIT_UPDATE)/final/$(DESIGN).def CHECK_TARGETS_REPORT=$(CHECKS)/kit_update/targets.rpt \
-	  timeout 900 openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/kit_update/targets.log 2>&1; \
-	status=$$?; \
-	grep -E '^(check_floorplan|--|ok:|FAIL|      |[0-9]+ passed)' $(CHECKS)/kit_update/targets.log; \
-	echo "targets: exit $$status in $$(( $$(date +%s) - start )) s"; \
-	test -s $(CHECKS)/kit_update/targets.rpt && cat $(CHECKS)/kit_update/targets.rpt; \
-	[ $$status -eq 0 ] || { grep -q '^[0-9]* passed, [0-9]* failed$$' $(CHECKS)/kit_update/targets.log || tail -20 $(CHECKS)/kit_update/targets.log; exit 1; }
+	$(call eco_targets,the kit update's final layout,$(KIT_UPDATE)/final/$(DESIGN).def,$(CHECKS)/kit_update)
+
+check-targets-functional: $(FUNCTIONAL)/final/$(DESIGN).def build/floorplan/$(DESIGN).odb scripts/check_floorplan.tcl
+	$(call eco_targets,the functional ECO's final layout,$(FUNCTIONAL)/final/$(DESIGN).def,$(CHECKS)/functional)
 
 # The same check on a copy of the final DEF with one signal wire moved from
 # M7 to M8 must fail on the layers
@@ -149,7 +162,12 @@ signoff-command:
 signoff-command-kit-update: eco-frozen-start kit-update-synth
 	$(call signoff_command,$(DESIGN)_eco,build/signoff/$(DESIGN)_eco)
 
-# Both closures to GDS and views, the sign-off command on each, then the
+# The functional ECO's configuration reads the patched design file, the
+# synthesis of the patched RTL and the ECO's result
+signoff-command-functional: functional-sources functional-synth functional
+	$(call signoff_command,$(DESIGN)_eco2,build/signoff/$(DESIGN)_eco2)
+
+# All three closures to GDS and views, the sign-off command on each, then the
 # project's own checks of each final layout and the faults of those checks,
 # each run even after a failure. Make is called
 # through a variable of its own, because make -n runs every line that names
@@ -181,8 +199,17 @@ signoff:
 	part check-eco $(PART_MAKE) check-eco; \
 	part check-handoff $(PART_MAKE) check-handoff; \
 	part check-kit-rc $(PART_MAKE) check-kit-rc; \
+	part functional $(PART_MAKE) functional handoff-functional; \
+	part command-functional $(PART_MAKE) signoff-command-functional; \
+	part scan-sim-functional $(PART_MAKE) scan-sim SCAN_STAGE=$(FUNCTIONAL_STAGE) SCAN_CHAINS=$(FUNCTIONAL)/patch/chains.tsv; \
+	part xprop-functional $(PART_MAKE) xprop-functional; \
+	part equiv-functional $(PART_MAKE) equiv-functional; \
+	part check-clocks-functional $(PART_MAKE) check-clocks-functional; \
+	part check-targets-functional $(PART_MAKE) check-targets-functional; \
+	part check-eco-functional $(PART_MAKE) check-eco-functional; \
+	part check-handoff-functional $(PART_MAKE) check-handoff-functional; \
 	part faults $(PART_MAKE) check-targets-fault check-clocks-fault check-eco-fault check-handoff-fault \
-	  check-kit-rc-fault kit-update-fault; \
+	  check-kit-rc-fault kit-update-fault kit-update-recipe-fault functional-clock-fault functional-bench-fault; \
 	[ -z "$$missed" ] || echo "signoff: failed:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
