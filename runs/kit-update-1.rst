@@ -20,7 +20,9 @@ Banned instances
 
 The start database holds six banned instances, all AOI cells with three
 transistors in series in the pull-up network. It holds no SLVT sequential
-cell, so the swap step changed nothing.
+cell, so the swap step changed nothing. The swap of a banned sequential cell
+to its LVT twin has therefore never met an instance, and that path of the
+step is unexercised on this design.
 
 ===============  =========================  =========================  =========================
 Instance         Cell                       AND-OR stage               NOR2
