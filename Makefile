@@ -20,7 +20,7 @@ include tests/tests.mk
         cts route eco finish gds layout-image views
 .DELETE_ON_ERROR:
 
-all: place image cells finish gds views kit-update handoff
+all: place image cells finish gds views kit-update functional functional-image handoff
 
 # Inputs of each stage. A stage runs again when the content of its inputs
 # changes, since its hash file is rewritten only then.
@@ -164,9 +164,17 @@ check-floorplan-fault: build/place/$(DESIGN).def
 	@grep "FAIL: coef.u_ram is placed R90" build/check_fault/check.log || { cat build/check_fault/check.log; echo "check-floorplan-fault: FAIL, the check failed for another reason"; exit 1; }
 	@echo "check-floorplan-fault: PASS, the check caught the turned macro"
 
-# Sign-off subset that CI runs on every landing
+# Sign-off subsets that CI runs on every landing
+# The frozen RTL's coverage and mutants run in make signoff alone, because
+# its RTL and testbench no longer change and CI also runs those of the
+# patched RTL.
 ci-signoff:
-	timeout 3600 signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	timeout 3600 signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci
+
+# The functional ECO's configuration reads its corners from the kit copy
+.PHONY: ci-signoff-functional
+ci-signoff-functional: functional-sources kit
+	timeout 3600 signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_functional
 
 # Every CI step, run through even after a failure
 ci:
@@ -178,7 +186,7 @@ tool-versions:
 clean-flow:
 	rm -rf build/synth build/floorplan build/pdn build/scan build/place build/image build/early build/check_fault \
 	  build/cts build/route build/eco build/final build/gds build/layout_image build/views \
-	  build/kit_update build/kit_work build/handoff
+	  build/kit_update build/kit_work build/handoff build/eco2 build/eco_fault build/functional_fault build/checks
 
 # Late kit update
 include eco/kit.mk
@@ -189,4 +197,7 @@ include eco/checks.mk
 # Equivalence, scan shift and four-state netlist checks
 include tests/checks.mk
 include tests/signoff.mk
+
+# Testbench of the functional ECO on the frozen RTL
+include tests/functional.mk
 

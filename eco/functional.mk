@@ -7,6 +7,7 @@ FUNCTIONAL_DESIGN := $(FUNCTIONAL)/design.json
 FUNCTIONAL_ENV = FLOW_PLATFORM=$(KIT_UPDATE_KIT) FLOW_BUILD=$(FUNCTIONAL)
 FUNCTIONAL_FLOW_HOME := $(KIT_UPDATE)/eco/flow_home
 FUNCTIONAL_PATCHES ?= eco/rtl.patch eco/tb.patch
+FUNCTIONAL_RUNS := +test=cmd_error
 FUNCTIONAL_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" \
   | sed 's|rtl/|$(FUNCTIONAL_SOURCES)/rtl/|g')
 
@@ -18,7 +19,7 @@ functional: $(FUNCTIONAL)/functional.rpt $(FUNCTIONAL)/final/$(DESIGN).gds
 # Inputs of each step. A step runs again when the content of its inputs
 # changes, since its hash file is rewritten only then.
 functional_setup := eco/common.tcl $(FLOW_SETUP) $(KIT_UPDATE)/eco/kit.sha256
-functional_sources_inputs := $(FUNCTIONAL_PATCHES) design.json $(DESIGN_FILES) $(wildcard tb/*)
+functional_sources_inputs := $(FUNCTIONAL_PATCHES) eco/functional.mk design.json $(DESIGN_FILES) $(wildcard tb/*)
 functional_synth_inputs := $(functional_sources_inputs) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) \
   $(KIT_UPDATE)/eco/kit.sha256
 functional_before_inputs := eco/time.tcl $(functional_setup) $(FUNCTIONAL_START)
@@ -81,6 +82,7 @@ $(FUNCTIONAL_SOURCES)/done: $(FUNCTIONAL)/hash/sources.sha256
 	@$(PYTHON) -c "import json, sys; design = json.load(open('design.json')); \
 	  design['files'] = [name.replace('rtl/', '$(FUNCTIONAL_SOURCES)/rtl/', 1) for name in design['files']]; \
 	  design['bench']['files'] = [name.replace('tb/', '$(FUNCTIONAL_SOURCES)/tb/', 1) for name in design['bench']['files']]; \
+	  design['bench']['plusargs'] += '$(FUNCTIONAL_RUNS)'.split(','); \
 	  json.dump(design, open('$(FUNCTIONAL_DESIGN)', 'w'), indent=2); print('functional sources: wrote $(FUNCTIONAL_DESIGN)')"
 	@mv $(FUNCTIONAL_SOURCES).new $(FUNCTIONAL_SOURCES)
 	@touch $@

@@ -31,6 +31,10 @@ run_step solver make test-solver
 run_step xprop make xprop
 run_step xprop-fault make xprop-fault
 run_step signoff-rtl make ci-signoff
+run_step functional-sources make functional-sources
+run_step functional-config signoff validate signoff/feldspar_dpd_eco2.toml
+run_step xprop-functional make xprop-functional-rtl
+run_step signoff-functional make ci-signoff-functional
 run_step flow make flow-ci
 run_step early make early
 run_step floorplan make check-floorplan
