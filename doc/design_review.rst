@@ -5,15 +5,21 @@ The plan was reviewed twice, each time by working concrete cases through it
 on paper. Nothing was simulated, synthesized or placed for either review.
 The first review gave DR-1 to DR-10 and the second SR-1 to SR-5. A review
 of the signed-off layout and its records, before the kit update, gave HR-1
-to HR-4. Each fix below is part of the specification, and no requirement
-was eased.
+to HR-4. The review of release 1.0 gave RV-6 to RV-8. For release 1.1, the
+specification of the functional ECO and the change were reviewed before the
+patch was written, by working cases cycle by cycle against the
+specification and the frozen RTL, with nothing simulated, and gave ER-1 to
+ER-8. Each fix below is part of the specification, and no requirement was
+eased.
 
 The last column says which tests and runs cover each finding, and which of
 them have been run. The ten testbench runs on the RTL, the model tests, the
 solver unit testbench and the four-state reset check have been run and pass.
 The layout items were run in placement run place-1 and in the whole
 sign-off runs signoff-1, signoff-2, signoff-4 and signoff-5 (see the runs'
-records); every run from signoff-2 on passed. The table is kept true as
+records); every run from signoff-2 on passed. The ER and RV items were run
+on the patched RTL and testbench (eleven runs, all passing) and in the
+functional ECO's sign-off run eco2-1. The table is kept true as
 further runs are made.
 
 .. list-table::
@@ -269,3 +275,113 @@ further runs are made.
      - Run: meet (every row, with a REG_READ 6 to 24 cycles after a
        COMMIT), and the raise-order check of every run; the testbench
        description names the run of each row
+   * - RV-6
+     - The kit update's size goals were 1% to 5% of the whole block (550
+       cells added, 2,750 moved), so a run that disturbed thousands of
+       cells would still have passed them.
+     - Moderate
+     - Both ECOs' goals are three times their expected change, derived in
+       the plan (Late kit update, ECO targets, and Functional ECO, Size
+       goals): for the kit update 36 cells added, 18 removed, 18 resized,
+       36 moved and 105 nets, for the functional ECO 63, 0, 81, 144 and
+       135.
+     - Sign-off's goals check on both ECO levels, in runs eco2-1 and
+       release-1.1
+   * - RV-7
+     - The guards that stop the kit update's route step on a changed clock
+       net and its replace step on a banned family without a recipe had
+       never been seen to fail.
+     - Moderate
+     - Each guard has a fault run in ``make signoff``, and the functional
+       ECO uses the same route step, whose guard allows only the clock leaf
+       that the patch names.
+     - ``kit-update-recipe-fault`` (the replace step stops on OAI22x1 added to
+       the banned list) and ``functional-clock-fault`` (the route step stops
+       with no clock pin allowed, and with another flop's pin allowed), in
+       the faults part of ``make signoff``
+   * - RV-8
+     - The swap of banned sequential cells has never met an instance, since
+       the design has no SLVT sequential cell.
+     - Minor
+     - None. The kit update's record and the README's open points say that
+       the swap path is unexercised.
+     - Not covered: no design input reaches the swap
+   * - ER-1
+     - A REG_READ of STATE sent straight after a COMMIT of another probe in
+       the quiet wait of an UPDATE waits until r + 21 and costs 9 slots
+       after the last configuration beat, 14 with the packets' own beats,
+       against about 8.7 that the wait absorbs. z(0) comes about 10 cycles
+       late, so UPDATE fails with reason 1 and ALIGN_CHECK reports a wrong
+       lag.
+     - Serious
+     - The host rule counts the slots lost over the 1,024 cycles before the
+       capture starts, waits included, allows nine, and bars a packet after
+       a COMMIT, REVERT or COEF_READ in that time until its reply is seen.
+       Release 1.0's rule of four packets held only for REG_WRITE and
+       REG_READ, and is corrected for it too.
+     - Run: align (the rule kept, a COMMIT in the quiet wait and the STATE
+       read after its SET_DONE, gives lag 0; the rule broken gives a slip
+       of one sample, which the run reports)
+   * - ER-2
+     - When an UPDATE_FAIL or ALIGN_RESULT is due at the edge of a
+       controller reply, the hold register raises it one edge later, where
+       a decoder reply that waited for that controller reply is raised too.
+       The order SET_DONE, REG_DATA, UPDATE_FAIL contradicted the text.
+     - Moderate
+     - The specification states the one-edge delay (reason 8 then comes at
+       r + 16,385) and that the decoder's reply leaves first.
+     - Run: meet (capture timeouts that meet a SET_DONE, a COEF_DATA and a
+       REG_DATA), and the edge of reason 8 in every run. An ALIGN_RESULT or
+       another UPDATE_FAIL that meets a controller reply is not checked for
+       its edge
+   * - ER-3
+     - After a COMMIT and a single beat with ``tlast`` at r + 1, ``tready``
+       is low for 20 cycles, not 19.
+     - Minor
+     - The specification gives 20 cycles, the first of them the pacing
+       cycle.
+     - Run: meet (``tready`` low for exactly 20 cycles after a COMMIT)
+   * - ER-4
+     - The slots lost could not be checked, because the wait ends on an odd
+       edge and moves the beat grid.
+     - Minor
+     - The reply order table gives the raise edges and the next beat's
+       edge, and the slots in halves.
+     - Run: meet (the next beat's edge after each earlier command)
+   * - ER-5
+     - A waiting REG_READ of STATE returns the value from the cycle after
+       its argument beat and can leave after a later UPDATE_FAIL.
+     - Minor
+     - Stated in the specification (Reply order).
+     - Not driven by any run
+   * - ER-6
+     - The controller's CMD_ERROR takes bits [21:16] from the decoder's
+       command register through an OR after the status registers, which
+       rests on the command register keeping the refused command until
+       the status is pushed, and adds a path from the decoder to the
+       status queue.
+     - Minor
+     - Kept. Every path of a refusal was worked and the command register
+       holds the refused command for two cycles after the error. The
+       registered form would need the controller's refusal decoded in the
+       routed netlist, which the patch avoids. The path is timed at every
+       corner, and the RTL comment states the rule.
+     - Run: cmd_error (refusals behind a COMMIT and a REVERT, and 235 across
+       an update's swap, each with bits [21:16] set), sign-off's timing at
+       every corner in run eco2-1
+   * - ER-7
+     - The integration notes still listed the two release 1.0 limitations
+       as current and gave the host rule over another window, and the plan
+       still gave four packets.
+     - Moderate
+     - Both documents were brought to release 1.1, with the rule stated
+       once in the interface description.
+     - Integration notes and plan (Quiet wait)
+   * - ER-8
+     - Seven wording faults in the new text, among them the decoder said to
+       find reason 3 for COEF_READ of set 3, a reply during an update said
+       to leave at once, and no word on a waiting reply at reset.
+     - Minor
+     - Each corrected in the interface description.
+     - Text. The reset while a reply waits is driven by run meet
+

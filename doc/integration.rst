@@ -3,26 +3,30 @@ Feldspar-DPD integration notes
 
 Feldspar-DPD is a hard block of 166.374 x 127.980 um on ASAP7 that
 predistorts four interleaved probe streams at 1.0 GHz and learns its
-coefficients from a feedback stream at 122.88 MHz. It is handed off as two
-closures of the same RTL: the original closure, and the kit update, an ECO
-of the original that takes the late update of the cell library and wire
-capacitance. Both have the same outline, pins, pin order, macros, power
-grid and clock trees, so you can place either in the same spot. Use the kit
-update's views with the updated kit. The ports, registers and their
+coefficients from a feedback stream at 122.88 MHz. Release 1.1 hands it off
+as the functional ECO, a closure of the kit update's routed database in
+which replies leave in command order and CMD_ERROR returns the reported beat
+whole. The two closures of release 1.0 stay available: the original closure,
+and the kit update, an ECO of the original that takes the late update of
+the cell library and wire capacitance. All three have the same outline,
+pins, pin order, macros and power grid, and the clock trees differ only by
+one flop on one leaf, so you can place any of them in the same spot. Use the
+functional ECO's views with the updated kit. The ports, registers and their
 behaviour are described in the Feldspar-DPD interface description, and the
 design in the Feldspar-DPD specification.
 
 Views
 -----
 
-``make handoff`` builds both closures from a clean checkout and writes their
-views, one folder per closure with the same file names:
+``make handoff`` builds the three closures from a clean checkout and writes
+their views, one folder per closure with the same file names:
 
 =====================  ==========================================
 Closure                Folder
 =====================  ==========================================
 Original               ``build/handoff/original/``
 Kit update             ``build/handoff/kit_update/``
+Functional ECO         ``build/handoff/functional/``
 =====================  ==========================================
 
 =============================  ==================================================
@@ -40,10 +44,12 @@ File                           Contents
 
 Each timing model was written in a session with only its corner loaded,
 from the mode's constraints without ``set_driving_cell``, so that the
-models count no driving cell into their arcs. The kit update's models and
-parasitics come from the updated Liberty and the raised extraction rules.
-``make check-handoff`` compares the two closures' pin orders and abstracts
-and fails on any difference in SIZE, ORIGIN or pin shapes.
+models count no driving cell into their arcs. The models and parasitics of
+the kit update and the functional ECO come from the updated Liberty and the
+raised extraction rules. ``make check-handoff`` compares the kit update's
+pin order and abstract with the original's, and the functional ECO's with
+the kit update's, and fails on any difference in SIZE, ORIGIN or pin
+shapes.
 
 Pins
 ----
@@ -172,20 +178,50 @@ else was resized, buffered or moved. Under the raised capacitance the kit
 update has +49.5 ps of setup slack at SS and +6.6 ps of hold slack at FF,
 against +59.9 and +6.5 ps for the original with the installed kit.
 
+Functional ECO
+--------------
+
+Release 1.1 changes no port, pin, register address or status code. It
+changes two behaviours, both listed as limitations of release 1.0 (see the
+interface description, Reply order and Release 1.0):
+
+- Replies leave in command order. A REG_READ or a rejected packet sent
+  while the update controller still owes a reply to an earlier command
+  waits for that reply, with ``s_axis_tready`` held low for up to 20
+  cycles. A REG_READ straight after a COMMIT is now answered at r + 21,
+  after the SET_DONE at r + 20. UPDATE_DONE, UPDATE_FAIL and ALIGN_RESULT
+  are outside the rule.
+- CMD_ERROR returns the reported beat whole, bits [21:16] as sent, from both
+  units.
+
+A host written for release 1.0 that matches each reply to its command by
+code, probe and tag works unchanged, and one that reads replies in order
+may now rely on that order. Its source must take ``tready`` low for up to
+20 cycles, as it already must behind a command for the update controller.
+A host that compared CMD_ERROR data with bits [21:16] cleared must compare
+the whole beat. Before an UPDATE or ALIGN_CHECK, count the host rule in
+slots as the interface description gives it (Update), and send no packet
+after a COMMIT, REVERT or COEF_READ until its reply has come. That rule
+also applies to release 1.0, whose description gave four packets of any
+kind.
+
+The ECO added 21 cells on the kit update's routed database and routed 45
+nets again. Nothing was resized, buffered or moved, and timing did not
+change (run eco2-1).
+
 Known limitations
 -----------------
 
-- Replies to configuration packets can leave out of command order: a
-  REG_READ sent straight after a COMMIT or REVERT is answered before the
-  SET_DONE. The interface description specifies this order.
-- The data bits [21:16] of a CMD_ERROR status differ between errors that the
-  packet decoder raises and those that the update controller raises (see
-  the interface description, section Known limitations).
-- The host may send at most four configuration packets between an UPDATE
-  and its capture, and that rule has no spare packet.
-- Hold slack at FF is about 6.5 ps on both closures. The worst ends are
+- A reply that waits behind a COMMIT holds ``tready`` low and costs up to
+  9.5 input slots, which counts against the host rule before an UPDATE.
+- The host rule before an UPDATE allows nine slots, and three REG_WRITE or
+  REG_READ packets with the command use all nine.
+- Hold slack at FF is about 6.5 ps on every closure. The worst ends are
   direct scan hops, from one flop's output straight to the next flop's scan
   input.
 - The DRC deck ran on 45 of the die's 221 windows in each sign-off run.
 - The SRAMs are black boxes in the GDS, and every figure that involves them
   (timing through them, power, IR drop) is an estimate.
+- In release 1.0's closures, replies can leave out of command order and
+  CMD_ERROR's bits [21:16] differ between the two units (see the interface
+  description, Release 1.0).
