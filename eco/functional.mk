@@ -13,7 +13,7 @@ FUNCTIONAL_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(ope
 
 .PHONY: functional-sources functional-synth functional functional-before functional-after functional-image
 
-functional: $(FUNCTIONAL)/functional.rpt $(FUNCTIONAL)/final/$(DESIGN).gds
+functional: $(FUNCTIONAL)/functional.rpt $(FUNCTIONAL)/final/$(DESIGN).gds $(FUNCTIONAL)/paths/done
 	@cat $(FUNCTIONAL)/functional.rpt
 
 # Inputs of each step. A step runs again when the content of its inputs
@@ -149,3 +149,20 @@ $(FUNCTIONAL)/image/added.png: eco/image.tcl $(FUNCTIONAL)/final/$(DESIGN).def $
 	  timeout 300 openroad -no_init -gui eco/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
 	@grep '^image:' $(@D)/image.log
 	convert $(@D)/full.png -colors 16 $@
+
+# Worst setup path at SS and hold path at FF through each added cell
+functional_paths_inputs := eco/paths.tcl $(functional_setup) $(FUNCTIONAL)/final/$(DESIGN).odb $(FUNCTIONAL)/patch/added.txt
+$(eval $(call functional_hash,paths))
+$(FUNCTIONAL)/paths/done: $(FUNCTIONAL)/hash/paths.sha256
+	@mkdir -p $(@D)
+	@for corner in SS FF; do \
+	  echo "== functional paths $$corner"; \
+	  if ! ECO_CORNER=$$corner ECO_REPORT=$(@D)/$$corner.rpt ECO_DATABASE=$(FUNCTIONAL)/final/$(DESIGN).odb \
+	      ECO_ADDED=$(FUNCTIONAL)/patch/added.txt timeout $(KIT_UPDATE_TIMEOUT) env $(FUNCTIONAL_ENV) \
+	      $(LAYOUT) eco/paths.tcl > $(@D)/$$corner.log 2>&1; then \
+	    tail -20 $(@D)/$$corner.log; echo "functional paths: FAIL, see $(@D)/$$corner.log"; exit 1; fi; \
+	done
+	@echo "functional paths: worst setup through the added cells at SS, worst hold at FF (ps)"
+	@sed -n 2p $(@D)/SS.rpt
+	@sed -n '/^hold/{n;p}' $(@D)/FF.rpt
+	@touch $@
