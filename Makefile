@@ -169,12 +169,12 @@ check-floorplan-fault: build/place/$(DESIGN).def
 # its RTL and testbench no longer change and CI also runs those of the
 # patched RTL.
 ci-signoff:
-	timeout 3600 signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci
+	timeout 3600 signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci
 
 # The functional ECO's configuration reads its corners from the kit copy
 .PHONY: ci-signoff-functional
 ci-signoff-functional: functional-sources kit
-	timeout 3600 signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_functional
+	timeout 3600 signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_functional
 
 # Every CI step, run through even after a failure
 ci:
