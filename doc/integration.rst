@@ -84,21 +84,21 @@ output comes straight from one.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin, so your clock tree must deliver the edge
-at the pins with that insertion delay. The registers lie within 7.3 ps of
-the mean (kit update, run kit-update-1).
+at the pins with that insertion delay. The registers lie within 7.4 ps of
+the mean (functional ECO, run eco2-1).
 
-==========  ======  ==============  ==============
-Clock       Corner  Original        Kit update
-==========  ======  ==============  ==============
-``clk``     SS      225.1 ps        228.7 ps
-``clk``     TT      164.0 ps        166.5 ps
-``clk``     FF      130.1 ps        131.9 ps
-``fb_clk``  SS      96.3 ps         97.3 ps
-``fb_clk``  TT      69.9 ps         70.5 ps
-``fb_clk``  FF      55.4 ps         55.9 ps
-==========  ======  ==============  ==============
+==========  ======  ==============  ==============  ==============
+Clock       Corner  Original        Kit update      Functional ECO
+==========  ======  ==============  ==============  ==============
+``clk``     SS      225.1 ps        228.7 ps        228.7 ps
+``clk``     TT      164.0 ps        166.5 ps        166.5 ps
+``clk``     FF      130.1 ps        131.9 ps        131.9 ps
+``fb_clk``  SS      96.3 ps         97.3 ps         97.3 ps
+``fb_clk``  TT      69.9 ps         70.5 ps         70.5 ps
+``fb_clk``  FF      55.4 ps         55.9 ps         55.9 ps
+==========  ======  ==============  ==============  ==============
 
-The mean arrivals come from runs signoff-4 and kit-update-1. Outside the
+The mean arrivals come from runs signoff-4, kit-update-1 and eco2-1. Outside the
 block, the specification gives the transmit input 400 ps, the transmit
 output and ``s_axis_tready`` 550 ps, and the feedback input 3.7 ns of each
 period, with 5 fF of load on every output.
@@ -119,7 +119,9 @@ Scan
 Every flop is a scan flop, in 16 chains. Chains 0 to 14 hold the ``clk``
 flops (553 or 554 each) and chain 15 the ``fb_clk`` flops (321), so no chain
 crosses between the clocks. The scan flops have only an inverting output,
-so each chain inverts at every flop.
+so each chain inverts at every flop. In the functional ECO, chain 6 holds
+one more flop (554), followed by an inverter, so its ``scan_out`` still
+repeats ``scan_in`` 554 cycles later.
 
 ==============  =============================================================
 Port            Use
@@ -139,9 +141,10 @@ Power
 
 The block was analyzed at TT with the activity of a sustained workload at
 the specified 491.52 Msps. Power is 53.0 mW in the original closure and 53.2
-mW in the kit update (runs signoff-4 and kit-update-1). The worst static IR
+mW in the kit update and the functional ECO (runs signoff-4, kit-update-1
+and eco2-1). The worst static IR
 drop inside the block, from its M9 pins to the cells, is 1.35% of the
-supply (9.4 mV), on either closure. The specification allows 2% in all, and
+supply (9.4 mV), on every closure. The specification allows 2% in all, and
 in a hierarchy the drops add, so your grid must keep its own drop from the
 bumps to the block's M9 pins within the remaining 0.65% (4.6 mV at 0.70 V).
 

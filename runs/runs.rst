@@ -12,4 +12,5 @@ signoff-4  7f727c6  sign-off   +59.9      0    +6.5 FF  0          0           5
 signoff-5  dc30bda  sign-off   +59.9      0    +6.5 FF  0          0           55,216  8,508     signoff-5 (recorded, PASS, own checks)
 kit-upd-1  dc30bda  sign-off   +49.5      0    +6.6 FF  0          0           55,222  8,508     kit-update-1 (ECO, recorded, PASS)
 rel-1.0    a1c5b09  sign-off   +59.9      0    +6.5 FF  0          0           55,216  8,508     release-1.0 (both closures, --release, PASS)
+eco2-1     f225d58  sign-off   +49.7      0    +6.6 FF  0          0           55,243  8,511     eco2-1 (functional ECO, recorded, PASS)
 =========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================

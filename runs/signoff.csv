@@ -31,3 +31,19 @@ feldspar_dpd_eco,setup_slack_ns,0.049504
 feldspar_dpd_eco,synth_cells,48962
 feldspar_dpd_eco,timed_endpoints,35352
 feldspar_dpd_eco,wire_length_um,273818
+feldspar_dpd_eco2,bench_latency_cycles,13
+feldspar_dpd_eco2,bench_throughput_msps,491.521
+feldspar_dpd_eco2,bench_update_cycles,53164
+feldspar_dpd_eco2,cell_area_um2,8510.65
+feldspar_dpd_eco2,core_area_um2,19866
+feldspar_dpd_eco2,die_area_um2,21292.5
+feldspar_dpd_eco2,excepted_endpoints,176
+feldspar_dpd_eco2,exceptions,16
+feldspar_dpd_eco2,hold_slack_ns,0.006572
+feldspar_dpd_eco2,max_delays_ns,1
+feldspar_dpd_eco2,period_ns,1
+feldspar_dpd_eco2,power_mw,53.1874
+feldspar_dpd_eco2,setup_slack_ns,0.049731
+feldspar_dpd_eco2,synth_cells,48869
+feldspar_dpd_eco2,timed_endpoints,35356
+feldspar_dpd_eco2,wire_length_um,274141

@@ -143,11 +143,12 @@ check-targets-fault: build/final/$(DESIGN).def build/floorplan/$(DESIGN).odb scr
 # The sign-off command on a final layout: CONFIGURATION OUT_DIR. Only
 # SIGNOFF PASS passes, since the design is signed off by that verdict alone.
 # SIGNOFF_FLAGS can add --record or --release.
-# The command runs on four cores, because on all of them its testbench
+# The command runs on eight cores, because on all fifteen its testbench
 # compilations for bench, coverage, mutants and gate simulation ran at once
-# and the coverage build was stopped for lack of memory on 48 GB.
+# and the coverage build was stopped for lack of memory on 48 GB. On four
+# cores the functional ECO's run peaked at 20 GB but took about an hour.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 define signoff_command
 @mkdir -p build/signoff
 @{ timeout 14400 signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(2) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(1).status; } 2>&1 \
