@@ -174,7 +174,7 @@ ci-signoff:
 # The functional ECO's configuration reads its corners from the kit copy
 .PHONY: ci-signoff-functional
 ci-signoff-functional: functional-sources kit
-	timeout 3600 signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_functional
+	timeout 3600 signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_JOBS_FUNCTIONAL) --only lock,design,bench,coverage,mutants --out build/signoff/ci_functional
 
 # Every CI step, run through even after a failure
 ci:

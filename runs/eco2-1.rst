@@ -195,7 +195,8 @@ What failed on the way
   testbench for bench, coverage, mutants and gate simulation at once, and
   the kernel stopped the coverage build (15 GB) for lack of memory. The
   attempt was stopped, and this run used four cores, peaking at 20 GB but
-  taking 64 minutes. ``make signoff`` now gives the command eight cores.
+  taking 64 minutes. ``make signoff`` now gives this command eight cores,
+  and the two frozen levels every core, as in release 1.0.
 
 What was not run
 ----------------

@@ -143,15 +143,17 @@ check-targets-fault: build/final/$(DESIGN).def build/floorplan/$(DESIGN).odb scr
 # The sign-off command on a final layout: CONFIGURATION OUT_DIR. Only
 # SIGNOFF PASS passes, since the design is signed off by that verdict alone.
 # SIGNOFF_FLAGS can add --record or --release.
-# The command runs on eight cores, because on all fifteen its testbench
-# compilations for bench, coverage, mutants and gate simulation ran at once
-# and the coverage build was stopped for lack of memory on 48 GB. On four
-# cores the functional ECO's run peaked at 20 GB but took about an hour.
+# The functional ECO's command runs on eight cores. On all fifteen it
+# compiled the patched testbench for bench, coverage, mutants and gate
+# simulation at once, and the kernel stopped the coverage build (15 GB) for
+# lack of memory on 48 GB. On four cores it peaked at 20 GB but took an
+# hour. The frozen testbench is smaller, and its levels keep every core.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= $(shell nproc)
+SIGNOFF_JOBS_FUNCTIONAL ?= 8
 define signoff_command
 @mkdir -p build/signoff
-@{ timeout 14400 signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(2) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(1).status; } 2>&1 \
+@{ timeout 14400 signoff run signoff/$(1).toml -j $(or $(3),$(SIGNOFF_JOBS)) --out $(2) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(1).status; } 2>&1 \
   | tee build/signoff/$(1).log
 @status=$$(cat build/signoff/$(1).status); \
 verdict=$$(grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' build/signoff/$(1).log | tail -1); \
@@ -170,7 +172,7 @@ signoff-command-kit-update: eco-frozen-start kit-update-synth
 # The functional ECO's configuration reads the patched design file, the
 # synthesis of the patched RTL and the ECO's result
 signoff-command-functional: functional-sources functional-synth functional
-	$(call signoff_command,$(DESIGN)_eco2,build/signoff/$(DESIGN)_eco2)
+	$(call signoff_command,$(DESIGN)_eco2,build/signoff/$(DESIGN)_eco2,$(SIGNOFF_JOBS_FUNCTIONAL))
 
 # All three closures to GDS and views, the sign-off command on each, then the
 # project's own checks of each final layout and the faults of those checks,
