@@ -13,4 +13,5 @@ signoff-5  dc30bda  sign-off   +59.9      0    +6.5 FF  0          0           5
 kit-upd-1  dc30bda  sign-off   +49.5      0    +6.6 FF  0          0           55,222  8,508     kit-update-1 (ECO, recorded, PASS)
 rel-1.0    a1c5b09  sign-off   +59.9      0    +6.5 FF  0          0           55,216  8,508     release-1.0 (both closures, --release, PASS)
 eco2-1     f225d58  sign-off   +49.7      0    +6.6 FF  0          0           55,243  8,511     eco2-1 (functional ECO, recorded, PASS)
+rel-1.1    941d61e  sign-off   +49.7      0    +6.6 FF  0          0           55,243  8,511     release-1.1 (three closures, --release, PASS)
 =========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================

@@ -30,10 +30,12 @@ exactly:
   M4 to M7), signed off with `signoff/feldspar_dpd_eco.toml` in run
   kit-update-1 (same commit, SIGNOFF PASS, recorded).
 
-The release run of `make signoff` with `signoff run --release` on the three
-configurations, with the project's own checks on the three layouts, is
-recorded in `runs/release-1.1.rst`. All three configurations include the
-specification's limits unchanged, and nothing is open. The frozen RTL is
+Release 1.1 is commit 941d61e. Its release run, one `make signoff` with
+`signoff run --release` on the three configurations and the project's own
+checks and fault runs on the three layouts from a fresh clone, gave SIGNOFF
+PASS on all three with every part passing (`runs/release-1.1.rst`). All
+three configurations include the specification's limits unchanged, and
+nothing is open. The frozen RTL is
 commit 071752b (`runs/rtl-freeze.rst`).
 
 ## Targets
