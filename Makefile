@@ -192,11 +192,13 @@ clean-flow:
 include eco/kit.mk
 include eco/eco.mk
 include eco/functional.mk
+include flow/compact.mk
 include eco/checks.mk
 
 # Equivalence, scan shift and four-state netlist checks
 include tests/checks.mk
 include tests/signoff.mk
+include tests/compact.mk
 
 # Testbench of the functional ECO on the frozen RTL
 include tests/functional.mk

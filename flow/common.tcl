@@ -62,13 +62,18 @@ proc set_layout_rules {} {
   # routed on M4 and above, so take M5.
   set_wire_rc -clock -layer M5
 
-  # Flops and clock gates stay LVT, as in synthesis
-  set_dont_use [get_lib_cells {
+  # Flops and clock gates stay LVT, as in synthesis. The kit update's copy
+  # has no SLVT sequential cell left, so a pattern may match nothing there.
+  set barred {}
+  foreach pattern {
     asap7sc7p5t_SEQ_RVT_*_nldm_220123/*
     asap7sc7p5t_SEQ_SLVT_*_nldm_220123/*
     DFFHQx4_ASAP7_75t_L DHL* DLL* DFFASR*
     *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
-  }]
+  } {
+    lappend barred {*}[get_lib_cells -quiet $pattern]
+  }
+  set_dont_use $barred
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
@@ -101,9 +106,45 @@ proc check_router_report {file} {
   puts "router: no violations in $file"
 }
 
+# Fail on an instance of a banned cell, where FLOW_BANNED names the kit's
+# list of banned cells, one a line with its reasons after the name
+proc check_banned {} {
+  if {![info exists ::env(FLOW_BANNED)]} {
+    return
+  }
+  set channel [open $::env(FLOW_BANNED)]
+  set banned [dict create]
+  foreach line [split [read $channel] \n] {
+    regsub {#.*} $line {} line
+    if {[llength $line]} {
+      dict set banned [lindex $line 0] 1
+    }
+  }
+  close $channel
+  if {![dict size $banned]} {
+    error "$::env(FLOW_BANNED) names no banned cell"
+  }
+  set found 0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    incr count
+    if {[dict exists $banned [[$inst getMaster] getName]]} {
+      incr found
+      if {$found <= 10} {
+        puts "banned: [$inst getName] is [[$inst getMaster] getName]"
+      }
+    }
+  }
+  if {$found} {
+    error "$found instances of banned cells"
+  }
+  puts "banned: none of [dict size $banned] banned cells among $count instances"
+}
+
 # Save the database and its DEF
 proc save_stage {stage} {
   global build design
+  check_banned
   file mkdir $build/$stage
   write_db $build/$stage/$design.odb
   write_def $build/$stage/$design.def

@@ -78,6 +78,31 @@ report_corner_timing $reports/timing_built.rpt $timing_corners
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Pad short scan hops to a hold margin of their own, where the settings
+# give one. A flop's QN straight into the next scan input is the closest
+# hold check of the design, and a delay buffer there costs no functional
+# path any time.
+if {[info exists scan_hold_margin]} {
+  set padded 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set short {}
+    foreach pin [get_pins */SI] {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $scan_hold_margin} {
+        lappend short $pin
+      }
+    }
+    puts "scan hold: round $round, [llength $short] scan inputs under $scan_hold_margin ps"
+    if {![llength $short]} break
+    foreach pin $short {
+      insert_buffer -buffer_cell $scan_hold_buffer -load_pins $pin \
+        -buffer_name scan_hold -net_name scan_hold
+      incr padded
+    }
+  }
+  puts "scan hold: $padded buffers ahead of scan inputs"
+}
+
 # Legalize
 detailed_placement
 check_placement

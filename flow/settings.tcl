@@ -142,3 +142,14 @@ foreach vt {L R SL} {
   }
 }
 set final_corners {SS TT FF}
+
+# A derivative's settings over these, named by FLOW_VARIANT: the compact
+# derivative reads flow/compact.tcl
+set variant released
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  set variant $::env(FLOW_VARIANT)
+  if {![file readable flow/$variant.tcl]} {
+    error "no settings for the variant $variant: flow/$variant.tcl is missing"
+  }
+  source flow/$variant.tcl
+}

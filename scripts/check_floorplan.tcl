@@ -2,7 +2,6 @@
 
 # Targets from the Feldspar-DPD specification, sections Floorplan, Scan and
 # clock gating, and Power and layers
-set target_utilization 0.56
 set utilization_tolerance 0.01
 set target_aspect 1.3
 set least_halo 2.0
@@ -42,10 +41,14 @@ set stage placed
 if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
   set stage final
 }
-set floorplan_def build/floorplan/feldspar_dpd.def
-set placed_def build/place/feldspar_dpd.def
+set build build
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build $::env(FLOW_BUILD)
+}
+set floorplan_def $build/floorplan/feldspar_dpd.def
+set placed_def $build/place/feldspar_dpd.def
 if {$stage eq "final"} {
-  set placed_def build/final/feldspar_dpd.def
+  set placed_def $build/final/feldspar_dpd.def
 }
 if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
   set floorplan_def $::env(CHECK_FLOORPLAN_DEF)
@@ -78,6 +81,15 @@ proc target {name wanted measured since} {
 
 # Read the layout
 source flow/settings.tcl
+
+# The compact derivative starts at 62%, by the same definition
+set variant_utilization {released 0.56 compact 0.62}
+if {![dict exists $variant_utilization $variant]} {
+  puts "check_floorplan: FAIL, no starting utilization is set for the variant $variant"
+  puts "0 passed, 1 failed"
+  exit 1
+}
+set target_utilization [dict get $variant_utilization $variant]
 foreach file [list $floorplan_def $placed_def] {
   if {![file readable $file]} {
     puts "check_floorplan: FAIL, $file is missing"
@@ -758,7 +770,7 @@ if {$stage eq "final"} {
 
 # Write the targets table of the final layout
 if {$stage eq "final"} {
-  set report build/checks/targets.rpt
+  set report $build/checks/targets.rpt
   if {[info exists ::env(CHECK_TARGETS_REPORT)]} {
     set report $::env(CHECK_TARGETS_REPORT)
   }
