@@ -9,8 +9,12 @@ to HR-4. The review of release 1.0 gave RV-6 to RV-8. For release 1.1, the
 specification of the functional ECO and the change were reviewed before the
 patch was written, by working cases cycle by cycle against the
 specification and the frozen RTL, with nothing simulated, and gave ER-1 to
-ER-8. Each fix below is part of the specification, and no requirement was
-eased.
+ER-8. The review of release 1.1 gave RV-9 to RV-13. For release 1.2, the
+plan's section Compact derivative was reviewed before the derivative's
+first recorded placement by working cases through it against the rest of
+the specification and its limits, with no layout result read, and gave
+CR-1 to CR-14. Each fix below is part of the specification, and no
+requirement was eased.
 
 The last column says which tests and runs cover each finding, and which of
 them have been run. The ten testbench runs on the RTL, the model tests, the
@@ -384,4 +388,142 @@ further runs are made.
      - Minor
      - Each corrected in the interface description.
      - Text. The reset while a reply waits is driven by run meet
-
+   * - RV-9
+     - The plan said that every cell other than the flops, the clock gates
+       and SLVT cells on critical paths was LVT. The original closure's
+       final netlist holds 34,917 RVT cells (63%), 16,108 LVT and 4,191
+       SLVT of 55,216.
+     - Moderate
+     - The plan (Power and layers) now says what synthesis and the layout
+       do: flops and clock gates LVT, combinational cells of any threshold
+       voltage, SLVT at most 35%. The derivative keeps that rule and adds
+       RVT delay buffers on scan hops (Compact derivative).
+     - Text. Counted on the original's final DEF; the derivative's share is
+       measured by ``check-targets-compact``
+   * - RV-10
+     - The plan and the README took the SRAMs at 3 mW each, 18 mW in all,
+       while sign-off adds 3 mW to each macro on top of the SRAM views' own
+       power: 34.94 of 53.03 mW in the release 1.1 run, so the IR analysis
+       carried 34.9 mW of macro power and the standard cells are 18.1 mW.
+     - Moderate
+     - The plan (Power and layers), the README and the integration notes
+       give both shares. The derivative's record gives standard-cell and
+       macro power apart.
+     - Run compact-1 (power figures)
+   * - RV-11
+     - The release run peaked at 46.6 of 48 GB, and a clean-checkout run on
+       a machine of the same size took 170 minutes. A run that the kernel
+       can stop for lack of memory is not repeatable.
+     - Serious
+     - ``make signoff`` bounds each command's cores by the memory available
+       when its part starts, 3.2 GB a core for the frozen RTL's levels and
+       5 GB for the patched RTL's, keeping about 6 GB free. The README
+       gives the expected length of a four-level release run.
+     - Release run release-1.2 (memory and length recorded)
+   * - RV-12
+     - CI took 30 minutes against its aim of 20.
+     - Moderate
+     - The frozen RTL's bench and four-state runs, and the original flow's
+       steps, moved to ``make signoff``. CI runs the derivative's flow
+       through placement with its checks and the patched RTL's sign-off
+       subset.
+     - CI trial on the release 1.2 commit
+   * - RV-13
+     - The same frozen RTL gave 75% and 80% control mutants in one run,
+       because the proof of mutant 103 (``cmul_16x14.sv``, ``start |
+       second`` stuck at 1) does not always end in its time budget on a
+       loaded machine.
+     - Minor
+     - The README gives the range, 75% to 80%, and its cause. Both pass the
+       bar of 70%. The command's time budget was not raised, since
+       ``patience`` is part of the released configuration.
+     - Text
+   * - CR-1
+     - The derivative's power was taken from release 1.0, and its macro
+       share of 34.9 mW seemed to contradict 3 mW a macro.
+     - Moderate
+     - Power and layers now states that sign-off adds 3 mW to each macro's
+       own view power (RV-10), so both figures hold. The estimate stays a
+       guide, and the derivative's own sign-off run gives its power and
+       IR drop.
+     - Run compact-1 (power, IR drop)
+   * - CR-2
+     - The capture row moves 8.424 um west against the die-fixed straps, so
+       the macro M5 straps change their phase on the tracks and
+       ``cap_y1`` loses its M7 strap.
+     - Moderate
+     - Measured on the derivative's grid: the macro straps stand 0 to 6 nm
+       off the M5 tracks, against 6 to 18 nm released, and ``cap_y1``
+       reaches the M7 strap 1.2 um west through M6. Both are stated in the
+       plan. The router's check, the DRC deck and the IR analysis decide.
+     - Run compact-1 (router check, drc, ir)
+   * - CR-3
+     - The section had no clock plan: slew limit, SRAM clocks, port
+       registers' spread.
+     - Moderate
+     - Subsection Clock trees added.
+     - Run compact-1, ``check-clocks-compact``
+   * - CR-4
+     - The scan-hop hold margin was not sized: up to 8,600 hops at 0.073
+       um2 each could cost 3.5 points of utilization, and the corners were
+       not named.
+     - Moderate
+     - Corners (SS and FF) and the cell named, the end utilization given
+       as 67% to 70%, and the count read from the tree stage.
+     - Run compact-place-1 (count of padded hops), compact-1
+   * - CR-5
+     - The shift-mode hold padding of the reset synchronizers was not
+       carried over.
+     - Moderate
+     - The routed repair pads them for every closure, and the plan now
+       says so.
+     - Run compact-1 (hold in mode shift)
+   * - CR-6
+     - The cost of the raised capacitance was not quantified.
+     - Minor
+     - The kit update's 10.4 ps at SS is quoted, and the derivative's
+       margins are in a table.
+     - Text
+   * - CR-7
+     - A channel's room was given between macro edges, not between halos.
+     - Minor
+     - Corrected: 252 um2, 40% of it taken.
+     - Text
+   * - CR-8
+     - The feedback unit's areas did not add up on the scan flop basis.
+     - Minor
+     - Recomputed: about 280 um2 at 62%, a band 17.5 um deep.
+     - Text, layout picture of run compact-place-1
+   * - CR-9
+     - The correlator's band used the plan's old average cell size.
+     - Minor
+     - Taken from the derivative's synthesis: about 31 um deep.
+     - Text
+   * - CR-10
+     - The reason for 434 rows applied to every odd row count.
+     - Minor
+     - Restated: only an even row count gives exactly 1.3:1.
+     - Text
+   * - CR-11
+     - The pin pitch in tracks was given only for the south edge.
+     - Minor
+     - Every edge's layer and pitch in tracks given.
+     - Text, ``check-targets-compact`` (pin edges)
+   * - CR-12
+     - The derivative's threshold voltage rule contradicted the released
+       one.
+     - Minor
+     - The released rule was itself wrong (RV-9) and is corrected, and the
+       derivative states its own.
+     - Text
+   * - CR-13
+     - Settings quoted as released (synthesis aim, density, margins) were
+       not in the specification.
+     - Minor
+     - A table of released and derivative settings added.
+     - Text
+   * - CR-14
+     - SRAM read times and power were not marked as estimates.
+     - Minor
+     - Marked.
+     - Text

@@ -616,10 +616,14 @@ the power grid script and are checked by the static IR analysis.
 
 Static IR drop is at most 2% of the supply on each rail, which is 14 mV at
 the typical corner (0.70 V) where the grid is analyzed. The limit is the
-block's own share, since the chip adds its own drop above the M9 pins. The
-macros are taken at 3 mW each, 18 mW or 25.7 mA in all. The standard cells'
-share comes from the activity of the workload run, which has not been made
-yet.
+block's own share, since the chip adds its own drop above the M9 pins.
+Sign-off adds the specification's 3 mW for each macro on top of the power
+that the SRAM views give for the workload's activity, so the macros carry
+more than 18 mW. In the release 1.1 run the original closure drew 53.03 mW
+on the workload, of which 34.94 mW was the six macros and 18.09 mW the
+standard cells (5.94 mW sequential, 9.38 mW combinational and 2.77 mW in
+the clock tree), and the IR analysis carried all of it. The macro figure
+rests on typical-only views, so it is an estimate.
 
 Signals use M1 to M7, and the router starts at M2. The clock uses M4 to M7.
 M8 and M9 carry only power. The macros block M1 to M4, so signals cross them
@@ -664,9 +668,13 @@ The output budget runs from the register's clock pin to the port and
 includes its clock to output. These are before derate. The transmit ports have no logic between pin and
 register, so the budgets hold only the buffers and the route.
 
-Flops and clock gates are LVT, for hold and leakage. SLVT is used only for
-combinational cells on critical paths, and for at most 35% of the cells. All
-other cells are LVT.
+Flops and clock gates are LVT, because synthesis and the layout bar the RVT
+and SLVT sequential cells. Combinational cells take the threshold voltage
+that synthesis and the layout's repair choose for timing and area, from LVT,
+RVT and SLVT alike, and most come out RVT. The original closure's final
+netlist holds 34,917 RVT cells (63%), 16,108 LVT (29%, every flop and clock
+gate among them) and 4,191 SLVT (7.6%) of 55,216. SLVT is held to at most
+35% of the cells by ``check-targets``.
 
 Late kit update
 ---------------
@@ -1115,3 +1123,271 @@ reads as it is. The configuration keeps ports, pins, pin order, outline,
 the clock tree and the supply layers V7 to M9. The reply register's clock
 leaf gains one sink, the new flop.
 
+
+Compact derivative
+------------------
+
+Release 1.2 adds a derivative of the block: release 1.1's function (the
+frozen RTL with the functional ECO's patch applied, as ``make
+functional-sources`` writes it) in a smaller die, for an emulator that
+carries four instances of the block and pays for its die by area. It is a
+new closure from synthesis on, not an ECO: the level ``feldspar_dpd_compact``,
+configuration ``signoff/feldspar_dpd_compact.toml``, build folder
+``build/compact/`` and ``make compact``. The clocks, modes, ports and pin
+order stay as released. The three released closures stay as they are.
+
+The derivative is built on the kit update's copy of the kit
+(``build/kit_update/kit``) from synthesis on: synthesis reads its filtered
+Liberty, and placement, the clock tree, routing and extraction use its
+raised wire capacitance and extraction rules. No banned cell can be chosen,
+since the copy's Liberty holds none, and every layout stage checks its saved
+database against the kit's list of banned cells before it writes it. The
+layout runs from the released scripts, with the derivative's settings in
+``flow/compact.tcl``, which ``flow/settings.tcl`` reads over its own when
+``FLOW_VARIANT`` is ``compact``.
+
+Area
+~~~~
+
+The outline is derived from the derivative's own synthesis on the kit copy,
+by the definition that ``check-targets`` uses: the standard cells of the
+scan netlist, counted on the floorplan's DEF with each flop as its scan
+flop, and the macros, over the core.
+
+==============================================  ===========
+Item                                            Area (um2)
+==============================================  ===========
+Standard cells of the scan netlist              7,842.5
+Macros (4 x 702.2, 361.2, 87.8)                 3,257.9
+Total                                           11,100.4
+Core at 62.0%                                   17,904
+==============================================  ===========
+
+The die keeps the released margins: eight rows south and north (2.16 um),
+which keep the pins of macros flush with the core's edge on track, and 53
+sites west and east (2.862 um), which keep every strap offset of the power
+grid as released. The die is held to 1.3:1 by site count, as before. With
+R rows the die is 0.27 R + 4.32 um high and the nearest whole number of
+sites to 1.3 times that wide. Over the row counts near 17,904 um2 of core:
+
+=====  ==============  =================  ========  ===========
+Rows   Core (um)       Die (um)           Start     Die (um2)
+=====  ==============  =================  ========  ===========
+433    151.848 x       157.572 x 121.230  62.5%     19,102
+       116.910         (1.2998:1)
+434    152.226 x       157.950 x 121.500  62.2%     19,191
+       117.180         (1.3000:1)
+435    152.604 x       158.328 x 121.770  61.9%     19,280
+       117.450         (1.3002:1)
+=====  ==============  =================  ========  ===========
+
+With R rows, 1.3 times the die height is 6.5 R + 104 sites, so every odd
+row count falls on a half site, two widths are equally near and the rule
+fixes no die (433 and 435 rows above show one of the two). Only an even row
+count gives a die of exactly 1.3:1. The derivative takes 434 rows, the even
+count nearest to 62.0%: a core of 2,819 sites by 434 rows (17,838 um2, 1.2991:1) at 62.2%,
+and a die of 2,925 sites by 121.500 um, exactly 1.3:1, of 19,191 um2. That
+is 9.9% below the 21,292 um2 of release 1.0, and the configuration holds
+``die_area_um2`` to it as a goal.
+
+Macro row
+~~~~~~~~~
+
+The data flow is the released one, so the order of the row stays: ``coef``
+in the south-west corner next to the update controller, the solver between
+``coef`` and ``sums``, the feedback FIFO and the ``fb_`` pins between
+``sums`` and the capture row, and the two capture pairs in the east under the
+correlator's band. What changes is the room between them. The row is placed
+from the core's edges by ``flow/floorplan.tcl``:
+
+==========  ======  ==================  ===================================
+Instance    Orient  x (um), from die    Room
+==========  ======  ==================  ===================================
+``coef``    MY      2.862 to 17.492     Pins east, facing the solver
+(solver)            17.492 to 27.486    10 um, as released
+``sums``    R0      27.486 to 44.206    Pins west, facing the solver
+(FIFO)              46.206 to 62.152    15.9 um between halos (24.4 um
+                                        released)
+``cap_z0``  MY      64.152 to 80.872    Pins east, into channel 0
+(channel)           80.872 to 90.882    10.0 um
+``cap_y0``  R0      90.882 to 107.602   Pins west, into channel 0
+``cap_z1``  MY      111.618 to 128.338  Halo to halo with ``cap_y0``
+(channel)           128.338 to 138.348  10.0 um
+``cap_y1``  R0      138.348 to 155.068  On the core's east edge
+==========  ======  ==================  ===================================
+
+The capture row keeps its 90.9 um, its 10 um channels and its 8 um soft
+blockages over the mouths, because each channel holds the interface of the
+two macros that face it and that does not shrink with the core. Net of the
+two halos a channel leaves 6.0 x 42 um (252 um2) for cells, and the
+interface (128 read register flops and the hold buffers of 148 inputs,
+about 101 um2) fills 40% of it. The solver's gap stays at 10 um for the same reason: it
+holds the ``coef`` and ``sums`` interfaces. The whole loss of width, 8.4 um,
+falls on the FIFO's room, which the flow still requires to be 8 um or
+more. The FIFO's 321 flops on ``fb_clk`` (scan chain 15) take 117 um2 as
+scan flops (0.3645 um2 each), and with their logic about 173 um2, which at
+62% needs about 280 um2. The 15.9 um room holds that in a band about 17.5
+um deep, lower than ``sums`` with its halo (23.6 um) and far lower than
+``cap_z0`` (42 um), and the rest of the feedback capture unit can spread
+west over ``sums``.
+
+The band above the capture row shrinks from 79.7 to 73.2 um of height
+(117.18 - 42 - 2). The correlator is 1,615.6 um2 in the derivative's
+synthesis, and 1,722 um2 with its 1,456 flops as scan flops, so at 62% it
+needs about 2,780 um2, a band about 31 um deep over the 90.9 um row. The forward path still runs west to east
+across the north part, now 152 um long instead of 161.
+
+Coefficients and capture reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coefficient fanout to the multipliers stays inside the convolver: the
+active sets are flops on its west side, stage 6 copies a sample's set into
+the duplicated coefficient register beside the multipliers, and the
+``coef`` SRAM in the south-west corner is read only by the update
+controller (shadow and last-good sets), so no multiplier path reaches a
+macro. The wide nets that remain are the active sets' select and the basis
+terms to the multipliers; the placement's repair buffers them, and the
+tree stage's repair times them at SS with its 40 ps margin.
+
+Each capture SRAM's read data is registered next to the macro, in its
+channel, and the read sequencer and the correlator's basis sit in the band
+just north of the row, as released. The read path (218 ps in the typical
+view, 240 ps with the 10% derate, both estimates from the typical-only
+view) therefore crosses only the channel, whose
+width is unchanged, and the sequencer's address and enable nets cross the
+8 um mouth. The ``sums`` interface faces the solver across the 10 um gap.
+
+Pins
+~~~~
+
+The edges and the pin order stay as released; only the room on each edge
+changes.
+
+======  =====  =====  =================  ====================  ===========================
+Edge    Pins   Layer  Room (um)          A pin                 Ports
+======  =====  =====  =================  ====================  ===========================
+West    38     M4     60.75, north half  1.60 um, 33 tracks    ``s_axis_*``
+East    37     M4     60.75, north half  1.64 um, 34 tracks    ``m_axis_*``, above the
+                                                               capture row (42 um)
+South   35     M5     15.9               0.46 um, 9.5 tracks   ``fb_*``, between ``sums``
+                                                               and ``cap_z0``
+North   36     M5     157.95             4.39 um, 91 tracks    ``clk``, ``rst_n``,
+                                                               ``scan_en``, ``test_mode``,
+                                                               ``scan_in``, ``scan_out``
+======  =====  =====  =================  ====================  ===========================
+
+M4 and M5 tracks are 0.048 um apart. The south edge is the tight one, with
+one pin in 9.5 tracks against one in 14.5 released. The feedback paths have
+4,163 ps of budget (Timing budget at SS), so the pins' spread costs no
+timing that matters.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the released one, re-derived for the outline: M1 and M2 rails,
+M5 straps at 2.16 um, M6 at 4.32 um, M7 at 21.6 um, and the M8 and M9 mesh
+of 1.6 um pairs at 10.8 um, with the block's supply pins on M9. The strap
+offsets count from the die's west edge, which stands where it did relative
+to the core, so every vertical strap keeps its released position over the
+first 152 um and the last strap falls where the narrower core ends. The
+first M8 pair is again centred on ``coef``. Over the new outline there are
+11 M8 pairs across 117.2 um of core height (12 released) and 14 M9 pairs
+across 152.2 um of width (15 released). The macros keep their M5 straps
+and ``coef`` its own M6 and M7 up to the M8 pair.
+
+The workload's power is the released one, since the function and the
+cells are the same: 53.0 mW at TT in release 1.0's sign-off, of which
+34.9 mW is the macros (the SRAM views' own power and the 3 mW that sign-off
+adds for each macro, see Power and layers) and 18.1 mW the standard cells.
+The standard cells stand 11% denser (17,838 um2 of core against 19,866),
+so their current per strap rises by about that much, while the macros'
+current enters the M5 straps over each macro as before. The capture row
+moves 8.424 um west against the die-fixed straps: the M7 straps (from 7.56
+um at 21.6 um) cross ``cap_z0``, ``cap_y0`` and ``cap_z1`` at 72.36, 93.96
+and 115.56 um, while ``cap_y1`` (138.348 to 155.068 um) has none over it
+and reaches the M7 strap at 137.16 um, 1.2 um west, through the M6
+straps. Its M5 macro straps stand 0 to 6 nm off the M5 tracks, where the
+released macros' stood 6 to 18 nm off. Release 1.0 read
+1.35% of drop; the derivative is expected near 1.5%, under the
+specification's 2% on each rail. Sign-off's IR analysis on the final
+layout decides it.
+
+Timing and buffering room
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing budget at SS (Timing budget at SS) is unchanged, and the
+derivative is built on the updated kit from the start, so the raised
+capacitance is in every stage's timing rather than taken afterwards. On
+the released layout the kit update cost 10.4 ps of setup at SS (59.9 to
+49.5 ps, run kit-update-1), which the derivative's repair absorbs with its
+margins. The settings that follow the stages are the released ones except
+where the table says:
+
+======================================  ==========  ==========
+Setting                                 Released    Derivative
+======================================  ==========  ==========
+Synthesis aim                           950 ps      950 ps
+Placer's target density                 0.65        0.72
+Tree stage's repair, setup margin       40 ps       40 ps
+Tree stage's repair, hold margin        5 ps        5 ps
+Scan inputs' own hold margin            none        15 ps
+Routed repair, setup and hold margins   35, 2 ps    35, 2 ps
+Routing adjustment on M2 to M7          0.15        0.15
+======================================  ==========  ==========
+
+Synthesis aims at 950 ps as released. The placement is judged at SS with
+scan flops, clock gates, the setup uncertainty and the platform's wire
+estimate in, and must be within 5% of the period (50 ps) before the tree
+is built; global routing must leave no overflow before detailed routing.
+Shorter wires across the smaller core help the forward path; the risk is
+the buffering room.
+
+The released closure grew from 56.0% at the start to 59.6% at the end:
+taps, port buffers, repair, the clock tree and the hold buffers took 3.6
+points. At 62.2% the same growth ends near 66%. The hold margin on the scan hops (below) adds a BUFx2 (0.073
+um2) on each hop that it pads: a point for a third of the 8,600 hops, and
+3.5 points if every hop needs one, so the derivative is expected to end
+between 67% and 70%, and the count is read from the tree stage's report. The placer's target density rises from 0.65 to 0.72 to stand
+above the start. The soft blockages over the mouths and the halos keep
+their rooms as released.
+
+Hold on the scan hops
+~~~~~~~~~~~~~~~~~~~~~
+
+Runs signoff-5 and eco2-1 found every worst hold endpoint at FF on a direct
+scan hop, a flop's QN straight into the next flop's scan input with no cell
+between, at +6.5 ps. The derivative gives the scan inputs a hold margin of
+their own in the tree stage's repair: after the general hold repair, each
+scan input whose hold slack is under 15 ps at SS or FF, the two corners
+that the stage times, gets a BUFx2 (RVT) ahead of it, in up to three
+rounds. The functional paths keep the
+released margin of 5 ps, so no functional path loses time to it. The aim
+is at least 10 ps of hold at FF in sign-off in both modes. The routed
+repair pads hold into the reset synchronizers under the scan shift
+constraints, as for every closure (``flow/eco.tcl``).
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as released: one tree each for ``clk`` and
+``fb_clk`` from their north pins, with the SRAMs' clock pins taken off
+before the tree is built and hung two levels above the leaf of each macro's
+read register, so that a macro is clocked with the registers it talks to.
+The capture macros' clock pins lie at the top of their west or east edges,
+inside the 8 um mouths. The tree is built for 55 ps of slew at SS on
+estimated M5 wires, which gave 35 ps at TT released, against the
+specification's 60 ps at TT, and the raised capacitance on M4 to M7 adds
+about 6% to the wires' share of it. The port registers must stay within 30
+ps of the mean arrival, and the transmit-in and transmit-out registers now
+stand 152 um apart instead of 161. ``check-clocks`` measures slew, skew and
+the port registers' spread at every corner and mode on the final layout.
+
+Rule for threshold voltages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flops and clock gates are LVT, since synthesis and layout bar the RVT and
+SLVT sequential cells (and the kit copy has no SLVT sequential cell left).
+Combinational cells take the threshold voltage that synthesis and repair
+choose for timing, from LVT, RVT and SLVT alike, with SLVT at most 35% of
+the cells (``check-targets``). The scan hops' delay buffers are RVT, for
+their delay.
