@@ -9,7 +9,7 @@ COMPACT_ENV = FLOW_BUILD=$(COMPACT) FLOW_PLATFORM=$(COMPACT_KIT) FLOW_VARIANT=co
 COMPACT_FLOW_HOME := $(COMPACT)/flow_home
 COMPACT_SETUP := $(FLOW_SETUP) flow/compact.tcl $(KIT_UPDATE)/eco/kit.sha256
 
-.PHONY: compact compact-synth compact-place compact-flow-ci compact-image compact-layout-image \
+.PHONY: compact-pin-order compact compact-synth compact-place compact-flow-ci compact-image compact-layout-image \
   compact-early compact-check-floorplan compact-cells
 
 compact: $(COMPACT)/final/$(DESIGN).gds $(COMPACT)/image/$(DESIGN).png $(COMPACT)/layout_image/$(DESIGN).png
@@ -18,7 +18,7 @@ compact: $(COMPACT)/final/$(DESIGN).gds $(COMPACT)/image/$(DESIGN).png $(COMPACT
 # changes, since its hash file is rewritten only then.
 compact_synth_inputs := $(functional_sources_inputs) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) \
   $(KIT_UPDATE)/eco/kit.sha256
-compact_floorplan_inputs := flow/floorplan.tcl flow/scan_replace.tcl $(COMPACT_SETUP) $(COMPACT)/synth/$(DESIGN).v
+compact_floorplan_inputs := flow/floorplan.tcl flow/scan_replace.tcl flow/pin_order.txt $(COMPACT_SETUP) $(COMPACT)/synth/$(DESIGN).v
 compact_pdn_inputs := flow/pdn.tcl $(COMPACT_SETUP) $(COMPACT)/floorplan/$(DESIGN).odb
 compact_scan_inputs := flow/scan_stitch.tcl $(COMPACT_SETUP) $(COMPACT)/pdn/$(DESIGN).odb
 compact_place_inputs := flow/place.tcl $(COMPACT_SETUP) $(COMPACT)/scan/$(DESIGN).odb
@@ -147,3 +147,12 @@ compact-flow-ci: compact-place compact-image compact-cells
 	    $(COMPACT)/scan/scan.log $(COMPACT)/place/place.log; then \
 	  echo "compact-flow-ci: FAIL, the layout read a constraint that matches nothing"; exit 1; fi
 	@echo "compact-flow-ci: PASS"
+
+# Write the pin order that the derivative keeps, from release 1.1's hand-off.
+# The file is committed, so the derivative builds without the released
+# closures; check-handoff-compact compares the result with the hand-off.
+compact-pin-order: $(FUNCTIONAL_HANDOFF)/done
+	@{ echo "# Pin order of release 1.1, kept by the compact derivative: edge, order along the edge, port"; \
+	  echo "# Written by make compact-pin-order from the functional ECO's hand-off pin order"; \
+	  awk 'NR > 1 && $$3 != "VDD" && $$3 != "VSS" { print $$1, $$2, $$3 }' $(FUNCTIONAL_HANDOFF)/$(DESIGN)_pins.txt; } > flow/pin_order.txt
+	@echo "compact-pin-order: wrote $$(grep -vc '^#' flow/pin_order.txt) pins to flow/pin_order.txt"

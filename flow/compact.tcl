@@ -16,6 +16,15 @@ set core_utilization 0.62
 set core_width 152.226
 set core_height 117.180
 
+# Pins
+# Release 1.1's pin order, each edge's pins spread evenly over its room.
+# M4 and M5 tracks both start at 0.012 um and repeat every 0.048 um.
+set pin_order_file flow/pin_order.txt
+set pin_track_offset 0.012
+set pin_track_pitch 0.048
+set pin_half_length 0.042
+set pin_width 0.024
+
 # Placement
 # The core starts at 62% of standard cells and macros, so the placer's
 # target density must stand above that.

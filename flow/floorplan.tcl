@@ -102,10 +102,56 @@ set_layout_rules
 
 # Place pins by interface
 set north_half [format "%.3f-%.3f" [expr {$die_height / 2}] $die_height]
-set_io_pin_constraint -region left:$north_half -pin_names [get_ports {s_axis_*}]
-set_io_pin_constraint -region right:$north_half -pin_names [get_ports {m_axis_*}]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $fifo_lx $fifo_ux] -pin_names [get_ports {fb_*}]
-set_io_pin_constraint -region top:* -pin_names [get_ports {clk rst_n scan_en test_mode scan_in[*] scan_out[*]}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {![info exists pin_order_file]} {
+  set_io_pin_constraint -region left:$north_half -pin_names [get_ports {s_axis_*}]
+  set_io_pin_constraint -region right:$north_half -pin_names [get_ports {m_axis_*}]
+  set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $fifo_lx $fifo_ux] -pin_names [get_ports {fb_*}]
+  set_io_pin_constraint -region top:* -pin_names [get_ports {clk rst_n scan_en test_mode scan_in[*] scan_out[*]}]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+  # Keep a released pin order: the pins of each edge are spread evenly over
+  # the edge's room, in the listed order, each on a track
+  set edge_rooms [dict create \
+    west [list [expr {$die_height / 2}] [expr {$die_height - $core_margin_y}]] \
+    east [list [expr {$die_height / 2}] [expr {$die_height - $core_margin_y}]] \
+    south [list $fifo_lx $fifo_ux] \
+    north [list $core_margin_x [expr {$die_width - $core_margin_x}]]]
+  set channel [open $pin_order_file]
+  set order [dict create]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lassign $line edge index name
+    dict lappend order $edge [list $index $name]
+  }
+  close $channel
+  set placed 0
+  dict for {edge pins} $order {
+    lassign [dict get $edge_rooms $edge] low high
+    set pins [lsort -integer -index 0 $pins]
+    set step [expr {($high - $low) / [llength $pins]}]
+    set along [expr {$low + $step / 2}]
+    foreach pin $pins {
+      set name [lindex $pin 1]
+      if {[get_ports -quiet $name] eq ""} {
+        error "the pin order names $name, which is no port"
+      }
+      set track [expr {$pin_track_offset + $pin_track_pitch * round(($along - $pin_track_offset) / $pin_track_pitch)}]
+      switch $edge {
+        west {place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $pin_half_length $track] \
+          -pin_size [list [expr {2 * $pin_half_length}] $pin_width]}
+        east {place_pin -pin_name $name -layer $pin_layer_horizontal -location [list [expr {$die_width - $pin_half_length}] $track] \
+          -pin_size [list [expr {2 * $pin_half_length}] $pin_width]}
+        south {place_pin -pin_name $name -layer $pin_layer_vertical -location [list $track $pin_half_length] \
+          -pin_size [list $pin_width [expr {2 * $pin_half_length}]]}
+        north {place_pin -pin_name $name -layer $pin_layer_vertical -location [list $track [expr {$die_height - $pin_half_length}]] \
+          -pin_size [list $pin_width [expr {2 * $pin_half_length}]]}
+        default {error "the pin order names an edge $edge"}
+      }
+      set along [expr {$along + $step}]
+      incr placed
+    }
+  }
+  puts "pins: $placed placed in the order of $pin_order_file"
+}
 
 save_stage floorplan
