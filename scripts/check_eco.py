@@ -242,17 +242,17 @@ def read_banned(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--start', required=True, help='DEF before the ECO')
+    parser.add_argument('--start', help='DEF before the ECO; without it only the banned cells are judged')
     parser.add_argument('--final', required=True, help="DEF of the ECO's result")
     parser.add_argument('--banned', required=True, help='banned cells, one a line')
     parser.add_argument('--macros', default='fakeram*', help='pattern of the macro masters')
     arguments = parser.parse_args()
-    targets = 5
+    targets = 5 if arguments.start else 1
 
     # Read both layouts and the ban
     try:
         banned = read_banned(arguments.banned)
-        start = read_def(arguments.start)
+        start = read_def(arguments.start) if arguments.start else None
         final = read_def(arguments.final)
     except (DefError, ValueError, IndexError) as error:
         print(f'FAIL: read: {error}')
@@ -275,16 +275,24 @@ def main():
 
     # Count banned instances in both netlists
     print('-- banned cells')
-    start_banned = [name for name, fields in start['components'].items() if is_banned(fields[0])]
     final_banned = sorted(name for name, fields in final['components'].items() if is_banned(fields[0]))
     masters = collections.Counter(final['components'][name][0] for name in final_banned)
-    print(f'      the start holds {len(start_banned)} banned instances')
+    if start:
+        start_banned = [name for name, fields in start['components'].items() if is_banned(fields[0])]
+        print(f'      the start holds {len(start_banned)} banned instances')
     if final_banned:
         listed = ', '.join(f'{master} {count}' for master, count in sorted(masters.items()))
         report(False, f'banned instances: {len(final_banned)} ({listed})',
                [f'{name} is {final["components"][name][0]}' for name in final_banned])
     else:
         report(True, f'banned instances: none among {len(final["components"])} components')
+
+    # A closure of its own has no start to compare with
+    if not start:
+        failed = results.count(False)
+        print(f'check_eco: {"PASS" if not failed else "FAIL, the banned cells target missed"}, banned cells only')
+        print(f'{results.count(True)} passed, {failed} failed')
+        return 1 if failed else 0
 
     # Compare each macro's master, place and orientation
     print('-- macros')

@@ -1,8 +1,17 @@
 # Hand-off outline check
 
 set design feldspar_dpd
+# With --new-outline the second folder is a derivative in another outline:
+# ports, edges, pin order and layers must agree, while the places along the
+# edges, the SIZE and the pin shapes are only reported
+set new_outline 0
+if {[lindex $argv end] eq "--new-outline"} {
+  set new_outline 1
+  set argv [lrange $argv 0 end-1]
+  incr argc -1
+}
 if {$argc != 2} {
-  puts "usage: tclsh scripts/check_handoff.tcl FIRST_FOLDER SECOND_FOLDER"
+  puts "usage: tclsh scripts/check_handoff.tcl FIRST_FOLDER SECOND_FOLDER \[--new-outline\]"
   puts "0 passed, 1 failed"
   exit 1
 }
@@ -189,6 +198,39 @@ set second_file $second/${design}_pins.txt
 puts "check_handoff: pin order of $first_file against $second_file"
 set first_pins [read_pin_order $first_file]
 set second_pins [read_pin_order $second_file]
+
+# In another outline the supplies' M9 pins fall on whichever edge their
+# mesh is nearest, so the signal pins are ranked along each edge without them
+set supplies {VDD VSS}
+proc rank_signals {pins} {
+  global supplies
+  set ranked [dict create]
+  foreach edge {west east south north} {
+    set listed {}
+    dict for {pin entry} $pins {
+      if {$pin ni $supplies && [lindex $entry 0] eq $edge} {
+        lappend listed [list [lindex $entry 1] $pin $entry]
+      }
+    }
+    set rank 0
+    foreach item [lsort -integer -index 0 $listed] {
+      lassign $item order pin entry
+      dict set ranked $pin [lreplace $entry 1 1 [incr rank]]
+    }
+  }
+  return $ranked
+}
+if {$new_outline} {
+  foreach supply $supplies {
+    foreach pins [list $first_pins $second_pins] name [list $first_name $second_name] {
+      if {[dict exists $pins $supply]} {
+        puts "      supply $supply: [dict get $pins $supply] in $name, not compared"
+      }
+    }
+  }
+  set first_pins [rank_signals $first_pins]
+  set second_pins [rank_signals $second_pins]
+}
 foreach pin [lsort -dictionary [lsort -unique [concat [dict keys $first_pins] [dict keys $second_pins]]]] {
   if {![dict exists $second_pins $pin]} {
     fail "pin order $pin: only in $first_name"
@@ -196,6 +238,9 @@ foreach pin [lsort -dictionary [lsort -unique [concat [dict keys $first_pins] [d
     fail "pin order $pin: only in $second_name"
   } elseif {[dict get $first_pins $pin] eq [dict get $second_pins $pin]} {
     pass "pin order $pin: [dict get $first_pins $pin]"
+  } elseif {$new_outline && [lrange [dict get $first_pins $pin] 0 2] eq [lrange [dict get $second_pins $pin] 0 2]} {
+    pass "pin order $pin: [lrange [dict get $first_pins $pin] 0 2], [lrange [dict get $first_pins $pin] 3 end]\
+      in $first_name, [lrange [dict get $second_pins $pin] 3 end] in $second_name"
   } else {
     fail "pin order $pin: [dict get $first_pins $pin] in $first_name, [dict get $second_pins $pin] in $second_name"
   }
@@ -215,6 +260,8 @@ foreach lef [list $first_lef $second_lef] file [list $first_file $second_file] {
 
 if {[dict get $first_lef size] eq [dict get $second_lef size]} {
   pass "LEF SIZE [dict get $first_lef size]"
+} elseif {$new_outline} {
+  puts "      LEF SIZE [dict get $first_lef size] in $first_name, [dict get $second_lef size] in $second_name"
 } else {
   fail "LEF SIZE [dict get $first_lef size] in $first_name, [dict get $second_lef size] in $second_name"
 }
@@ -251,6 +298,11 @@ foreach pin [lsort -dictionary [lsort -unique [concat [dict keys $first_shapes] 
   }
   if {$these eq $those} {
     pass "LEF pin $pin: [count_of [llength $these] shape] on [join $layers {, }]"
+    continue
+  }
+  set other_layers [lsort -unique [lmap shape $those {lindex $shape 0}]]
+  if {$new_outline && $layers eq $other_layers} {
+    pass "LEF pin $pin: on [join $layers {, }] in both, [count_of [llength $these] shape] and [llength $those]"
     continue
   }
   set only_first {}

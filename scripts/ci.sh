@@ -28,28 +28,22 @@ run_step() {
 
 run_step model make test-model
 run_step solver make test-solver
-run_step xprop make xprop
-run_step xprop-fault make xprop-fault
-run_step signoff-rtl make ci-signoff
 run_step functional-sources make functional-sources
 run_step functional-config signoff validate signoff/feldspar_dpd_eco2.toml
 run_step xprop-functional make xprop-functional-rtl
 run_step signoff-functional make ci-signoff-functional
-run_step flow make flow-ci
-run_step early make early
-run_step floorplan make check-floorplan
-run_step floorplan-fault make check-floorplan-fault
-run_step equiv make equiv-place
-run_step equiv-fault make equiv-fault
-run_step scan make scan-sim
-run_step scan-fault make scan-sim-fault
-run_step xprop-netlist make xprop-netlist
-run_step xprop-netlist-fault make xprop-netlist-fault
 run_step kit make kit
 run_step kit-signoff-config signoff validate signoff/feldspar_dpd_eco.toml
-run_step route make finish
-run_step kit-rc make check-kit-rc
-run_step kit-rc-fault make check-kit-rc-fault
+run_step compact-config signoff validate signoff/feldspar_dpd_compact.toml
+run_step compact-flow make compact-flow-ci
+run_step compact-floorplan make compact-check-floorplan
+run_step compact-floorplan-fault make compact-check-floorplan-fault
+run_step compact-banned-fault make compact-banned-fault
+run_step compact-early make compact-early
+run_step compact-equiv make equiv-compact-place
+run_step compact-equiv-fault make equiv-compact-fault
+run_step compact-scan make scan-sim-compact-place
+run_step compact-scan-fault make scan-sim-compact-fault
 
 if [ "${failed}" -ne 0 ]; then
   echo "ci: failed steps: ${failed_steps[*]}"

@@ -143,14 +143,17 @@ check-targets-fault: build/final/$(DESIGN).def build/floorplan/$(DESIGN).odb scr
 # The sign-off command on a final layout: CONFIGURATION OUT_DIR. Only
 # SIGNOFF PASS passes, since the design is signed off by that verdict alone.
 # SIGNOFF_FLAGS can add --record or --release.
-# The functional ECO's command runs on eight cores. On all fifteen it
-# compiled the patched testbench for bench, coverage, mutants and gate
-# simulation at once, and the kernel stopped the coverage build (15 GB) for
-# lack of memory on 48 GB. On four cores it peaked at 20 GB but took an
-# hour. The frozen testbench is smaller, and its levels keep every core.
+# The command's cores are bounded by the memory available when make starts,
+# so that about 6 GB stay free. A level of the frozen RTL peaked at 46.6 GB
+# on 15 cores (3.1 GB a core), and one of the patched RTL at 20 GB on 4
+# (5 GB a core). On all fifteen cores the patched testbench's coverage
+# build was stopped by the kernel for lack of memory on 48 GB.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= $(shell nproc)
-SIGNOFF_JOBS_FUNCTIONAL ?= 8
+SIGNOFF_MEMORY_GB := $(shell awk '/^MemAvailable:/ { print int($$2 / 1048576) }' /proc/meminfo)
+signoff_cores = $(shell cores=$$(( ($(SIGNOFF_MEMORY_GB) - 6) * 10 / $(1) )); \
+  [ $$cores -gt $$(nproc) ] && cores=$$(nproc); [ $$cores -lt 2 ] && cores=2; echo $$cores)
+SIGNOFF_JOBS ?= $(call signoff_cores,32)
+SIGNOFF_JOBS_FUNCTIONAL ?= $(call signoff_cores,50)
 define signoff_command
 @mkdir -p build/signoff
 @{ timeout 14400 signoff run signoff/$(1).toml -j $(or $(3),$(SIGNOFF_JOBS)) --out $(2) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(1).status; } 2>&1 \
@@ -174,7 +177,7 @@ signoff-command-kit-update: eco-frozen-start kit-update-synth
 signoff-command-functional: functional-sources functional-synth functional
 	$(call signoff_command,$(DESIGN)_eco2,build/signoff/$(DESIGN)_eco2,$(SIGNOFF_JOBS_FUNCTIONAL))
 
-# All three closures to GDS and views, the sign-off command on each, then the
+# All four closures to GDS and views, the sign-off command on each, then the
 # project's own checks of each final layout and the faults of those checks,
 # each run even after a failure. Make is called
 # through a variable of its own, because make -n runs every line that names
@@ -187,7 +190,7 @@ signoff:
 	  if "$$@"; then passed=$$((passed + 1)); echo "signoff: $$name PASS in $$(( $$(date +%s) - start )) s"; \
 	  else failed=$$((failed + 1)); missed="$$missed $$name"; echo "signoff: $$name FAIL in $$(( $$(date +%s) - start )) s"; fi; \
 	}; \
-	part layout $(PART_MAKE) gds views handoff-original; \
+	part layout $(PART_MAKE) gds views handoff-original flow-ci; \
 	part command $(PART_MAKE) signoff-command; \
 	part scan-sim $(PART_MAKE) scan-sim SCAN_STAGE=final; \
 	part xprop $(PART_MAKE) xprop; \
@@ -215,8 +218,18 @@ signoff:
 	part check-targets-functional $(PART_MAKE) check-targets-functional; \
 	part check-eco-functional $(PART_MAKE) check-eco-functional; \
 	part check-handoff-functional $(PART_MAKE) check-handoff-functional; \
+	part compact $(PART_MAKE) compact handoff-compact; \
+	part command-compact $(PART_MAKE) signoff-command-compact; \
+	part scan-sim-compact $(PART_MAKE) scan-sim-compact; \
+	part xprop-compact $(PART_MAKE) xprop-compact; \
+	part equiv-compact $(PART_MAKE) equiv-compact-final; \
+	part check-clocks-compact $(PART_MAKE) check-clocks-compact; \
+	part check-targets-compact $(PART_MAKE) check-targets-compact; \
+	part check-eco-compact $(PART_MAKE) check-eco-compact; \
+	part check-handoff-compact $(PART_MAKE) check-handoff-compact; \
 	part faults $(PART_MAKE) check-targets-fault check-clocks-fault check-eco-fault check-handoff-fault \
-	  check-kit-rc-fault kit-update-fault kit-update-recipe-fault functional-clock-fault functional-bench-fault; \
+	  check-kit-rc-fault kit-update-fault kit-update-recipe-fault functional-clock-fault functional-bench-fault \
+	  xprop-fault xprop-netlist-fault check-floorplan-fault equiv-fault scan-sim-fault check-eco-compact-fault; \
 	[ -z "$$missed" ] || echo "signoff: failed:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
