@@ -35,3 +35,8 @@ set place_density 0.72
 # buffer ahead of it (see the plan, Hold on the scan hops)
 set scan_hold_margin 15
 set scan_hold_buffer BUFx2_ASAP7_75t_R
+
+# Routed repair
+# Sign-off read the chain heads' scan_in ports 1 ps under the flow's worst
+# hold at FF, so the routed repair keeps a wider hold margin than released.
+set eco_hold_margin 14
