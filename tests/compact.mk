@@ -10,7 +10,7 @@ COMPACT_EQUIV_ENV := EQUIV_DESIGN=$(FUNCTIONAL_DESIGN) EQUIV_STAGES=$(COMPACT)/s
 .PHONY: compact-early equiv-compact-place equiv-compact-final equiv-compact-fault scan-sim-compact-place \
   scan-sim-compact scan-sim-compact-fault xprop-compact compact-check-floorplan-fault signoff-command-compact \
   check-clocks-compact check-targets-compact check-eco-compact check-handoff-compact handoff-compact \
-  compact-banned-fault check-eco-compact-fault
+  compact-banned-fault check-eco-compact-fault check-handoff-compact-fault
 
 # Constraints and taps on the derivative's placement
 compact-early: $(COMPACT)/place/$(DESIGN).def functional-sources
@@ -143,3 +143,23 @@ check-handoff-compact: $(FUNCTIONAL_HANDOFF)/done $(COMPACT_HANDOFF)/done script
 	@exit $$(cat $(HANDOFF)/check_compact.status)
 
 $(eval $(call closure_views,compact,$(COMPACT),$(COMPACT_KIT),$(COMPACT_VIEWS),$(COMPACT_HANDOFF)))
+
+# The same comparison against a copy of the derivative's pin order with two
+# pins of one edge swapped must fail on those two pins
+check-handoff-compact-fault: $(FUNCTIONAL_HANDOFF)/done $(COMPACT_HANDOFF)/done scripts/check_handoff.tcl
+	@rm -rf $(HANDOFF_FAULT)/compact
+	@mkdir -p $(HANDOFF_FAULT)/compact
+	@sed -E 's/ $(word 1,$(FAULT_PINS)) / swapped_pin /; s/ $(word 2,$(FAULT_PINS)) / $(word 1,$(FAULT_PINS)) /; s/ swapped_pin / $(word 2,$(FAULT_PINS)) /' \
+	  $(COMPACT_HANDOFF)/$(DESIGN)_pins.txt > $(HANDOFF_FAULT)/compact/$(DESIGN)_pins.txt
+	@cp $(COMPACT_HANDOFF)/$(DESIGN).lef $(HANDOFF_FAULT)/compact/
+	@[ $$(diff $(COMPACT_HANDOFF)/$(DESIGN)_pins.txt $(HANDOFF_FAULT)/compact/$(DESIGN)_pins.txt | grep -c '^>') -eq 2 ] \
+	  || { echo "check-handoff-compact-fault: FAIL, the copy does not differ in two lines"; exit 1; }
+	@if tclsh scripts/check_handoff.tcl $(FUNCTIONAL_HANDOFF) $(HANDOFF_FAULT)/compact --new-outline \
+	    > $(HANDOFF_FAULT)/compact.log 2>&1; then \
+	  tail -3 $(HANDOFF_FAULT)/compact.log; echo "check-handoff-compact-fault: FAIL, the check passed two swapped pins"; exit 1; fi
+	@grep -E '^(FAIL|[0-9]+ passed)' $(HANDOFF_FAULT)/compact.log
+	@grep -qE '^FAIL: pin order $(word 1,$(FAULT_PINS)): ' $(HANDOFF_FAULT)/compact.log \
+	  && grep -qE '^FAIL: pin order $(word 2,$(FAULT_PINS)): ' $(HANDOFF_FAULT)/compact.log \
+	  && grep -qE '^[0-9]+ passed, 2 failed$$' $(HANDOFF_FAULT)/compact.log \
+	  || { echo "check-handoff-compact-fault: FAIL, the check failed for another reason"; exit 1; }
+	@echo "check-handoff-compact-fault: PASS, the check caught the swapped pins in the new outline"

@@ -229,7 +229,8 @@ signoff:
 	part check-handoff-compact $(PART_MAKE) check-handoff-compact; \
 	part faults $(PART_MAKE) check-targets-fault check-clocks-fault check-eco-fault check-handoff-fault \
 	  check-kit-rc-fault kit-update-fault kit-update-recipe-fault functional-clock-fault functional-bench-fault \
-	  xprop-fault xprop-netlist-fault check-floorplan-fault equiv-fault scan-sim-fault check-eco-compact-fault; \
+	  xprop-fault xprop-netlist-fault check-floorplan-fault equiv-fault scan-sim-fault check-eco-compact-fault \
+	  check-handoff-compact-fault compact-banned-fault; \
 	[ -z "$$missed" ] || echo "signoff: failed:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
