@@ -14,4 +14,7 @@ kit-upd-1  dc30bda  sign-off   +49.5      0    +6.6 FF  0          0           5
 rel-1.0    a1c5b09  sign-off   +59.9      0    +6.5 FF  0          0           55,216  8,508     release-1.0 (both closures, --release, PASS)
 eco2-1     f225d58  sign-off   +49.7      0    +6.6 FF  0          0           55,243  8,511     eco2-1 (functional ECO, recorded, PASS)
 rel-1.1    941d61e  sign-off   +49.7      0    +6.6 FF  0          0           55,243  8,511     release-1.1 (three closures, --release, PASS)
+cpl-1      dee5325  placement  +14.5      0    +2.7     0          -           50,857  11,389    compact-place-1 (derivative, 62.2%, judged)
+compact-1  dee5325  sign-off   +64.9      0    +9.1 FF  0          0           -       -         compact-1 (stopped after 13 checks passed)
+compact-2  ec76cf6  sign-off   +64.9      0    +11.6    0          0           58,389  8,677     compact-2 (derivative, recorded, PASS)
 =========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================

@@ -15,6 +15,22 @@ feldspar_dpd,setup_slack_ns,0.059895
 feldspar_dpd,synth_cells,48958
 feldspar_dpd,timed_endpoints,35352
 feldspar_dpd,wire_length_um,273816
+feldspar_dpd_compact,bench_latency_cycles,13
+feldspar_dpd_compact,bench_throughput_msps,491.521
+feldspar_dpd_compact,bench_update_cycles,53164
+feldspar_dpd_compact,cell_area_um2,8677.24
+feldspar_dpd_compact,core_area_um2,17837.8
+feldspar_dpd_compact,die_area_um2,19190.9
+feldspar_dpd_compact,excepted_endpoints,176
+feldspar_dpd_compact,exceptions,16
+feldspar_dpd_compact,hold_slack_ns,0.011639
+feldspar_dpd_compact,max_delays_ns,1
+feldspar_dpd_compact,period_ns,1
+feldspar_dpd_compact,power_mw,52.6856
+feldspar_dpd_compact,setup_slack_ns,0.064864
+feldspar_dpd_compact,synth_cells,48869
+feldspar_dpd_compact,timed_endpoints,35356
+feldspar_dpd_compact,wire_length_um,268200
 feldspar_dpd_eco,bench_latency_cycles,13
 feldspar_dpd_eco,bench_throughput_msps,491.521
 feldspar_dpd_eco,bench_update_cycles,53164
