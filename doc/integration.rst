@@ -1,25 +1,31 @@
 Feldspar-DPD integration notes
 ==============================
 
-Feldspar-DPD is a hard block of 166.374 x 127.980 um on ASAP7 that
-predistorts four interleaved probe streams at 1.0 GHz and learns its
-coefficients from a feedback stream at 122.88 MHz. Release 1.1 hands it off
-as the functional ECO, a closure of the kit update's routed database in
-which replies leave in command order and CMD_ERROR returns the reported beat
-whole. The two closures of release 1.0 stay available: the original closure,
-and the kit update, an ECO of the original that takes the late update of
-the cell library and wire capacitance. All three have the same outline,
-pins, pin order, macros and power grid, and the clock trees differ only by
-one flop on one leaf, so you can place any of them in the same spot. Use the
-functional ECO's views with the updated kit. The ports, registers and their
-behaviour are described in the Feldspar-DPD interface description, and the
-design in the Feldspar-DPD specification.
+Feldspar-DPD is a hard block on ASAP7 that predistorts four interleaved
+probe streams at 1.0 GHz and learns its coefficients from a feedback stream
+at 122.88 MHz. Release 1.2 adds the compact derivative, a block of 157.950
+x 121.500 um with release 1.1's function, for designs that pay for the
+block's area. Release 1.1 hands off the functional ECO, a block of 166.374
+x 127.980 um, a closure of the kit update's routed database in which
+replies leave in command order and CMD_ERROR returns the reported beat
+whole. The two closures of release 1.0 stay available: the original
+closure, and the kit update, an ECO of the original that takes the late
+update of the cell library and wire capacitance. The three released
+closures have the same outline, pins, pin order, macros and power grid, and
+their clock trees differ only by one flop on one leaf, so you can place any
+of them in the same spot. The compact derivative has the same ports and pin
+order on a smaller outline, so it needs its own spot and its own hook-up
+(see Compact derivative). Use the functional ECO's or the derivative's
+views with the updated kit. The ports, registers and their behaviour are
+described in the Feldspar-DPD interface description, and the design in the
+Feldspar-DPD specification.
 
 Views
 -----
 
-``make handoff`` builds the three closures from a clean checkout and writes
-their views, one folder per closure with the same file names:
+``make handoff`` builds the three released closures from a clean checkout
+and writes their views, and ``make handoff-compact`` the derivative's, one
+folder per closure with the same file names:
 
 =====================  ==========================================
 Closure                Folder
@@ -27,6 +33,7 @@ Closure                Folder
 Original               ``build/handoff/original/``
 Kit update             ``build/handoff/kit_update/``
 Functional ECO         ``build/handoff/functional/``
+Compact derivative     ``build/handoff/compact/``
 =====================  ==========================================
 
 =============================  ==================================================
@@ -85,20 +92,22 @@ output comes straight from one.
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin, so your clock tree must deliver the edge
 at the pins with that insertion delay. The registers lie within 7.4 ps of
-the mean (functional ECO, run eco2-1).
+the mean in the functional ECO (run eco2-1) and within 13.8 ps in the
+compact derivative (run compact-2).
 
-==========  ======  ==============  ==============  ==============
-Clock       Corner  Original        Kit update      Functional ECO
-==========  ======  ==============  ==============  ==============
-``clk``     SS      225.1 ps        228.7 ps        228.7 ps
-``clk``     TT      164.0 ps        166.5 ps        166.5 ps
-``clk``     FF      130.1 ps        131.9 ps        131.9 ps
-``fb_clk``  SS      96.3 ps         97.3 ps         97.3 ps
-``fb_clk``  TT      69.9 ps         70.5 ps         70.5 ps
-``fb_clk``  FF      55.4 ps         55.9 ps         55.9 ps
-==========  ======  ==============  ==============  ==============
+==========  ======  ==============  ==============  ==============  ==============
+Clock       Corner  Original        Kit update      Functional ECO  Compact
+==========  ======  ==============  ==============  ==============  ==============
+``clk``     SS      225.1 ps        228.7 ps        228.7 ps        205.1 ps
+``clk``     TT      164.0 ps        166.5 ps        166.5 ps        149.4 ps
+``clk``     FF      130.1 ps        131.9 ps        131.9 ps        118.7 ps
+``fb_clk``  SS      96.3 ps         97.3 ps         97.3 ps         122.5 ps
+``fb_clk``  TT      69.9 ps         70.5 ps         70.5 ps         88.7 ps
+``fb_clk``  FF      55.4 ps         55.9 ps         55.9 ps         70.0 ps
+==========  ======  ==============  ==============  ==============  ==============
 
-The mean arrivals come from runs signoff-4, kit-update-1 and eco2-1. Outside the
+The mean arrivals come from runs signoff-4, kit-update-1, eco2-1 and
+compact-2. Outside the
 block, the specification gives the transmit input 400 ps, the transmit
 output and ``s_axis_tready`` 550 ps, and the feedback input 3.7 ns of each
 period, with 5 fF of load on every output.
@@ -140,17 +149,21 @@ Power
 -----
 
 The block was analyzed at TT with the activity of a sustained workload at
-the specified 491.52 Msps. Power is 53.0 mW in the original closure and 53.2
-mW in the kit update and the functional ECO (runs signoff-4, kit-update-1
-and eco2-1). The worst static IR
+the specified 491.52 Msps. Power is 53.0 mW in the original closure, 53.2
+mW in the kit update and the functional ECO, and 52.7 mW in the compact
+derivative (runs signoff-4, kit-update-1, eco2-1 and compact-2). Of that,
+34.9 mW is the six macros in every closure, because sign-off adds the
+specification's 3 mW for each macro to the power that the SRAM views give,
+and the standard cells take the rest (18.1 mW in the original, 17.8 mW in
+the derivative). The worst static IR
 drop inside the block, from its M9 pins to the cells, is 1.35% of the
 supply (9.4 mV), on every closure. The specification allows 2% in all, and
 in a hierarchy the drops add, so your grid must keep its own drop from the
 bumps to the block's M9 pins within the remaining 0.65% (4.6 mV at 0.70 V).
 
 Power and IR drop are estimates. The SRAMs have only typical timing and
-power views in the kit, so each is taken at 3 mW, and timing through them at
-SS and FF rests on the typical view.
+power views in the kit, so their power is the views' own and 3 mW each, and
+timing through them at SS and FF rests on the typical view.
 
 SRAMs in the GDS
 ----------------
@@ -212,6 +225,46 @@ The ECO added 21 cells on the kit update's routed database and routed 45
 nets again. Nothing was resized, buffered or moved, and timing did not
 change (run eco2-1).
 
+Compact derivative
+------------------
+
+Release 1.2's compact derivative has release 1.1's function, ports and pin
+order in a die of 157.950 x 121.500 um (19,191 um2, 9.9% smaller). It was
+built from synthesis on with the updated kit, so use it with the kit
+update's library and extraction rules, as for the functional ECO. What you
+change against release 1.1:
+
+=================  ==========================================================
+Item               Change
+=================  ==========================================================
+Abstract           ``build/handoff/compact/feldspar_dpd.lef``, SIZE 157.95 BY
+                   121.5, origin 0 0. The macros stand on the south edge as
+                   before, at other places.
+Pin positions      The same pins on the same edges and layers, in release
+                   1.1's order, but at new positions: each edge's pins are
+                   spread evenly over its room, ``s_axis_*`` and ``m_axis_*``
+                   over the north halves of the west and east edges, the
+                   ``fb_`` pins over the 15.9 um between ``sums`` and
+                   ``cap_z0`` on the south edge, and the rest across the
+                   north edge. Take them from ``feldspar_dpd_pins.txt`` and
+                   the abstract, not from release 1.1's.
+Power hook-up      ``VDD`` and ``VSS`` are again the M9 mesh straps, 1.6 um
+                   wide at a pitch of 10.8 um from 7.56 um off the west
+                   edge, now 14 straps each instead of 15. Feed every strap,
+                   as the IR figure assumes.
+Clock arrival      The mean clock arrival at the port registers is about 24
+                   ps earlier for ``clk`` and 25 ps later for ``fb_clk``
+                   (table in Clocks and port budgets).
+Timing models      ``feldspar_dpd_SS.lib``, ``_TT`` and ``_FF`` of the
+                   derivative, whose arcs differ from release 1.1's.
+=================  ==========================================================
+
+The derivative draws 52.7 mW on the workload at TT, of which 17.8 mW is
+standard cells and 34.9 mW the macros, and its worst static IR drop inside
+the block is 1.35% (9.4 mV), so the 0.65% that is left for your grid is the
+same. Its setup slack at SS is +64.9 ps and its hold slack at FF +11.6 ps
+(run compact-2).
+
 Known limitations
 -----------------
 
@@ -219,9 +272,9 @@ Known limitations
   9.5 input slots, which counts against the host rule before an UPDATE.
 - The host rule before an UPDATE allows nine slots, and three REG_WRITE or
   REG_READ packets with the command use all nine.
-- Hold slack at FF is about 6.5 ps on every closure. The worst ends are
-  direct scan hops, from one flop's output straight to the next flop's scan
-  input.
+- Hold slack at FF is about 6.5 ps on the three released closures. The
+  worst ends are direct scan hops, from one flop's output straight to the
+  next flop's scan input. The derivative holds +11.6 ps at FF.
 - The DRC deck ran on 45 of the die's 221 windows in each sign-off run.
 - The SRAMs are black boxes in the GDS, and every figure that involves them
   (timing through them, power, IR drop) is an estimate.

@@ -7,7 +7,9 @@ result on one AXI4-Stream output. Configuration packets ride in-band on the
 input, and status packets return in-band on the output. A feedback port takes
 the observation receiver's samples for the indirect-learning update.
 
-This description is that of release 1.1, the closure of the functional ECO.
+This description is that of release 1.1, the closure of the functional ECO,
+and of release 1.2's compact derivative, which is built from the same
+patched RTL and behaves exactly as release 1.1 at every port and register.
 Release 1.0's two closures differ from it only in the reply order and in the
 data word of CMD_ERROR, given in `Release 1.0`_.
 

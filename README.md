@@ -4,75 +4,90 @@ Feldspar-DPD is a four-probe predistortion block for an over-the-air test
 emulator. It applies a memory polynomial (orders 1 and 3, memory taps 0 to 3,
 eight complex coefficients a probe) to four interleaved probe streams on one
 AXI4-Stream input, and retrains one probe at a time by indirect learning from
-the observation receiver's feedback. It is closed flat as one level,
-`feldspar_dpd`, on the ASAP7 kit at 1.0 GHz at the slow corner, with about
-50,000 cells and six SRAM macros.
+the observation receiver's feedback. Each closure is flat, on the ASAP7 kit at
+1.0 GHz at the slow corner, with about 50,000 cells and six SRAM macros.
 
-![Routed layout of the kit update](runs/img/kit-update-1.png)
+The project holds four closures of the block, each a sign-off level of its
+own:
 
-Release 1.1 hands off the functional ECO, a closure of the kit update's
-routed database in which replies leave in command order and CMD_ERROR
-returns the reported beat whole. The change is a patch against the frozen
-RTL (`eco/rtl.patch`) and one against the frozen testbench
-(`eco/tb.patch`), written into the routed netlist by a scripted edit of 21
-cells (`eco/patch.tcl`) and proved equal to the patched RTL. It is signed
-off with `signoff/feldspar_dpd_eco2.toml` in run eco2-1 (commit f225d58,
-SIGNOFF PASS, recorded in `runs/signoff.csv`).
+| Level | Closure | Release | Built from | Die | Signed off in |
+|---|---|---|---|---|---|
+| `feldspar_dpd` | Original | 1.0 | frozen RTL, installed kit | 166.374 x 127.980 um | signoff-5 |
+| `feldspar_dpd_eco` | Kit update | 1.0 | ECO of the original's routed database on the kit copy | the same | kit-update-1 |
+| `feldspar_dpd_eco2` | Functional ECO | 1.1 | ECO of the kit update's routed database, patched RTL | the same | eco2-1 |
+| `feldspar_dpd_compact` | Compact derivative | 1.2 | patched RTL, synthesis and layout on the kit copy | 157.950 x 121.500 um | compact-2 |
 
-Release 1.0's two closures stay as they were and `make` still builds them
-exactly:
+![Routed layout of the compact derivative](runs/img/compact-2.png)
 
-- the original closure, on a 1.3:1 die of 166.374 x 127.980 um, signed off
-  in run signoff-5 (commit dc30bda, SIGNOFF PASS, recorded);
-- the kit update, an ECO of the original's routed database that takes the
-  late kit update (no SLVT sequential cell, no AOI or OAI cell with three
-  transistors in series, wire capacitance raised 10% on M1 to M3 and 6% on
-  M4 to M7), signed off with `signoff/feldspar_dpd_eco.toml` in run
-  kit-update-1 (same commit, SIGNOFF PASS, recorded).
+Release 1.2 adds the compact derivative: release 1.1's function (replies in
+command order, CMD_ERROR returned whole) in a die of 19,191 um2, 9.9% smaller
+than the released one, for an emulator that carries four instances. It is a
+new closure from synthesis on, on the kit update's copy of the kit
+(`build/kit_update/kit`: no SLVT sequential cell, no AOI or OAI cell with
+three transistors in series, wire capacitance raised 10% on M1 to M3 and 6% on
+M4 to M7), with its core at 62% starting utilization, the same ports, pin
+order, clocks and modes, and the released layout scripts run with the settings
+of `flow/compact.tcl`. Its configuration is
+`signoff/feldspar_dpd_compact.toml`, and `make compact` builds it into
+`build/compact/`. It is signed off in run compact-2 (commit ec76cf6, SIGNOFF
+PASS, recorded in `runs/signoff.csv`).
 
-Release 1.1 is commit 941d61e. Its release run, one `make signoff` with
-`signoff run --release` on the three configurations and the project's own
-checks and fault runs on the three layouts from a fresh clone, gave SIGNOFF
-PASS on all three with every part passing (`runs/release-1.1.rst`). All
-three configurations include the specification's limits unchanged, and
-nothing is open. The frozen RTL is
-commit 071752b (`runs/rtl-freeze.rst`).
+Release 1.1's functional ECO is a patch against the frozen RTL
+(`eco/rtl.patch`) and one against the frozen testbench (`eco/tb.patch`),
+written into the kit update's routed netlist by a scripted edit of 21 cells
+(`eco/patch.tcl`). Release 1.0's two closures are the original and the kit
+update, an ECO of the original's routed database that takes the late kit
+update. The three released closures stay as they were, and `make` still
+builds them exactly: their records in `runs/signoff.csv` still match. The
+frozen RTL is commit 071752b (`runs/rtl-freeze.rst`).
 
 ## Targets
 
 Figures name the run that made them. Runs signoff-5 and kit-update-1 are
-from commit dc30bda and run eco2-1 from commit f225d58. "Placed" figures use
-estimated wires and ideal clocks.
+from commit dc30bda, run eco2-1 from commit f225d58, and runs
+compact-place-1 and compact-2 from commits dee5325 and ec76cf6. "Placed"
+figures use estimated wires and ideal clocks.
 
-| Target | Specification | Original | Kit update | Functional ECO | Run |
-|---|---|---|---|---|---|
-| Core clock at SS, func and shift | 1.0 GHz, setup slack not negative | +59.9 ps | +49.5 ps (raised capacitance) | +49.7 ps (raised capacitance) | signoff-5, kit-update-1, eco2-1 |
-| Hold, every mode and corner | not negative | +6.5 ps (FF) | +6.6 ps (FF) | +6.6 ps (FF) | signoff-5, kit-update-1, eco2-1 |
-| Setup slack kept for the kit update | at least 30 ps at SS | +59.9 ps | - | - | signoff-5 |
-| Throughput | at least 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | bench workload in each |
-| Latency, input register to output register | at most 14 cycles | 13 cycles | 13 cycles | 13 cycles | bench workload in each |
-| One probe's update | at most 60,000 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | bench workload in each |
-| Cells | about 50,000 as placed | 50,832 placed, 55,216 final | 55,222 final | 55,243 final | place-1, signoff-5, kit-update-1, eco2-1 |
-| SLVT share of cells | at most 35% | 7.6% | 7.6% | 7.6% | check-targets on each |
-| Starting utilization | 56% | 56.0% (59.6% final) | 59.6% final | 59.6% final | place-1, check-targets |
-| Outline | 1.3:1 die, at most 21,300 um2 | die 166.374 x 127.980 um (1.3000:1, 21,293 um2), core 160.650 x 123.660 um | the same, frozen | the same, frozen | signoff-5, kit-update-1, eco2-1 |
-| Pin edges | in west, out east, feedback south | as specified | the same pins and order | the same pins and order | check-targets, check-handoff |
-| Signal layers | M1 to M7, M8 and M9 power | as specified | as specified, M8 and M9 frozen | as specified, M8 and M9 frozen | check-targets, kit-update-1, eco2-1 |
-| Clock slew at TT | at most 60 ps | 34.9 ps | 35.3 ps | 35.3 ps | signoff-5, kit-update-1, eco2-1 |
-| Port registers near the mean clock arrival | within 30 ps | 6.7 ps | 7.3 ps | 7.4 ps | signoff-5, kit-update-1, eco2-1 |
-| Setup and hold uncertainty, port budgets | as specified | sdc check passes | sdc check passes | sdc check passes | signoff-5, kit-update-1, eco2-1 |
-| Static IR drop | at most 2% per rail | 1.35% | 1.35% | 1.35% | signoff-5, kit-update-1, eco2-1 |
-| DRC, LVS | no class beyond a stock block's | none | none | none | signoff-5, kit-update-1, eco2-1 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.2% and 98.0%; 90% and 80% | the same | 98.3% and 98.2%; 90% and 80% (patched RTL) | signoff-5, kit-update-1, eco2-1 |
-| Banned cells | none after the kit update | 6 instances | none | none | check-eco, kit-update-1, eco2-1 |
-| Macros, pins, power grid | unchanged by the ECOs | - | unchanged | unchanged | frozen, check-eco |
-| ECO size | three times the change (plan) | - | 12 added, 0 moved, 36 nets | 21 added, 0 moved, 49 nets | kit-update-1, eco2-1 |
+| Target | Specification | Original | Kit update | Functional ECO | Compact derivative | Run |
+|---|---|---|---|---|---|---|
+| Core clock at SS, func and shift | 1.0 GHz, setup slack not negative | +59.9 ps | +49.5 ps (raised capacitance) | +49.7 ps (raised capacitance) | +64.9 ps (raised capacitance) | signoff-5, kit-update-1, eco2-1, compact-2 |
+| Hold, every mode and corner | not negative | +6.5 ps (FF) | +6.6 ps (FF) | +6.6 ps (FF) | +11.6 ps (FF, shift), +13.7 ps (FF, func) | signoff-5, kit-update-1, eco2-1, compact-2 |
+| Setup slack kept for the kit update | at least 30 ps at SS | +59.9 ps | - | - | - (built on the updated kit) | signoff-5 |
+| Throughput | at least 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | bench workload in each |
+| Latency, input register to output register | at most 14 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | bench workload in each |
+| One probe's update | at most 60,000 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | bench workload in each |
+| Cells | about 50,000 as placed | 50,832 placed, 55,216 final | 55,222 final | 55,243 final | 50,857 placed, 58,389 final | place-1, signoff-5, kit-update-1, eco2-1, compact-place-1, compact-2 |
+| SLVT share of cells | at most 35% | 7.6% | 7.6% | 7.6% | 4.1% | check-targets on each |
+| Starting utilization | 56%; 62% for the derivative | 56.0% (59.6% final) | 59.6% final | 59.6% final | 62.2% (67.3% final) | place-1, compact-place-1, check-targets, compact-2 |
+| Outline | 1.3:1 die, at most 21,300 um2 | die 166.374 x 127.980 um (1.3000:1, 21,293 um2), core 160.650 x 123.660 um | the same, frozen | the same, frozen | die 157.950 x 121.500 um (1.3000:1, 19,191 um2), core 152.226 x 117.180 um | signoff-5, kit-update-1, eco2-1, compact-2 |
+| Pin edges | in west, out east, feedback south | as specified | the same pins and order | the same pins and order | the same pins and order, new positions | check-targets, check-handoff |
+| Signal layers | M1 to M7, M8 and M9 power | as specified | as specified, M8 and M9 frozen | as specified, M8 and M9 frozen | as specified | check-targets, kit-update-1, eco2-1, compact-2 |
+| Clock slew at TT | at most 60 ps | 34.9 ps | 35.3 ps | 35.3 ps | 39.6 ps | signoff-5, kit-update-1, eco2-1, compact-2 |
+| Port registers near the mean clock arrival | within 30 ps | 6.7 ps | 7.3 ps | 7.4 ps | 13.8 ps | signoff-5, kit-update-1, eco2-1, compact-2 |
+| Setup and hold uncertainty, port budgets | as specified | sdc check passes | sdc check passes | sdc check passes | sdc check passes | signoff-5, kit-update-1, eco2-1, compact-2 |
+| Static IR drop | at most 2% per rail | 1.35% | 1.35% | 1.35% | 1.35% | signoff-5, kit-update-1, eco2-1, compact-2 |
+| DRC, LVS | no class beyond a stock block's | none | none | none | none | signoff-5, kit-update-1, eco2-1, compact-2 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.2% and 98.0%; 90% and 75% to 80% (see below) | the same | 98.3% and 98.2%; 90% and 80% (patched RTL) | the same as the functional ECO | signoff-5, kit-update-1, eco2-1, compact-2 |
+| Banned cells | none after the kit update | 6 instances | none | none | none at any stage | check-eco, kit-update-1, eco2-1, compact-2 |
+| Macros, pins, power grid | unchanged by the ECOs | - | unchanged | unchanged | new outline, same grid pitches | frozen, check-eco, compact-2 |
+| ECO size | three times the change (plan) | - | 12 added, 0 moved, 36 nets | 21 added, 0 moved, 49 nets | - (a new closure) | kit-update-1, eco2-1 |
 
-Power is 53.0 mW on the workload for the original, and 53.2 mW for the kit
-update and the functional ECO. Power, IR drop and timing through the SRAMs
-rest on typical-only macro views and 3 mW a macro, so they are estimates.
-The SRAMs are drawn in the GDS as black boxes from their LEF, because the
-kit ships no layout for them.
+On the workload at TT the original draws 53.03 mW, the kit update 53.18 mW,
+the functional ECO 53.19 mW and the compact derivative 52.69 mW. Sign-off
+adds the specification's 3 mW for each macro to the power that the SRAM
+views give, so the six macros take 34.9 mW in every closure and the
+standard cells 18.1 mW (original: 5.94 mW sequential, 9.38 mW
+combinational, 2.77 mW clock), 18.3 mW (functional ECO) and 17.8 mW
+(derivative: 5.95, 9.41 and 2.39 mW), and the IR analysis carries both
+shares. Power, IR drop and timing through the SRAMs rest on typical-only
+macro views, so they are estimates. The SRAMs are drawn in the GDS as black
+boxes from their LEF, because the kit ships no layout for them.
+
+The original's control mutants read 75% or 80% in the same frozen RTL:
+mutant 103 (`cmul_16x14.sv` line 144, `start | second` stuck at 1 in
+`stage7_enable`) is proved equivalent when its proof ends within the
+command's time budget, and stays a survivor when a loaded machine slows
+it. Both figures pass the specification's 70%.
 
 ## Known limitations
 
@@ -81,13 +96,15 @@ kit ships no layout for them.
   rule before an UPDATE.
 - The host rule before an UPDATE allows nine input slots, and three
   REG_WRITE or REG_READ packets with the command use all nine.
-- Hold margin at FF is about 6.5 ps on every closure, on direct scan hops.
+- Hold margin at FF is about 6.5 ps on the three released closures, on
+  direct scan hops. The derivative pads those hops to 15 ps in its flow and
+  holds +11.6 ps at FF, on a reset synchronizer's bypass in scan shift.
 - Seven mutants survive on both the frozen and the patched RTL. The
   testbench description gives the reason for each, and the pivot overflow
   code is checked by the solver's unit testbench instead. The mutant draw
   put none in the logic that the functional ECO adds.
-- The DRC deck runs on 45 of the die's 221 windows, and the inside of the
-  SRAMs is unchecked.
+- The DRC deck runs on 45 of the released die's 221 windows and on 42 of
+  the derivative's 208, and the inside of the SRAMs is unchecked.
 - The kit update's swap of banned sequential cells has never met an
   instance, since the design has none.
 - In release 1.0's closures, replies can leave out of command order (a
@@ -98,34 +115,49 @@ kit ships no layout for them.
 ## Use
 
 The test command is `make ci`. It runs the model's tests, the solver's unit
-testbench, the four-state reset checks on the frozen RTL, the patched RTL
-and the placed netlist, the bench on the frozen RTL, the patches applied to
-copies of the RTL and testbench with the sign-off subset for the patched
-RTL (bench with the `cmd_error` run, coverage and mutants), the flow
-through global placement with its floorplan check, equivalence of the
-placed netlist to the RTL, the scan shift simulation, the early sign-off
-run on the placed layout, the kit copy of the late update with its
-capacitance check, the first closure's route, and checks that both ECO
-configurations read. Each check also runs once on a seeded fault that it
-must catch.
+testbench, the patches applied to copies of the RTL and testbench with the
+four-state reset check of the patched RTL and its sign-off subset (bench with
+the `cmd_error` run, coverage and mutants), the kit copy of the late update,
+checks that the ECO and derivative configurations read, and the compact
+derivative's flow through global placement with its floorplan check, its
+early sign-off run on the placed layout, equivalence of the placed netlist to
+the patched RTL and the scan shift simulation. The floorplan check, the
+stage check of banned cells, equivalence and the scan shift each also run
+once on a seeded fault that they must catch.
 
-CI leaves to `make signoff`: the frozen RTL's coverage and mutants, the
-whole sign-off command on the three configurations, the kit update and the
-functional ECO with their hand-off views, the scan shift, four-state and
-equivalence checks of the three final netlists, the clock, target, ECO and
-hand-off checks of the three layouts, and the fault runs of those checks,
-of the ECOs' guards and of the patched testbench on release 1.0's RTL.
+CI leaves to `make signoff`: the frozen RTL's bench, coverage, mutants and
+four-state runs, since `rtl/` and `tb/` are frozen and `tb/` is locked; the
+original flow with its floorplan, equivalence, scan and four-state checks and
+their faults; the whole sign-off command on the four configurations; the kit
+update, the functional ECO and the derivative with their hand-off views; the
+scan shift, four-state and equivalence checks of the four final netlists; the
+clock, target, ECO and hand-off checks of the four layouts; and the fault
+runs of those checks, of the ECOs' guards, of the kit copy's capacitance
+check and of the patched testbench on release 1.0's RTL.
 
 `make` runs synthesis and the layout to the final routed database and GDS,
 the kit update's ECO on that database (`build/kit_update/`), the functional
 ECO on the kit update's database (`build/eco2/`), and the hand-off views of
-the three closures (`build/handoff/original/`, `build/handoff/kit_update/`
-and `build/handoff/functional/`: GDS, LEF, Liberty for SS, TT and FF,
-netlist, SPEF for each corner, SDC for each mode and the pin order). `make
-signoff` runs the whole sign-off on the three configurations and the
-project's own checks on the three layouts; `SIGNOFF_FLAGS=--release` makes
-it a release run. Every result is rebuilt from committed files into
-`build/`, and the frozen `rtl/` and `tb/` are never changed by the patches.
+the three released closures (`build/handoff/original/`,
+`build/handoff/kit_update/` and `build/handoff/functional/`: GDS, LEF,
+Liberty for SS, TT and FF, netlist, SPEF for each corner, SDC for each mode
+and the pin order). `make compact handoff-compact` builds the derivative and
+its views (`build/handoff/compact/`). `make signoff` runs the whole sign-off
+on the four configurations and the project's own checks on the four layouts;
+`SIGNOFF_FLAGS=--release` makes it a release run. Every result is rebuilt
+from committed files into `build/`, and the frozen `rtl/` and `tb/` are never
+changed by the patches.
+
+`make signoff` gives each sign-off command as many cores as the memory
+available when its part starts allows, keeping about 6 GB free: (available
+GB - 6) / 3.2 for the frozen RTL's two levels and (available GB - 6) / 5 for
+the patched RTL's two, at most `nproc` and at least 2. The figures come from
+the measured peaks of 46.6 GB on 15 cores and 20 GB on 4. `SIGNOFF_JOBS` and
+`SIGNOFF_JOBS_FUNCTIONAL` override them. Release 1.1's release run of three
+levels took 89 minutes on a machine of 15 cores and 48 GB, and 170 minutes
+from a clean checkout on a slower machine of the same size. With the fourth
+level, expect a release run of about two hours here and up to four hours on
+such a machine.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed in
@@ -139,7 +171,7 @@ applies the functional ECO's patches.
   memories, clocks and resets, floorplan, power and timing budget.
 - `doc/solver.rst`: the solver's bit-exact arithmetic.
 - `doc/interface.rst`: ports, registers, packets and where requests meet.
-- `doc/integration.rst`: the integration notes for the three closures.
+- `doc/integration.rst`: the integration notes for the four closures.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `runs/runs.rst`: the runs and their records.
 - `tools/README.rst`: the tools, their versions and which runs each step.
