@@ -23,8 +23,9 @@ The layout items were run in placement run place-1 and in the whole
 sign-off runs signoff-1, signoff-2, signoff-4 and signoff-5 (see the runs'
 records); every run from signoff-2 on passed. The ER and RV items were run
 on the patched RTL and testbench (eleven runs, all passing) and in the
-functional ECO's sign-off run eco2-1. The table is kept true as
-further runs are made.
+functional ECO's sign-off run eco2-1. The CR items were run in the
+derivative's placement run compact-place-1 and its sign-off run compact-2,
+which passed. The table is kept true as further runs are made.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +410,7 @@ further runs are made.
      - The plan (Power and layers), the README and the integration notes
        give both shares. The derivative's record gives standard-cell and
        macro power apart.
-     - Run compact-1 (power figures)
+     - Run compact-2 (17.76 mW standard cells, 34.93 mW macros)
    * - RV-11
      - The release run peaked at 46.6 of 48 GB, and a clean-checkout run on
        a machine of the same size took 170 minutes. A run that the kernel
@@ -446,7 +447,7 @@ further runs are made.
        own view power (RV-10), so both figures hold. The estimate stays a
        guide, and the derivative's own sign-off run gives its power and
        IR drop.
-     - Run compact-1 (power, IR drop)
+     - Run compact-2 (52.69 mW, IR drop 1.35%)
    * - CR-2
      - The capture row moves 8.424 um west against the die-fixed straps, so
        the macro M5 straps change their phase on the tracks and
@@ -456,13 +457,14 @@ further runs are made.
        off the M5 tracks, against 6 to 18 nm released, and ``cap_y1``
        reaches the M7 strap 1.2 um west through M6. Both are stated in the
        plan. The router's check, the DRC deck and the IR analysis decide.
-     - Run compact-1 (router check, drc, ir)
+     - Run compact-2 (router check clean, drc and ir pass)
    * - CR-3
      - The section had no clock plan: slew limit, SRAM clocks, port
        registers' spread.
      - Moderate
      - Subsection Clock trees added.
-     - Run compact-1, ``check-clocks-compact``
+     - Run compact-2 (clock slew 39.6 ps at TT, port registers 13.8 ps),
+       ``check-clocks-compact``
    * - CR-4
      - The scan-hop hold margin was not sized: up to 8,600 hops at 0.073
        um2 each could cost 3.5 points of utilization, and the corners were
@@ -470,14 +472,15 @@ further runs are made.
      - Moderate
      - Corners (SS and FF) and the cell named, the end utilization given
        as 67% to 70%, and the count read from the tree stage.
-     - Run compact-place-1 (count of padded hops), compact-1
+     - Run compact-place-1 (2,948 hops padded, 67% after the tree),
+       compact-2 (67.3% final, +13.7 ps at FF in ``func``)
    * - CR-5
      - The shift-mode hold padding of the reset synchronizers was not
        carried over.
      - Moderate
      - The routed repair pads them for every closure, and the plan now
        says so.
-     - Run compact-1 (hold in mode shift)
+     - Run compact-2 (+11.6 ps at FF in ``shift``, on that bypass)
    * - CR-6
      - The cost of the raised capacitance was not quantified.
      - Minor
