@@ -428,7 +428,7 @@ which passed. The table is kept true as further runs are made.
        steps, moved to ``make signoff``. CI runs the derivative's flow
        through placement with its checks and the patched RTL's sign-off
        subset.
-     - CI trial on the release 1.2 commit
+     - CI trial on commit 52b4ceb: 18 passed, 0 failed in 18.5 minutes
    * - RV-13
      - The same frozen RTL gave 75% and 80% control mutants in one run,
        because the proof of mutant 103 (``cmul_16x14.sv``, ``start |

@@ -1306,11 +1306,14 @@ moves 8.424 um west against the die-fixed straps: the M7 straps (from 7.56
 um at 21.6 um) cross ``cap_z0``, ``cap_y0`` and ``cap_z1`` at 72.36, 93.96
 and 115.56 um, while ``cap_y1`` (138.348 to 155.068 um) has none over it
 and reaches the M7 strap at 137.16 um, 1.2 um west, through the M6
-straps. Its M5 macro straps stand 0 to 6 nm off the M5 tracks, where the
+straps. The macros' own M5 straps stand 0 to 6 nm off the M5 tracks, where the
 released macros' stood 6 to 18 nm off. Release 1.0 read
 1.35% of drop; the derivative is expected near 1.5%, under the
 specification's 2% on each rail. Sign-off's IR analysis on the final
-layout decides it.
+layout decides it, and it read 1.35% in run compact-2, as released,
+because the worst point is the same: ``coef``'s supply pin at (10.18, 5.28)
+um, in the south-west corner, which the smaller core leaves with the same
+macro and straps.
 
 Timing and buffering room
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -123,7 +123,10 @@ derivative's flow through global placement with its floorplan check, its
 early sign-off run on the placed layout, equivalence of the placed netlist to
 the patched RTL and the scan shift simulation. The floorplan check, the
 stage check of banned cells, equivalence and the scan shift each also run
-once on a seeded fault that they must catch.
+once on a seeded fault that they must catch. A trial of `.ci/run` on a
+clean clone of commit 52b4ceb with an empty HOME passed its 18 steps in 18.5
+minutes on this machine, 14.8 minutes of it in the patched RTL's sign-off
+subset.
 
 CI leaves to `make signoff`: the frozen RTL's bench, coverage, mutants and
 four-state runs, since `rtl/` and `tb/` are frozen and `tb/` is locked; the
