@@ -67,9 +67,10 @@ Port registers from the mean        7.4 ps              13.8 ps
 
 Sign-off adds the specification's 3 mW a macro to the SRAM views' own power
 for the workload, so the macros' share is the same in both, and both rest
-on typical-only views. The worst IR drop is 1.35% (9.43 mV) on both rails'
-worst point in both closures, under the specification's 2%, since the
-grid's pitches and its feed from the M9 pins are the same.
+on typical-only views. The worst IR drop is 1.35% (9.43 mV on VDD, 8.42 mV
+on VSS), under the specification's 2%, at the same point as in release
+1.1: ``coef``'s supply pin at (10.18, 5.28) um, in the south-west corner,
+which keeps its macro and straps.
 
 Worst paths
 -----------
