@@ -420,7 +420,7 @@ which passed. The table is kept true as further runs are made.
        when its part starts, 3.2 GB a core for the frozen RTL's levels and
        5 GB for the patched RTL's, keeping about 6 GB free. The README
        gives the expected length of a four-level release run.
-     - Release run release-1.2 (memory and length recorded)
+     - Release run release-1.2: 117 minutes, at least 7.8 GB left free
    * - RV-12
      - CI took 30 minutes against its aim of 20.
      - Moderate

@@ -17,4 +17,5 @@ rel-1.1    941d61e  sign-off   +49.7      0    +6.6 FF  0          0           5
 cpl-1      dee5325  placement  +14.5      0    +2.7     0          -           50,857  11,389    compact-place-1 (derivative, 62.2%, judged)
 compact-1  dee5325  sign-off   +64.9      0    +9.1 FF  0          0           -       -         compact-1 (stopped after 13 checks passed)
 compact-2  ec76cf6  sign-off   +64.9      0    +11.6    0          0           58,389  8,677     compact-2 (derivative, recorded, PASS)
+rel-1.2    79ffc8b  sign-off   +64.9      0    +11.6    0          0           58,389  8,677     release-1.2 (four closures, --release, PASS)
 =========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================

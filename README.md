@@ -32,6 +32,13 @@ of `flow/compact.tcl`. Its configuration is
 `build/compact/`. It is signed off in run compact-2 (commit ec76cf6, SIGNOFF
 PASS, recorded in `runs/signoff.csv`).
 
+Release 1.2 is commit 79ffc8b. Its release run, one `make signoff` with
+`signoff run --release` on the four configurations and the project's own
+checks and fault runs on the four layouts from a fresh clone, gave SIGNOFF
+PASS on all four with every part passing, in 117 minutes
+(`runs/release-1.2.rst`). Release 1.1 is commit 941d61e
+(`runs/release-1.1.rst`).
+
 Release 1.1's functional ECO is a patch against the frozen RTL
 (`eco/rtl.patch`) and one against the frozen testbench (`eco/tb.patch`),
 written into the kit update's routed netlist by a scripted edit of 21 cells
@@ -159,8 +166,8 @@ the measured peaks of 46.6 GB on 15 cores and 20 GB on 4. `SIGNOFF_JOBS` and
 `SIGNOFF_JOBS_FUNCTIONAL` override them. Release 1.1's release run of three
 levels took 89 minutes on a machine of 15 cores and 48 GB, and 170 minutes
 from a clean checkout on a slower machine of the same size. With the fourth
-level, expect a release run of about two hours here and up to four hours on
-such a machine.
+level, release 1.2's run took 117 minutes here (`runs/release-1.2.rst`), so
+expect up to four hours on such a machine.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed in
