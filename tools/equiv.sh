@@ -41,7 +41,9 @@ echo "equiv: working in ${work}"
 top="$(python3 -c "import json; print(json.load(open('${design}'))['top'])")"
 read -r -a rtl_files <<< "$(python3 -c "import json; print(' '.join(json.load(open('${design}'))['files']))")"
 read -r -a macros <<< "$(python3 -c "import json; print(' '.join(json.load(open('${design}'))['macros']))")"
-reference_options=(--lib "${lib_dir}/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib")
+# The RTL instantiates clock gates (SEQ, LVT) and tie cells (SIMPLE, RVT)
+reference_options=(--lib "${lib_dir}/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib"
+  --lib "${lib_dir}/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz")
 for macro in "${macros[@]}"; do
   reference_options+=(--lib "${lib_dir}/${macro}.lib" --blackbox "${macro}")
 done
