@@ -192,13 +192,17 @@ clean-flow:
 include eco/kit.mk
 include eco/eco.mk
 include eco/functional.mk
+include flow/derivative.mk
 include flow/compact.mk
+include flow/spare.mk
 include eco/checks.mk
 
 # Equivalence, scan shift and four-state netlist checks
 include tests/checks.mk
 include tests/signoff.mk
+include tests/derivative.mk
 include tests/compact.mk
+include tests/spare.mk
 
 # Testbench of the functional ECO on the frozen RTL
 include tests/functional.mk

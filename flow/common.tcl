@@ -142,9 +142,109 @@ proc check_banned {} {
 }
 
 # Save the database and its DEF
+# Fail unless every spare of the floorplan's list stands as listed, with its
+# inputs on its island's tie and its outputs open, and the revision ties
+# are all there
+# Count the faults of one revision tie: the tie that the revision value
+# selects for its bit drives the bit's loads, and the other drives nothing
+proc check_revision_tie {inst} {
+  global revision_value
+  if {![regexp {g_bit\\?\[([0-9]+)\\?\]\.u_(high|low)$} [$inst getName] -> bit level]} {
+    puts "spares: [$inst getName] names no revision bit"
+    return 1
+  }
+  set selected [expr {(($revision_value >> $bit) & 1) == ($level eq "high")}]
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+    }
+  }
+  if {$selected && $loads < 1} {
+    puts "spares: [$inst getName] drives nothing, but bit $bit is [expr {$level eq "high"}]"
+    return 1
+  }
+  if {!$selected && $loads > 0} {
+    puts "spares: [$inst getName] drives $loads pins, but bit $bit is [expr {$level ne "high"}]"
+    return 1
+  }
+  return 0
+}
+
+proc check_spares {stage} {
+  global build spare_island revision_ties revision_tie_count
+  if {![info exists spare_island]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set channel [open $build/floorplan/spares.tsv]
+  set lines [lrange [split [string trim [read $channel]] \n] 1 end]
+  close $channel
+  if {![llength $lines]} {
+    error "spares: $build/floorplan/spares.tsv lists no spare"
+  }
+  set faults 0
+  set revision_lines [llength [lsearch -all -glob $lines "revision\t*"]]
+  foreach line $lines {
+    lassign [split $line \t] island domain name cell x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "spares: $name is gone"
+      incr faults
+      continue
+    }
+    lassign [$inst getLocation] at_x at_y
+    if {[[$inst getMaster] getName] ne $cell || $at_x != round($x * $dbu) || $at_y != round($y * $dbu)
+        || [$inst getOrient] ne $orient || [$inst getPlacementStatus] ne "FIRM"} {
+      puts "spares: $name is [[$inst getMaster] getName] at $at_x $at_y [$inst getOrient], listed as $cell at $x $y $orient"
+      incr faults
+      continue
+    }
+    if {$island eq "revision"} {
+      incr faults [check_revision_tie $inst]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+      if {[$iterm isInputSignal] && $pin ni {CLK SE SI} && $net_name ne "${island}_low"} {
+        puts "spares: $name/$pin is on '$net_name', not on ${island}_low"
+        incr faults
+      }
+      if {[$iterm isOutputSignal] && ![string match SDF* $cell] && $net_name ne "" && $net_name ne "${island}_low"} {
+        puts "spares: $name/$pin drives $net_name"
+        incr faults
+      }
+    }
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr count
+    }
+  }
+  set ties [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] $revision_ties]]
+  if {$count != [llength $lines] - $revision_lines} {
+    puts "spares: $count spare instances, [expr {[llength $lines] - $revision_lines}] listed"
+    incr faults
+  }
+  if {$ties != $revision_tie_count || $revision_lines != $revision_tie_count} {
+    puts "spares: $ties revision ties, $revision_lines listed, $revision_tie_count expected"
+    incr faults
+  }
+  if {$faults} {
+    error "spares: $faults faults at stage $stage"
+  }
+  puts "spares: $count spares and $ties revision ties in place at stage $stage, as listed"
+}
+
 proc save_stage {stage} {
   global build design
   check_banned
+  check_spares $stage
   file mkdir $build/$stage
   write_db $build/$stage/$design.odb
   write_def $build/$stage/$design.def

@@ -74,6 +74,17 @@ estimate_parasitics -placement
 report_clock_tree $reports/tree_built.rpt $timing_corners
 report_corner_timing $reports/timing_built.rpt $timing_corners
 
+# Reorder each chain by clock leaf, where the settings ask for it
+# A hop between two leaves loses about 10 ps of hold at FF to the derate on
+# the clock path below their common point, and most such hops then need a
+# delay buffer. The reordered chains are listed in cts/chains.tsv.
+if {[info exists scan_reorder] && $scan_reorder} {
+  source flow/scan_reorder.tcl
+  file mkdir $build/cts
+  reorder_chains $build/scan/chains.tsv $build/cts/chains.tsv FF
+  estimate_parasitics -placement
+}
+
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -88,6 +88,11 @@ foreach {west east} [list $cap_z0 $cap_y0 $cap_z1 $cap_y1] {
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Place the spare islands, where the settings give them
+if {[info exists spare_island]} {
+  source flow/spares.tcl
+}
+
 # Swap in scan flops
 source flow/scan_replace.tcl
 

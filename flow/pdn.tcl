@@ -45,11 +45,35 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 set grid_halo [expr {$macro_halo / 2}]
 set halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 set coef_master [[$coef getMaster] getName]
-define_pdn_grid -name macros -macro -cells [lsearch -all -inline -exact -not $srams $coef_master] \
-  -voltage_domains CORE -halo $halo
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $macro_m5_offset
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+if {![info exists macro_m7_pitch]} {
+  define_pdn_grid -name macros -macro -cells [lsearch -all -inline -exact -not $srams $coef_master] \
+    -voltage_domains CORE -halo $halo
+  add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $macro_m5_offset
+  add_pdn_connect -grid macros -layers {M4 M5}
+  add_pdn_connect -grid macros -layers {M5 M6}
+} else {
+  # Give each macro but coef two M7 pairs of its own as well, centred on
+  # it and on the M7 tracks, so that every macro has straps over it
+  # wherever the row puts it
+  set pair_span [expr {$macro_m7_pitch + 3 * $m7_width}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || $inst eq $coef} continue
+    set box [$inst getBBox]
+    set x [expr {double([$box xMin]) / $dbu}]
+    set middle [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set first [expr {$m7_track_offset + $m7_track_pitch * round(($middle - $pair_span / 2 + $m7_width / 2 - $m7_track_offset) / $m7_track_pitch)}]
+    set grid [$inst getName]
+    define_pdn_grid -name $grid -macro -instances $grid -voltage_domains CORE -halo $halo
+    add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $macro_m5_offset
+    add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing $m7_width -pitch $macro_m7_pitch \
+      -offset [format %.3f [expr {$first - $x}]]
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+    add_pdn_connect -grid $grid -layers {M7 M8}
+    puts [format "supplies: %s gets M7 pairs from %.3f um" $grid $first]
+  }
+}
 
 # Give coef its own M6 and M7 straps up to the M8 pair
 define_pdn_grid -name coef -macro -instances [$coef getName] -voltage_domains CORE -halo $halo

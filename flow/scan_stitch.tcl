@@ -157,7 +157,7 @@ close $listing
 
 # Drop tie cells that drove only the old scan outputs
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
   set used 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

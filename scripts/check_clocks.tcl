@@ -284,6 +284,31 @@ foreach mode $modes {
   }
 }
 
+# Hold at FF in every mode against the aim that the settings or
+# CHECK_HOLD_AIM give
+if {[info exists ::env(CHECK_HOLD_AIM)]} {
+  set hold_aim $::env(CHECK_HOLD_AIM)
+}
+if {[info exists hold_aim] && $corner eq "FF"} {
+  foreach mode $modes {
+    set_mode $mode
+    with_output_to_variable text {
+      report_checks -path_delay min -scenes $mode -group_path_count 1 -format end -digits 2
+    }
+    set slacks [lmap {match slack} [regexp -all -inline -line {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] {set slack}]
+    if {![llength $slacks]} {
+      fail "hold $mode $corner: no slack in the timing report"
+      continue
+    }
+    set worst [tcl::mathfunc::min {*}$slacks]
+    if {$worst >= $hold_aim} {
+      pass [format "hold %s %s: worst %.2f ps, aim %.1f ps" $mode $corner $worst $hold_aim]
+    } else {
+      fail [format "hold %s %s: worst %.2f ps, under the aim of %.1f ps" $mode $corner $worst $hold_aim]
+    }
+  }
+}
+
 # Write the table
 file mkdir [file dirname $report]
 set channel [open $report w]

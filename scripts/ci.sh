@@ -35,15 +35,17 @@ run_step signoff-functional make ci-signoff-functional
 run_step kit make kit
 run_step kit-signoff-config signoff validate signoff/feldspar_dpd_eco.toml
 run_step compact-config signoff validate signoff/feldspar_dpd_compact.toml
-run_step compact-flow make compact-flow-ci
-run_step compact-floorplan make compact-check-floorplan
-run_step compact-floorplan-fault make compact-check-floorplan-fault
-run_step compact-banned-fault make compact-banned-fault
-run_step compact-early make compact-early
-run_step compact-equiv make equiv-compact-place
-run_step compact-equiv-fault make equiv-compact-fault
-run_step compact-scan make scan-sim-compact-place
-run_step compact-scan-fault make scan-sim-compact-fault
+run_step spare-config signoff validate signoff/feldspar_dpd_spare.toml
+run_step spare-flow make spare-flow-ci
+run_step spare-floorplan make spare-check-floorplan
+run_step spare-floorplan-fault make spare-check-floorplan-fault
+run_step spare-banned-fault make spare-banned-fault
+run_step spare-stage-fault make spare-stage-fault
+run_step spare-early make spare-early
+run_step spare-equiv make equiv-spare-place
+run_step spare-equiv-fault make equiv-spare-fault
+run_step spare-scan make scan-sim-spare-place
+run_step spare-scan-fault make scan-sim-spare-fault
 
 if [ "${failed}" -ne 0 ]; then
   echo "ci: failed steps: ${failed_steps[*]}"

@@ -77,20 +77,33 @@ def shut_gate(text, arguments):
     return set_pin(text, match, 'ENA', "1'b0"), f'tied ENA ({old}) of {arguments.gate} low'
 
 
+def move_revision_bit(text, arguments):
+    """Move one revision bit to its other tie, as a metal change would"""
+    prefix = f'u_stream_rx.u_revision.g_bit[{arguments.bit}]'
+    high = instance_block(text, f'{prefix}.u_high')
+    high_net = pin_net(high.group(1), 'H')
+    low_net = pin_net(instance_block(text, f'{prefix}.u_low').group(1), 'L')
+    text = set_pin(text, high, 'H', low_net)
+    text = set_pin(text, instance_block(text, f'{prefix}.u_low'), 'L', high_net)
+    return text, f'moved revision bit {arguments.bit} between its ties ({high_net}, {low_net})'
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('kind', choices=['drop-inverter', 'swap-scan', 'shut-gate'])
+    parser.add_argument('kind', choices=['drop-inverter', 'swap-scan', 'shut-gate', 'move-revision-bit'])
     parser.add_argument('netlist')
     parser.add_argument('out')
     parser.add_argument('--chains', help='chain listing of the scan stage, for swap-scan')
     parser.add_argument('--chain', type=int, default=5)
     parser.add_argument('--positions', type=int, nargs=2, default=[200, 300])
     parser.add_argument('--gate', default='u_stream_tx.u_gate_output.u_icg')
+    parser.add_argument('--bit', type=int, default=3, help='revision bit, for move-revision-bit')
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as netlist:
         text = netlist.read()
-    action = {'drop-inverter': drop_inverter, 'swap-scan': swap_scan, 'shut-gate': shut_gate}[arguments.kind]
+    action = {'drop-inverter': drop_inverter, 'swap-scan': swap_scan, 'shut-gate': shut_gate,
+              'move-revision-bit': move_revision_bit}[arguments.kind]
     try:
         faulty, description = action(text, arguments)
     except (LookupError, KeyError, OSError) as error:

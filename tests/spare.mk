@@ -1,0 +1,122 @@
+# Checks of the spare-cell base
+
+SPARE_STAGE := $(SPARE:build/%=%)
+SPARE_CHECKS := $(CHECKS)/spare
+SPARE_VIEWS := $(HANDOFF)/views/spare
+SPARE_HANDOFF := $(HANDOFF)/spare
+SPARE_EQUIV_ENV := EQUIV_DESIGN=$(SPARE_DESIGN) EQUIV_STAGES=$(SPARE)/synth/stages
+SPARE_PLACE_CHAINS := $(SPARE)/scan/chains.tsv
+SPARE_FINAL_CHAINS := $(SPARE)/cts/chains.tsv
+SPARE_HANDOFF_REFERENCE := $(COMPACT_HANDOFF)
+SPARE_HANDOFF_MODE :=
+
+$(eval $(call derivative_checks,spare,SPARE))
+
+.PHONY: check-spares check-spares-fault spare-stage-fault check-clocks-spare-fault
+
+# The chains are restitched in the tree stage
+$(SPARE_FINAL_CHAINS): $(SPARE)/cts/$(DESIGN).odb
+
+# Distance from every register to the nearest spare of each kind, and an
+# island in every unit
+SPARE_KINDS := NAND2,NOR2,AND2,OR2,XOR2,XNOR2,AOI21,AOI22,OAI21,OAI22,AO22,INV,BUFx2,BUFx4
+SPARE_LIMIT_UM := 25
+SPARE_LEFS := $(foreach vt,L R SL,$(SPARE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach sram,$(VIEW_SRAMS),$(SPARE_KIT)/lef/$(sram).lef)
+check_spares = timeout 600 $(PYTHON) scripts/check_spares.py --def $(1) --lef $(SPARE_LEFS) --chains $(SPARE_FINAL_CHAINS) \
+  --kinds $(SPARE_KINDS) --gate-limit $(SPARE_LIMIT_UM) --flop-limit $(SPARE_LIMIT_UM)
+
+check-spares: $(SPARE)/final/$(DESIGN).def $(SPARE_FINAL_CHAINS) scripts/check_spares.py
+	@mkdir -p $(SPARE_CHECKS)
+	@$(call check_spares,$<) > $(SPARE_CHECKS)/spares.log 2>&1; status=$$?; cat $(SPARE_CHECKS)/spares.log; [ $$status -eq 0 ]
+
+# The same on a copy without the islands west of 60 um must fail on
+# distance
+check-spares-fault: $(SPARE)/final/$(DESIGN).def $(SPARE_FINAL_CHAINS) scripts/check_spares.py
+	@mkdir -p $(SPARE_CHECKS)/fault
+	@awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" && $$2 ~ /^spare_/ { if (match($$0, /\( [0-9]+ /) && substr($$0, RSTART + 2, RLENGTH - 3) + 0 < 60000) { sub(/spare_/, "removed_", $$2); $$0 = "    " $$0; count++ } } \
+	  { print } END { if (!count) exit 1 }' $< > $(SPARE_CHECKS)/fault/west.def \
+	  || { echo "check-spares-fault: FAIL, no spare was removed"; exit 1; }
+	@if $(call check_spares,$(SPARE_CHECKS)/fault/west.def) > $(SPARE_CHECKS)/fault/spares.log 2>&1; then \
+	  cat $(SPARE_CHECKS)/fault/spares.log; echo "check-spares-fault: FAIL, the check passed without the west islands"; exit 1; fi
+	@grep -E '^(FAIL|[0-9]+ passed)' $(SPARE_CHECKS)/fault/spares.log
+	@grep -qE '^FAIL: +NAND2 ' $(SPARE_CHECKS)/fault/spares.log && grep -qE '^FAIL: +SDFH on clk ' $(SPARE_CHECKS)/fault/spares.log \
+	  || { echo "check-spares-fault: FAIL, the check failed for another reason"; exit 1; }
+	@echo "check-spares-fault: PASS, the check caught the registers far from any spare"
+
+# The stage check on a placement with one spare moved by a site and one
+# revision tie removed must stop on both
+spare-stage-fault: $(SPARE)/place/$(DESIGN).odb
+	@mkdir -p $(SPARE_CHECKS)/fault
+	@printf '%s\n' 'source flow/common.tcl' 'read_platform' 'read_db $$build/place/$$design.odb' \
+	  'set block [ord::get_db_block]' 'set spare [$$block findInst spare_c0_0]' \
+	  'lassign [$$spare getLocation] x y' '$$spare setPlacementStatus PLACED' '$$spare setLocation [expr {$$x + 54}] $$y' \
+	  'set tie [$$block findInst {u_stream_rx.u_revision.g_bit[3].u_high}]' '$$tie setDoNotTouch 0' \
+	  'odb::dbInst_destroy $$tie' 'check_spares fault' \
+	  > $(SPARE_CHECKS)/fault/stage.tcl
+	@if env $(SPARE_ENV) timeout 600 $(LAYOUT) $(SPARE_CHECKS)/fault/stage.tcl > $(SPARE_CHECKS)/fault/stage.log 2>&1; then \
+	  tail -5 $(SPARE_CHECKS)/fault/stage.log; echo "spare-stage-fault: FAIL, the stage check passed"; exit 1; fi
+	@grep -E '^spares: ' $(SPARE_CHECKS)/fault/stage.log | head -4
+	@grep -q '^spares: spare_c0_0 is ' $(SPARE_CHECKS)/fault/stage.log \
+	  && grep -q '^spares: 15 revision ties, 16 listed, 16 expected' $(SPARE_CHECKS)/fault/stage.log \
+	  && grep -q 'spares: 3 faults at stage fault' $(SPARE_CHECKS)/fault/stage.log \
+	  || { tail -5 $(SPARE_CHECKS)/fault/stage.log; echo "spare-stage-fault: FAIL, the check failed for another reason"; exit 1; }
+	@echo "spare-stage-fault: PASS, the stage check stopped on the moved spare and the missing tie"
+
+# Spare map, a hand-off view
+handoff-spare: $(SPARE_HANDOFF)/$(DESIGN)_spares.tsv
+$(SPARE_HANDOFF)/$(DESIGN)_spares.tsv: $(SPARE_HANDOFF)/done $(SPARE)/final/$(DESIGN).def $(SPARE_FINAL_CHAINS) scripts/check_spares.py
+	@mkdir -p $(SPARE_CHECKS)
+	@$(call check_spares,$(SPARE)/final/$(DESIGN).def) --map $@.new > $(SPARE_CHECKS)/map.log 2>&1 \
+	  || { cat $(SPARE_CHECKS)/map.log; rm -f $@.new; echo "spare map: FAIL, the spare check failed"; exit 1; }
+	@mv $@.new $@
+	@tail -2 $(SPARE_CHECKS)/map.log | head -1
+
+# The clock check at FF with a hold aim of 50 ps must fail on hold in both
+# modes
+check-clocks-spare-fault: $(SPARE_VIEWS)/done scripts/check_clocks.tcl
+	@mkdir -p $(SPARE_CHECKS)/fault
+	@if env $(SPARE_ENV) CHECK_HOLD_AIM=50 CHECK_CORNER=FF CHECK_SPEF=$(SPARE_VIEWS)/$(DESIGN)_FF.spef \
+	    CHECK_REPORT=$(SPARE_CHECKS)/fault/clocks_FF.rpt timeout 900 $(LAYOUT) scripts/check_clocks.tcl \
+	    > $(SPARE_CHECKS)/fault/clocks.log 2>&1; then \
+	  tail -3 $(SPARE_CHECKS)/fault/clocks.log; echo "check-clocks-spare-fault: FAIL, the check passed a 50 ps hold aim"; exit 1; fi
+	@grep -E '^(FAIL|[0-9]+ passed)' $(SPARE_CHECKS)/fault/clocks.log
+	@[ $$(grep -cE '^FAIL: hold (func|shift) FF: worst .* under the aim of 50.0 ps' $(SPARE_CHECKS)/fault/clocks.log) -eq 2 ] \
+	  && grep -qE '^[0-9]+ passed, 2 failed$$' $(SPARE_CHECKS)/fault/clocks.log \
+	  || { echo "check-clocks-spare-fault: FAIL, the check failed for another reason"; exit 1; }
+	@echo "check-clocks-spare-fault: PASS, the check caught hold under the aim"
+
+# A metal change of revision bit 3: the final netlist with the bit moved to
+# its other tie must equal the RTL with revision 0x09, and the netlist as
+# built must differ from it
+REVISION_FLIP := $(SPARE_CHECKS)/revision
+$(REVISION_FLIP)/design.json: $(SPARE_SOURCES_DONE)
+	@rm -rf $(REVISION_FLIP)/src
+	@mkdir -p $(REVISION_FLIP)
+	@cp -r $(SPARE_SOURCES) $(REVISION_FLIP)/src
+	@sed -i "s/localparam logic \[7:0\]  REVISION   = 8'h01;/localparam logic [7:0]  REVISION   = 8'h09;/" $(REVISION_FLIP)/src/rtl/stream_rx.sv
+	@grep -q "REVISION   = 8'h09;" $(REVISION_FLIP)/src/rtl/stream_rx.sv || { echo "revision: FAIL, the RTL copy was not changed"; exit 1; }
+	@$(PYTHON) -c "import json; design = json.load(open('$(SPARE_DESIGN)')); \
+	  design['files'] = [name.replace('$(SPARE_SOURCES)/', '$(REVISION_FLIP)/src/', 1) for name in design['files']]; \
+	  json.dump(design, open('$@', 'w'), indent=2)"
+
+# Synthesis of the copy gives the proof its hints
+$(REVISION_FLIP)/synth/$(DESIGN).v: $(REVISION_FLIP)/design.json $(SPARE_FLOW_HOME)/platforms/asap7
+	$(call derivative_run,revision,$(REVISION_FLIP),synth,$(SPARE_ENV),FLOW_HOME=$(abspath $(SPARE_FLOW_HOME)) $(SYNTHESIZE) \
+	  $(REVISION_FLIP)/synth constraints/flow.sdc $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(REVISION_FLIP)/design.json'))['files']))" 2>/dev/null))
+
+.PHONY: revision-metal revision-metal-fault
+revision-metal: $(CHECKS)/netlist/$(SPARE_STAGE)/final.v $(REVISION_FLIP)/synth/$(DESIGN).v
+	$(PYTHON) scripts/netlist_fault.py move-revision-bit $< $(REVISION_FLIP)/final_bit3.v --bit 3
+	EQUIV_DESIGN=$(REVISION_FLIP)/design.json EQUIV_STAGES=$(REVISION_FLIP)/synth/stages \
+	  tools/equiv.sh $(REVISION_FLIP)/final_bit3.v $(CHECKS)/equiv/revision_metal
+
+revision-metal-fault: $(CHECKS)/netlist/$(SPARE_STAGE)/final.v $(REVISION_FLIP)/synth/$(DESIGN).v
+	@{ EQUIV_DESIGN=$(REVISION_FLIP)/design.json EQUIV_STAGES=$(REVISION_FLIP)/synth/stages \
+	  tools/equiv.sh $< $(CHECKS)/equiv/revision_fault; echo $$? > $(REVISION_FLIP)/fault.status; } | tee $(REVISION_FLIP)/fault.log; \
+	status=$$(cat $(REVISION_FLIP)/fault.status); \
+	if [ $$status -ne 1 ]; then echo "revision-metal-fault: FAIL, the proof ended with $$status, not with a difference"; exit 1; fi; \
+	grep -q '^equiv: differs at ' $(REVISION_FLIP)/fault.log \
+	  || { echo "revision-metal-fault: FAIL, the proof named no differing output"; exit 1; }; \
+	echo "revision-metal-fault: PASS, the unchanged netlist differs from revision 0x09"
