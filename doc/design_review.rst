@@ -13,8 +13,12 @@ ER-8. The review of release 1.1 gave RV-9 to RV-13. For release 1.2, the
 plan's section Compact derivative was reviewed before the derivative's
 first recorded placement by working cases through it against the rest of
 the specification and its limits, with no layout result read, and gave
-CR-1 to CR-14. Each fix below is part of the specification, and no
-requirement was eased.
+CR-1 to CR-14. The review of release 1.2 gave RV-14 to RV-17. For release
+1.3, the plan's section ECO-ready base was reviewed before the base's
+first recorded placement, by working cases through it against the rest of
+the specification, with no layout result read, and gave CR-15 to CR-29.
+Each fix below is part of the specification, and no requirement was
+eased.
 
 The last column says which tests and runs cover each finding, and which of
 them have been run. The ten testbench runs on the RTL, the model tests, the
@@ -25,7 +29,9 @@ records); every run from signoff-2 on passed. The ER and RV items were run
 on the patched RTL and testbench (eleven runs, all passing) and in the
 functional ECO's sign-off run eco2-1. The CR items were run in the
 derivative's placement run compact-place-1 and its sign-off run compact-2,
-which passed. The table is kept true as further runs are made.
+which passed. The RV-14 to RV-17 and CR-15 to CR-29 items were run in the
+base's placement run spare-place-1 and its sign-off run spare-1. The table
+is kept true as further runs are made.
 
 .. list-table::
    :header-rows: 1
@@ -529,4 +535,146 @@ which passed. The table is kept true as further runs are made.
      - SRAM read times and power were not marked as estimates.
      - Minor
      - Marked.
+     - Text
+   * - RV-14
+     - ``flow/compact.tcl`` and ``flow/compact.mk`` opened with a paragraph
+       that summarized the file, and several comments defended routine
+       settings.
+     - Minor
+     - The files this release touches open with a short title, and their
+       comments are labels or say what is unexpected. The derivative's
+       stages moved to ``flow/derivative.mk``, shared with the base.
+     - Text
+   * - RV-15
+     - The README gave sign-off's clock slew (39.6 ps at TT) while the
+       project's own check, which holds the plan's 60 ps, read 45.3 ps at
+       TT on the same layout.
+     - Minor
+     - The README gives both, the own check's worst at each corner it
+       measures beside the command's.
+     - README, ``check-clocks-spare``
+   * - RV-16
+     - ``cap_y1`` had no M7 strap over it and was fed through M6 from 1.2
+       um west, because the core's M7 straps count from the die's edge.
+     - Moderate
+     - Every macro but ``coef`` has a grid of its own with two M7 pairs
+       centred on it (plan, ECO-ready base, Power grid).
+     - Run spare-1 (IR drop)
+   * - RV-17
+     - 2,948 scan hops were padded (215 um2, more than the spare budget).
+     - Moderate
+     - The cause was read (clock derate below the last common point on
+       hops between leaves), and the base restitches each chain by leaf
+       after the tree: 1,993 pads in place of 3,192.
+     - Runs spare-place-1 and spare-1 (hold at FF)
+   * - CR-15
+     - The unused tie of each revision bit had no net, so the placer could
+       put it anywhere (a trial put them at the east edge), and only the
+       count of the ties was checked.
+     - Serious
+     - The 16 ties stand in one FIRM row beside the read logic, each bit's
+       pair side by side, with dont-touch bit nets. Every stage checks that
+       each bit's selected tie drives its loads and the other nothing.
+       ``revision-metal`` moves bit 3 in a copy of the final netlist and
+       proves it equal to the RTL with revision 0x09.
+     - Run spare-1, ``revision-metal``, ``revision-metal-fault``,
+       ``spare-stage-fault``
+   * - CR-16
+     - With only QN on the flop, a state bit with enable and reset seemed
+       to use both INVs and the AO22 of an island.
+     - Moderate
+     - Worked counts added: such a bit takes two NOR2 and an AOI21 beside
+       the flop, in one island. The check reports the second nearest spare
+       of each kind.
+     - Text, ``check-spares``
+   * - CR-17
+     - Spare flops' outputs are in the scan chains, so "outputs open" and
+       its check could not hold for them, and nothing kept repair from
+       resizing them.
+     - Moderate
+     - The record of a flop leaves out its scan input and output. The
+       stage check compares its cell and place at every stage; it is not
+       dont-touch because the tree builder refuses such sinks.
+     - Run spare-1 (stage checks)
+   * - CR-18
+     - One tie drives 40 pins on a dont-touch net, which could exceed its
+       load limit.
+     - Moderate
+     - 35.2 fF of pins and under 1 fF of wire against 46 fF. The islands
+       are made at the floorplan, and no tie-fanout repair runs.
+     - Run spare-1 (electrical)
+   * - CR-19
+     - The order of the leaf groups in the reorder was not given.
+     - Moderate
+     - Given: their mean position in the old chain, head's leaf first and
+       tail's last. It does not follow the tree; the study's 847 crossings
+       are stated.
+     - Text
+   * - CR-20
+     - The 15 ps padding margin was not derived, and no check held hold at
+       FF to the 10 ps aim.
+     - Moderate
+     - Derived from release 1.2's 3.4 ps between the tree stage and
+       sign-off. ``check-clocks`` now fails hold at FF under the aim in
+       either mode.
+     - ``check-clocks-spare``, ``check-clocks-spare-fault``
+   * - CR-21
+     - The area figures did not reconcile, and the start's base was wrong.
+     - Moderate
+     - A trial without the reorder gives the breakdown (pads and the tree
+       stage's other hold buffers, 3,299 in all, 225 um2). Without spares
+       the start would be 61.9%, and they add 0.83 points.
+     - Run spare-place-1
+   * - CR-22
+     - The M7 straps' geometry was underdefined and could meet the core
+       straps.
+     - Moderate
+     - Each macro's pairs are centred on it, on M7 tracks, with their
+       offsets in a table. Core straps stop at the halos, each above a
+       macro strap of its own net. ``coef`` keeps its grid.
+     - Run spare-1 (DRC, grid, IR)
+   * - CR-23
+     - The test-coverage cost of the spares was not quantified.
+     - Moderate
+     - Estimated from pin counts: about 6,600 of about 430,000 faults, 1.5
+       points of fault coverage. No ATPG is run, as stated.
+     - Text (estimate, unchecked)
+   * - CR-24
+     - A metal-only fix has no antenna remedy in the base.
+     - Moderate
+     - The kit has no antenna rules and its library no diode cell; a fix
+       uses layer jumpers if a later kit needs them. Stated.
+     - Text
+   * - CR-25
+     - Spare flops might leave unconstrained endpoints or unpaired
+       registers, and the map lacked instance names.
+     - Moderate
+     - The equivalence check proves the design with registers free, and the
+       tied data inputs leave nothing unconstrained. The map lists every
+       spare by instance name.
+     - Run spare-1 (equiv, constrained)
+   * - CR-26
+     - The fb_clk islands up to 60.7 um seemed to contradict the FIFO's
+       17.5 um band.
+     - Minor
+     - 314 of the 321 fb_clk registers lie south of 30 um; the seven reset
+       synchronizer flops stand at 57 to 65 um. Stated.
+     - Run spare-place-1
+   * - CR-27
+     - Units under 100 registers were exempt from the island rule.
+     - Minor
+     - They are macro wrappers and synchronizers, narrower than an island;
+       the check lists each with its distance to the nearest island.
+     - ``check-spares``
+   * - CR-28
+     - A spare flop could end a chain.
+     - Minor
+     - Spare flops are kept off chain ends like a synchronizer's first
+       stage.
+     - Run spare-1 (chain listing)
+   * - CR-29
+     - Figures did not name their runs.
+     - Minor
+     - Each figure names spare-place-1, the study or spare-1, and the clock
+       power is read from sign-off's power figure.
      - Text

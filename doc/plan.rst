@@ -1394,3 +1394,308 @@ Combinational cells take the threshold voltage that synthesis and repair
 choose for timing, from LVT, RVT and SLVT alike, with SLVT at most 35% of
 the cells (``check-targets``). The scan hops' delay buffers are RVT, for
 their delay.
+
+ECO-ready base
+--------------
+
+Release 1.3 prepares the compact derivative for tape-out. A fix after
+tape-out is cheapest as a change in the metal and via layers alone, on
+cells that are already in the base layers. The base therefore carries
+spare cells in islands over the core, and a revision byte that such a
+change can set. It is a new closure from synthesis on: the level
+``feldspar_dpd_spare``, configuration ``signoff/feldspar_dpd_spare.toml``,
+build folder ``build/spare/`` and ``make spare``. Function, kit copy,
+outline, ports, pin edges, pin order and macro row are release 1.2's, and
+the settings in ``flow/spare.tcl`` are read over the compact derivative's.
+The four released closures stay as they are.
+
+The function is release 1.1's with one more patch, ``eco/revision.patch``
+(Revision byte below), which ``make spare-sources`` applies to a copy of
+the RTL after release 1.1's patch. Nothing that the ports show changes, so
+the testbench runs unchanged. Figures below marked spare-place-1 come from
+the base's recorded placement and its layout, and those marked study from
+the scan-hop study of release 1.2's placement, both in
+``runs/spare-place-1.rst``.
+
+Spare mix
+~~~~~~~~~
+
+The fixes that this design can need after tape-out are in its control
+logic: the packet decoder, the reply order, the update controller, the
+capture sequencer and the solver's control. Such a fix adds a term to a
+decode, a condition to an enable or a state bit, or a register stage. The
+spares give each of those from the nearest island:
+
+============  ======================  ======  =====  ===================================
+Kind          Cell (LVT)              Island  Total  Serves
+============  ======================  ======  =====  ===================================
+NAND2, NOR2   NAND2x1, NOR2x1         2 each  116    Decode terms, any function in two
+AND2, OR2     AND2x2, OR2x2           1 each  58     Enables and qualifiers without
+                                                     inversion
+XOR2, XNOR2   XOR2x1, XNOR2x1         1 each  58     Compares, parity, polarity fixes
+AOI21, OAI21  AOI21x1, OAI21x1        1 each  58     Set and clear terms of a state bit
+AOI22, OAI22  AOI22x1, OAI22x1        1 each  58     Two-way selects, sum of two terms
+2-1 mux       AO22x1 (with an INV)    1       58     Data select; the kit has no MUX2
+INV           INVx1                   2       116    Polarity, the mux's select
+Buffer        BUFx2, BUFx4            1 each  58     Repeating a moved net, fanout
+Flop          SDFHx1                  2       116    A register stage, a state bit
+Tie           TIELOx1                 1       58     Holds the island's inputs
+============  ======================  ======  =====  ===================================
+
+The flop has only an inverted output (QN), so the usual fixes are counted
+with it:
+
+- A state bit with an enable and a synchronous reset: NOR2 of the enable
+  and QN gives the hold term, AOI21 of the enable, the new value and that
+  term gives the complement of the next state, and a second NOR2 with the
+  reset gives the data input. That is one flop, two NOR2 and an AOI21, all
+  in one island.
+- A new decode term of up to four inputs: two NAND2 and a NOR2, or with
+  the AOI and OAI cells, in one island.
+- A two-bit field, or a mux on a bus bit beside a state bit, takes a
+  second island. ``check-spares`` reports the distance to the second
+  nearest spare of each kind (below).
+
+Gates are LVT because a fix runs through the wire to an island and back,
+and the speed of LVT pays for that wire on paths of the 1 ns clock. Flops
+are LVT as every flop of the design. No cell is on the kit's banned list:
+the AOI and OAI cells have stacks of two transistors, and the flop is LVT.
+There is no spare clock gate. A metal-only change cannot rebalance a clock
+tree, so a new gated branch would hang off the built tree without
+balancing, and a fix that needs a new enable is made with a spare flop and
+the gates on its data input instead.
+
+An island holds 19 spares and its tie, 176 sites or 2.57 um2, in three
+rows at most 3.6 um wide. The 58 islands hold 1,102 spares and 58 ties,
+148.8 um2, 1.7% of the standard cells' area at the end (8,700 um2 in
+spare-place-1).
+
+Islands and map
+~~~~~~~~~~~~~~~
+
+The islands stand on a grid of 10 columns by 7 rows over the core, 15.22
+by 16.74 um apart, each centred on its grid place. Of the 70 places, 16
+would cover a macro, its halo or a channel's soft blockage and are left
+out. The grid's columns fall on the capture row's two channels and on the
+FIFO's room, so those get islands of their own. The islands are placed
+with the floorplan, before any other cell, and are fixed there.
+
+The feedback clock's registers lie in the FIFO's room. In spare-place-1,
+314 of the 321 are in its band south of 30 um (FIFO write side and
+capture), and the seven reset synchronizer flops of ``fb_clk`` stand
+beside the core's own at 57 to 65 um. Each of the four lowest grid places
+in the FIFO's column (up to 60.7 um) therefore gets a second island 6.5 um
+west of it whose spare flops are on ``fb_clk``. That makes 54 islands on
+``clk`` and 4 on ``fb_clk``.
+
+The largest distance from a register to the nearest spare, measured
+between cell centres along the axes, in spare-place-1:
+
+============================  =============  ====================
+Spare                         Nearest (um)   Second nearest (um)
+============================  =============  ====================
+Each gate kind                21.4 to 22.2   28.8 to 29.7
+Flop on ``clk``, from a       21.4           22.4
+``clk`` register
+Flop on ``fb_clk``, from an   17.5           18.0
+``fb_clk`` register
+============================  =============  ====================
+
+``check-spares`` measures these on the final layout and fails above 25 um
+for any kind. It also requires every unit with 100 registers or more to
+hold an island inside the box of its registers (5th to 95th percentile in
+each axis). The smaller units are the macro wrappers, the capture bank
+select and the synchronizers, whose boxes are narrower than an island; the
+check lists each with its distance to the nearest island, 20.8 um at most
+in spare-place-1. The spare map, a hand-off view written by ``make``
+(``feldspar_dpd_spares.tsv``), lists every spare by instance name with its
+cell, location, orientation, island and clock domain.
+
+Tie-offs and protection
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of an island's gates, and each spare flop's data input, is on
+the island's one TIELOx1. With its inputs low no gate floats and no output
+moves. The tie drives 40 pins, 35.2 fF of input capacitance at SS and under 1 fF
+of wire inside the island, under the TIELOx1's limit of 46 fF. The gates' outputs are
+left open. A fix cuts an input from the tie net and wires it in the metal
+layers.
+
+The gates, the ties and the tie nets are marked dont-touch, so that no
+repair, resizing or buffer removal can reach them, and every spare is
+placed FIRM. The islands are made in the floorplan stage, and the flow runs
+no repair of tie fanout. Each layout stage compares every spare with the
+floorplan's list before it saves its database, and fails on any
+difference: cell, place, orientation and FIRM status for all, the tie on
+every gate input and on each flop's data input, and no load on a gate's
+output. A spare flop's scan input and output belong to its chain and are
+not compared.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop is clocked from the start: its clock pin is on the root net of
+its domain before the tree is built, so the tree drives it as one more
+sink. A later metal-only change then uses it without adding a clock sink
+or moving a tree buffer. The cost is 116 clock pins of 0.49 fF, about 28
+uW at TT, plus the flops' internal clock power and the leaf wire to the
+islands. Sign-off's power figure on the final layout includes all of it.
+The flops are not marked dont-touch, because the tree builder does not
+take a dont-touch sink and the routed repair pads their scan inputs. The
+stage check guards their cell and place instead.
+
+SDFHx1 has no reset. A fix that needs a reset builds it as the design's
+own registers have it, synchronously, on the data input (Spare mix above).
+
+The spare flops are stitched into the scan chains like every other flop,
+by location, with their scan enable on ``scan_en``. A flop that a fix
+later uses is then already in a chain, and its register is tested by
+shift and capture without another change. Spare flops are kept off a
+chain's end, as a synchronizer's first stage is, so that a fix can make
+any of them one. The chains grow by 116 flops (1.3%).
+
+The spare gates' inputs are tied, so their faults cannot be detected. An
+island has 56 gate and tie pins, each with two stuck-at faults, and its
+flops' data inputs cannot be seen stuck at 0: 114 faults an island, about
+6,600 in all with the eight unused revision ties. The final netlist has
+about 215,000 pins, about 430,000 stuck-at faults, so fault coverage falls
+by about 1.5 points while test coverage, which leaves untestable faults
+out, does not. These are estimates from pin counts: the project runs no
+ATPG.
+
+Sign-off's equivalence check pairs no spare flop with an RTL register: it
+proves the design with its registers free, and the spare flops feed only
+the scan chains, which ``scan_en`` = 0 holds off. Their data inputs are
+tied, so no timing endpoint is left unconstrained by them.
+
+Revision byte
+~~~~~~~~~~~~~
+
+The ID register reads 0xFD500001, and its low byte is the revision. The
+patch moves the revision from a constant to ``revision_ties``, a wrapper
+of tie cells like the clock gate and SRAM wrappers. Each of its eight bits
+has a TIEHIx1 and a TIELOx1, and the bit's net goes to the one that the
+parameter selects (0x01), so the value read is unchanged. The RTL marks
+all 16 cells dont-touch for synthesis, which keeps the unused half.
+
+The floorplan stage places the 16 ties as one FIRM row at 34.5, 53.0 um,
+where the ID register's read logic stood in a first placement, with each
+bit's high and low tie side by side (bit 0 high, bit 0 low, bit 1 high,
+and so on). The ties and their eight bit nets are marked dont-touch. Every
+stage checks that each bit's selected tie drives its loads and the other
+drives nothing. A later metal-only change sets a revision by moving each
+bit's net from one tie to the other, a wire of a few tracks.
+``revision-metal`` makes that change for bit 3 in a copy of the final
+netlist and proves it equal to the RTL with revision 0x09, while the
+netlist as built must differ from that RTL (``revision-metal-fault``).
+
+Power grid
+~~~~~~~~~~
+
+In release 1.2 the core's M7 straps are placed from the die's west edge,
+at 21.6 um, and ``cap_y1`` has none over it: it is fed through the M6
+straps from the strap at 137.16 um, 1.2 um west of it. The base gives
+every macro but ``coef`` a grid of its own with two M7 pairs (VSS then VDD,
+0.544 um straps 0.544 um apart, 1.632 um a pair) 8.64 um apart, centred on
+the macro and with each strap's centre on an M7 track (0.016 um plus a
+multiple of 0.064 um), with the M6 to M7 and M7 to M8 connections. The
+first strap's centre from each macro's west edge:
+
+==========  ======  =================  ===============
+Macro       Orient  First strap (um)   From west edge
+==========  ======  =================  ===============
+``sums``    R0      30.992             3.506
+``cap_z0``  MY      67.664             3.512
+``cap_y0``  R0      94.352             3.470
+``cap_z1``  MY      115.088            3.470
+``cap_y1``  R0      141.840            3.492
+==========  ======  =================  ===============
+
+The core's M7 straps then stop at the macros' halos, each end on its own
+net above a macro strap of the same net. ``coef`` keeps its own M6 and M7
+grid and the core strap at 7.56 um. Release 1.2 read 1.35% of drop, worst
+at ``coef``'s supply pin (run compact-2); sign-off's IR analysis on the
+final layout gives the figure after the change (run spare-1).
+
+Scan-hop padding
+~~~~~~~~~~~~~~~~
+
+Release 1.2 pads 2,948 scan hops with a BUFx2 (215 um2, 2.5% of its final
+standard-cell area of 8,753 um2) to a hold margin of 15 ps. The study
+timed every scan input of release 1.2's tree stage before the padding:
+
+- Every padded hop is short at FF only. At SS the worst scan input has
+  19.7 ps.
+- A bare hop, with no wire and no skew, has 20.6 to 22.9 ps of hold at
+  FF: SDFHx1's clock-to-QN of 27.2 ps or more, less the scan input's 6.6
+  ps requirement. With the 10 ps hold uncertainty that is 10.6 to 12.9
+  ps.
+- Clock skew decides which hops fall under the margin. Between two leaf
+  buffers the arrivals differ by 0 ps in the median, but the hold check
+  sees -9.9 ps, because the 5% derate applies to the clock path below the
+  last common point and the reconvergence credit covers only the common
+  part. On one leaf it sees -0.3 ps. The stripe order of the chains makes
+  59% of the hops cross leaves, and 2,200 of the 2,948 padded hops do.
+- Hop length and position along the chain are not causes: a wire adds
+  0.16 ps per um at FF, and the median padded hop is 1.3 um long.
+
+The base therefore restitches each chain after the tree is built
+(``flow/scan_reorder.tcl``). Each chain keeps its flops, its head and its
+tail, so the scan pins, the end stage and the rule that keeps a
+synchronizer's first stage off a chain's end hold as before. Inside it the
+flops are grouped by clock leaf buffer. The groups follow one another in
+the order of their mean position in the old chain, with the head's leaf
+first and the tail's last, and each group is ordered by nearest neighbour
+and left from its flop with the slowest clock-to-QN, since that hop
+crosses leaves. The order of the groups does not follow the tree, so a
+crossing between distant leaves can still need a buffer; in the study
+such crossings were 847 of 8,627 hops. The setup and hold repairs then run
+on the new order.
+
+The padding keeps its 15 ps margin. A bare hop on one leaf would meet the
+10 ps aim without it, but in release 1.2 sign-off read the worst scan hop
+3.4 ps below the tree stage's margin (+11.6 ps in ``shift``, run
+compact-2), after routing and extraction. A 12 ps margin would have left
+that hop near 8.6 ps. ``check-clocks`` holds hold at FF to the 10 ps aim
+in both modes on the final layout's extracted views.
+
+==========================================  ============  ============
+Tree stage                                  Stripe order  Leaf order
+==========================================  ============  ============
+Release 1.2's placement (study): padded     2,948         1,432
+hops
+Release 1.2's placement (study): design     11,921 um2    11,709 um2
+area
+Base (spare-place-1 and its trial without   3,192         1,993
+the reorder): padded hops
+Base: the tree stage's other hold buffers   2,968         868
+Base: final design area                     12,183 um2    11,958 um2
+==========================================  ============  ============
+
+The leaf order costs 3.3% more global-route wire on release 1.2's
+placement and no overflow. Besides the padding it saves most of the
+general hold repair's buffers, which sit on scan inputs too: 3,299
+buffers in all on the base, which is the 225 um2 of final area. Most of the hops that still need padding stay on one leaf,
+where the launching flop's clock-to-QN sets the slack and no order helps.
+The final chain order is listed in ``cts/chains.tsv``, which the scan
+shift test of the final netlist reads.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+==============================  ===========  ==============
+Item                            Release 1.2  spare-place-1
+==============================  ===========  ==============
+Standard cells at the start     7,842.5 um2  7,939.8 um2
+(spares and ties included)
+Start                           62.2%        62.8%
+Final design area               12,011 um2   11,958 um2
+Final utilization               67.3%        67.0%
+==============================  ===========  ==============
+
+The base's own synthesis gives 7,791.0 um2 of standard cells before the
+spares, 51.5 um2 less than release 1.2's, since synthesis of the patched
+RTL with the revision wrapper comes out slightly differently. Without the
+spares it would start at 61.9%, and the spares add 0.83 points. The leaf
+order recovers more than the spares take by the end. ``check-targets``
+holds the base to a start of 63% within a point.
