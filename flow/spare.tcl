@@ -58,6 +58,11 @@ set m7_track_offset 0.016
 set m7_track_pitch 0.064
 
 # Clock tree
+# Built for 55 ps at SS, the base's tree left a clock gate at 61 ps at TT
+# once extracted, at the end of a top net across the core. At 48 ps the
+# worst tree pin read 49 ps at TT, with the same skew.
+set clock_max_slew 48
+
 # Each chain is restitched leaf by leaf after the tree is built, which
 # halves the scan hops that need a delay buffer (see the plan, Scan-hop
 # padding)
