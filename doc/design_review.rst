@@ -30,7 +30,7 @@ on the patched RTL and testbench (eleven runs, all passing) and in the
 functional ECO's sign-off run eco2-1. The CR items were run in the
 derivative's placement run compact-place-1 and its sign-off run compact-2,
 which passed. The RV-14 to RV-17 and CR-15 to CR-29 items were run in the
-base's placement run spare-place-1 and its sign-off run spare-1. The table
+base's placement run spare-place-1 and its sign-off runs spare-1 and spare-2. The table
 is kept true as further runs are made.
 
 .. list-table::
@@ -559,14 +559,14 @@ is kept true as further runs are made.
      - Moderate
      - Every macro but ``coef`` has a grid of its own with two M7 pairs
        centred on it (plan, ECO-ready base, Power grid).
-     - Run spare-1 (IR drop)
+     - Run spare-2 (IR drop)
    * - RV-17
      - 2,948 scan hops were padded (215 um2, more than the spare budget).
      - Moderate
      - The cause was read (clock derate below the last common point on
        hops between leaves), and the base restitches each chain by leaf
        after the tree: 1,993 pads in place of 3,192.
-     - Runs spare-place-1 and spare-1 (hold at FF)
+     - Runs spare-place-1 and spare-2 (hold at FF)
    * - CR-15
      - The unused tie of each revision bit had no net, so the placer could
        put it anywhere (a trial put them at the east edge), and only the
@@ -577,7 +577,7 @@ is kept true as further runs are made.
        each bit's selected tie drives its loads and the other nothing.
        ``revision-metal`` moves bit 3 in a copy of the final netlist and
        proves it equal to the RTL with revision 0x09.
-     - Run spare-1, ``revision-metal``, ``revision-metal-fault``,
+     - Run spare-2, ``revision-metal``, ``revision-metal-fault``,
        ``spare-stage-fault``
    * - CR-16
      - With only QN on the flop, a state bit with enable and reset seemed
@@ -595,14 +595,14 @@ is kept true as further runs are made.
      - The record of a flop leaves out its scan input and output. The
        stage check compares its cell and place at every stage; it is not
        dont-touch because the tree builder refuses such sinks.
-     - Run spare-1 (stage checks)
+     - Run spare-2 (stage checks)
    * - CR-18
      - One tie drives 40 pins on a dont-touch net, which could exceed its
        load limit.
      - Moderate
      - 35.2 fF of pins and under 1 fF of wire against 46 fF. The islands
        are made at the floorplan, and no tie-fanout repair runs.
-     - Run spare-1 (electrical)
+     - Run spare-2 (electrical)
    * - CR-19
      - The order of the leaf groups in the reorder was not given.
      - Moderate
@@ -623,7 +623,7 @@ is kept true as further runs are made.
      - Moderate
      - A trial without the reorder gives the breakdown (pads and the tree
        stage's other hold buffers, 3,299 in all, 225 um2). Without spares
-       the start would be 61.9%, and they add 0.83 points.
+       the start would be 62.0%, and they add 0.83 points.
      - Run spare-place-1
    * - CR-22
      - The M7 straps' geometry was underdefined and could meet the core
@@ -632,7 +632,7 @@ is kept true as further runs are made.
      - Each macro's pairs are centred on it, on M7 tracks, with their
        offsets in a table. Core straps stop at the halos, each above a
        macro strap of its own net. ``coef`` keeps its grid.
-     - Run spare-1 (DRC, grid, IR)
+     - Run spare-2 (DRC, grid, IR)
    * - CR-23
      - The test-coverage cost of the spares was not quantified.
      - Moderate
@@ -652,7 +652,7 @@ is kept true as further runs are made.
      - The equivalence check proves the design with registers free, and the
        tied data inputs leave nothing unconstrained. The map lists every
        spare by instance name.
-     - Run spare-1 (equiv, constrained)
+     - Run spare-2 (equiv, constrained)
    * - CR-26
      - The fb_clk islands up to 60.7 um seemed to contradict the FIFO's
        17.5 um band.
@@ -671,10 +671,10 @@ is kept true as further runs are made.
      - Minor
      - Spare flops are kept off chain ends like a synchronizer's first
        stage.
-     - Run spare-1 (chain listing)
+     - Run spare-2 (chain listing)
    * - CR-29
      - Figures did not name their runs.
      - Minor
-     - Each figure names spare-place-1, the study or spare-1, and the clock
+     - Each figure names spare-place-1, the study, spare-1 or spare-2, and the clock
        power is read from sign-off's power figure.
      - Text

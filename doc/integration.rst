@@ -3,7 +3,9 @@ Feldspar-DPD integration notes
 
 Feldspar-DPD is a hard block on ASAP7 that predistorts four interleaved
 probe streams at 1.0 GHz and learns its coefficients from a feedback stream
-at 122.88 MHz. Release 1.2 adds the compact derivative, a block of 157.950
+at 122.88 MHz. Release 1.3 adds the spare-cell base, the compact derivative
+with spare cells and a revision byte that a metal change can set, for
+tape-out. Release 1.2 added the compact derivative, a block of 157.950
 x 121.500 um with release 1.1's function, for designs that pay for the
 block's area. Release 1.1 hands off the functional ECO, a block of 166.374
 x 127.980 um, a closure of the kit update's routed database in which
@@ -24,8 +26,9 @@ Views
 -----
 
 ``make handoff`` builds the three released closures from a clean checkout
-and writes their views, and ``make handoff-compact`` the derivative's, one
-folder per closure with the same file names:
+and writes their views, and ``make handoff-compact`` and ``make
+handoff-spare`` the derivative's and the base's, one folder per closure
+with the same file names:
 
 =====================  ==========================================
 Closure                Folder
@@ -34,6 +37,7 @@ Original               ``build/handoff/original/``
 Kit update             ``build/handoff/kit_update/``
 Functional ECO         ``build/handoff/functional/``
 Compact derivative     ``build/handoff/compact/``
+Spare-cell base        ``build/handoff/spare/``
 =====================  ==========================================
 
 =============================  ==================================================
@@ -265,8 +269,46 @@ the block is 1.35% (9.4 mV), so the 0.65% that is left for your grid is the
 same. Its setup slack at SS is +64.9 ps and its hold slack at FF +11.6 ps
 (run compact-2).
 
-Known limitations
------------------
+Spare-cell base
+---------------
+
+Release 1.3's base is the compact derivative made ready for fixes after
+tape-out. It has release 1.2's outline, pins, pin positions, macros and
+function, so it takes release 1.2's spot and hook-up unchanged:
+``make check-handoff-spare`` finds its abstract and pin file equal to the
+derivative's. Its views are in ``build/handoff/spare/`` (``make
+handoff-spare``), with one more file:
+
+==============================  ==================================================
+File                            Contents
+==============================  ==================================================
+``feldspar_dpd_spares.tsv``     Every spare cell and tie: instance, cell, place,
+                                orientation, island and clock domain
+==============================  ==================================================
+
+The base holds 58 islands of spare cells, 1,102 spares in all, each
+within 25 um of every register, and a revision byte that a change in the
+metal and via layers alone can set. The spares' inputs are tied low and
+their gates' outputs are open, so they draw only leakage and, for the 116
+spare flops, which are clocked and in the scan chains, clock power. The
+timing models include the spare flops as registers with no timing arcs to
+the ports.
+
+Revision
+~~~~~~~~
+
+The ID register (address 0x0000) reads 0xFD500001 in every closure. Bits
+7:0 are the revision, 0x01. You read it with a REG_READ of address 0; the
+interface description gives the packet. In the base each revision bit
+comes from one of two tie cells that stand side by side in one row at
+34.5, 53.0 um (``u_stream_rx.u_revision.g_bit[N].u_high`` and ``u_low``),
+and the bit's net is wired to the tie that 0x01 selects. A later metal-only
+change sets a revision by moving each changed bit's net to its other tie,
+a wire of a few tracks on M1 to M3, and leaves every cell where it is. The
+project proves such a change for bit 3 (revision 0x09) by equivalence of
+the moved netlist to the RTL with revision 0x09 (``make
+revision-metal``).
+
 
 - A reply that waits behind a COMMIT holds ``tready`` low and costs up to
   9.5 input slots, which counts against the host rule before an UPDATE.

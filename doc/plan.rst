@@ -1538,8 +1538,12 @@ A spare flop is clocked from the start: its clock pin is on the root net of
 its domain before the tree is built, so the tree drives it as one more
 sink. A later metal-only change then uses it without adding a clock sink
 or moving a tree buffer. The cost is 116 clock pins of 0.49 fF, about 28
-uW at TT, plus the flops' internal clock power and the leaf wire to the
-islands. Sign-off's power figure on the final layout includes all of it.
+uW at TT, plus the flops' internal clock power and the tree that reaches
+the islands. In run spare-2 the clock power is 2.83 mW against release
+1.2's 2.39 mW and the sequential power 6.17 against 5.95 mW, with 678 tree
+buffers against 416: the tree reaches 58 fixed places and is built for 48
+ps (Settings below), so the spare flops cost about 0.66 mW, 1.2% of the
+block, far above their pins' own 28 uW.
 The flops are not marked dont-touch, because the tree builder does not
 take a dont-touch sink and the routed repair pads their scan inputs. The
 stage check guards their cell and place instead.
@@ -1614,8 +1618,11 @@ Macro       Orient  First strap (um)   From west edge
 The core's M7 straps then stop at the macros' halos, each end on its own
 net above a macro strap of the same net. ``coef`` keeps its own M6 and M7
 grid and the core strap at 7.56 um. Release 1.2 read 1.35% of drop, worst
-at ``coef``'s supply pin (run compact-2); sign-off's IR analysis on the
-final layout gives the figure after the change (run spare-1).
+at ``coef``'s supply pin, and 8.42 mV on VSS at ``cap_y1`` (run
+compact-2). Run spare-2 reads 1.35% at ``coef``'s pin again, which keeps
+its grid, while the largest drop at ``cap_y1``'s pins falls from 8.06 and
+8.42 mV to 2.68 and 3.01 mV on VDD and VSS, and at ``sums``'s from 8.0 to
+4.9 mV.
 
 Scan-hop padding
 ~~~~~~~~~~~~~~~~
@@ -1680,22 +1687,44 @@ where the launching flop's clock-to-QN sets the slack and no order helps.
 The final chain order is listed in ``cts/chains.tsv``, which the scan
 shift test of the final netlist reads.
 
+Settings
+~~~~~~~~
+
+The base's layout settings are the derivative's except these:
+
+======================================  ==========  ==============
+Setting                                 Derivative  Base
+======================================  ==========  ==============
+Spare islands and revision row          none        58 islands, one
+                                                    row of 16 ties
+M7 straps over the macros               core grid   two pairs each
+Chain order after the tree              stripe      by clock leaf
+Tree built for slew at SS               55 ps       48 ps
+Hold aim at FF held by check-clocks     none        10 ps
+======================================  ==========  ==============
+
+Built for 55 ps at SS, the base's tree left one clock gate at 60.8 ps at
+TT, over the 60 ps that ``check-clocks`` holds every tree pin to, at the
+end of a top net that crossed the core (run spare-1). Built for 48 ps, the
+worst tree pin reads 49.3 ps at TT with the same skew, for 42 more tree
+buffers.
+
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
 ==============================  ===========  ==============
 Item                            Release 1.2  spare-place-1
 ==============================  ===========  ==============
-Standard cells at the start     7,842.5 um2  7,939.8 um2
+Standard cells at the start     7,842.5 um2  7,950.1 um2
 (spares and ties included)
 Start                           62.2%        62.8%
 Final design area               12,011 um2   11,958 um2
 Final utilization               67.3%        67.0%
 ==============================  ===========  ==============
 
-The base's own synthesis gives 7,791.0 um2 of standard cells before the
-spares, 51.5 um2 less than release 1.2's, since synthesis of the patched
+The base's own synthesis gives 7,801.3 um2 of standard cells before the
+spares, 41.2 um2 less than release 1.2's, since synthesis of the patched
 RTL with the revision wrapper comes out slightly differently. Without the
-spares it would start at 61.9%, and the spares add 0.83 points. The leaf
+spares it would start at 62.0%, and the spares add 0.83 points. The leaf
 order recovers more than the spares take by the end. ``check-targets``
 holds the base to a start of 63% within a point.

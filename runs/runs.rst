@@ -18,4 +18,7 @@ cpl-1      dee5325  placement  +14.5      0    +2.7     0          -           5
 compact-1  dee5325  sign-off   +64.9      0    +9.1 FF  0          0           -       -         compact-1 (stopped after 13 checks passed)
 compact-2  ec76cf6  sign-off   +64.9      0    +11.6    0          0           58,389  8,677     compact-2 (derivative, recorded, PASS)
 rel-1.2    79ffc8b  sign-off   +64.9      0    +11.6    0          0           58,389  8,677     release-1.2 (four closures, --release, PASS)
+spp-1      8205ea6  placement  +41.8      0    +3.4     0          -           51,126  11,513    spare-place-1 (base, spares and reorder, judged)
+spare-1    8205ea6  sign-off   +67.4      0    +12.9    0          0           55,742  8,617     spare-1 (PASS; own clock check FAIL at 60.8 ps)
+spare-2    2fa8d5a  sign-off   +61.1      0    +11.8    0          0           55,895  8,620     spare-2 (base, tree for 48 ps, recorded, PASS)
 =========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================

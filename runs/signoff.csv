@@ -63,3 +63,19 @@ feldspar_dpd_eco2,setup_slack_ns,0.049731
 feldspar_dpd_eco2,synth_cells,48869
 feldspar_dpd_eco2,timed_endpoints,35356
 feldspar_dpd_eco2,wire_length_um,274141
+feldspar_dpd_spare,bench_latency_cycles,13
+feldspar_dpd_spare,bench_throughput_msps,491.521
+feldspar_dpd_spare,bench_update_cycles,53164
+feldspar_dpd_spare,cell_area_um2,8620.26
+feldspar_dpd_spare,core_area_um2,17837.8
+feldspar_dpd_spare,die_area_um2,19190.9
+feldspar_dpd_spare,excepted_endpoints,176
+feldspar_dpd_spare,exceptions,16
+feldspar_dpd_spare,hold_slack_ns,0.01181
+feldspar_dpd_spare,max_delays_ns,1
+feldspar_dpd_spare,period_ns,1
+feldspar_dpd_spare,power_mw,53.2383
+feldspar_dpd_spare,setup_slack_ns,0.061072
+feldspar_dpd_spare,synth_cells,48000
+feldspar_dpd_spare,timed_endpoints,35588
+feldspar_dpd_spare,wire_length_um,291375

@@ -177,7 +177,7 @@ signoff-command-kit-update: eco-frozen-start kit-update-synth
 signoff-command-functional: functional-sources functional-synth functional
 	$(call signoff_command,$(DESIGN)_eco2,build/signoff/$(DESIGN)_eco2,$(SIGNOFF_JOBS_FUNCTIONAL))
 
-# All four closures to GDS and views, the sign-off command on each, then the
+# All five levels to GDS and views, the sign-off command on each, then the
 # project's own checks of each final layout and the faults of those checks,
 # each run even after a failure. Make is called
 # through a variable of its own, because make -n runs every line that names
@@ -227,10 +227,22 @@ signoff:
 	part check-targets-compact $(PART_MAKE) check-targets-compact; \
 	part check-eco-compact $(PART_MAKE) check-eco-compact; \
 	part check-handoff-compact $(PART_MAKE) check-handoff-compact; \
+	part spare $(PART_MAKE) spare handoff-spare; \
+	part command-spare $(PART_MAKE) signoff-command-spare; \
+	part scan-sim-spare $(PART_MAKE) scan-sim-spare; \
+	part xprop-spare $(PART_MAKE) xprop-spare; \
+	part equiv-spare $(PART_MAKE) equiv-spare-final; \
+	part check-clocks-spare $(PART_MAKE) check-clocks-spare; \
+	part check-targets-spare $(PART_MAKE) check-targets-spare; \
+	part check-eco-spare $(PART_MAKE) check-eco-spare; \
+	part check-handoff-spare $(PART_MAKE) check-handoff-spare; \
+	part check-spares $(PART_MAKE) check-spares; \
+	part revision-metal $(PART_MAKE) revision-metal; \
 	part faults $(PART_MAKE) check-targets-fault check-clocks-fault check-eco-fault check-handoff-fault \
 	  check-kit-rc-fault kit-update-fault kit-update-recipe-fault functional-clock-fault functional-bench-fault \
 	  xprop-fault xprop-netlist-fault check-floorplan-fault equiv-fault scan-sim-fault check-eco-compact-fault \
-	  check-handoff-compact-fault compact-banned-fault; \
+	  check-handoff-compact-fault compact-banned-fault check-spares-fault spare-stage-fault check-clocks-spare-fault \
+	  revision-metal-fault; \
 	[ -z "$$missed" ] || echo "signoff: failed:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -7,7 +7,7 @@ AXI4-Stream input, and retrains one probe at a time by indirect learning from
 the observation receiver's feedback. Each closure is flat, on the ASAP7 kit at
 1.0 GHz at the slow corner, with about 50,000 cells and six SRAM macros.
 
-The project holds four closures of the block, each a sign-off level of its
+The project holds five closures of the block, each a sign-off level of its
 own:
 
 | Level | Closure | Release | Built from | Die | Signed off in |
@@ -16,10 +16,28 @@ own:
 | `feldspar_dpd_eco` | Kit update | 1.0 | ECO of the original's routed database on the kit copy | the same | kit-update-1 |
 | `feldspar_dpd_eco2` | Functional ECO | 1.1 | ECO of the kit update's routed database, patched RTL | the same | eco2-1 |
 | `feldspar_dpd_compact` | Compact derivative | 1.2 | patched RTL, synthesis and layout on the kit copy | 157.950 x 121.500 um | compact-2 |
+| `feldspar_dpd_spare` | Spare-cell base | 1.3 | patched RTL with the revision patch, synthesis and layout on the kit copy, with spare cells | the same | spare-2 |
 
-![Routed layout of the compact derivative](runs/img/compact-2.png)
+![Spare islands and revision ties of the spare-cell base, highlighted](runs/img/spare-2-spares.png)
 
-Release 1.2 adds the compact derivative: release 1.1's function (replies in
+Release 1.3 adds the spare-cell base: the compact derivative made ready for
+fixes after tape-out by a change in the metal and via layers alone. It
+carries 58 islands of spare cells (1,102 spares: NAND2, NOR2, AND2, OR2,
+XOR2, XNOR2, AOI21, AOI22, OAI21, OAI22, AO22 as a mux, INV, two buffers
+and two clocked, scanned flops each, 1.7% of the standard-cell area) on a
+grid over the core, four of them on `fb_clk` beside the feedback FIFO,
+with every register within 25 um of a spare of each kind. The ID
+register's revision byte (0x01 of 0xFD500001) comes from pairs of tie
+cells (`eco/revision.patch`), so that a metal change can set any value.
+Every macro gets M7 straps of its own, and the scan chains are restitched
+by clock leaf after the tree, which cuts the padded scan hops from 3,192 to
+1,993 at the same hold margin. Its configuration is
+`signoff/feldspar_dpd_spare.toml`, and `make spare` builds it into
+`build/spare/` with the settings of `flow/spare.tcl` over the
+derivative's. It is signed off in run spare-2 (commit 2fa8d5a, SIGNOFF
+PASS, recorded in `runs/signoff.csv`).
+
+Release 1.2 added the compact derivative: release 1.1's function (replies in
 command order, CMD_ERROR returned whole) in a die of 19,191 um2, 9.9% smaller
 than the released one, for an emulator that carries four instances. It is a
 new closure from synthesis on, on the kit update's copy of the kit
@@ -51,42 +69,51 @@ frozen RTL is commit 071752b (`runs/rtl-freeze.rst`).
 ## Targets
 
 Figures name the run that made them. Runs signoff-5 and kit-update-1 are
-from commit dc30bda, run eco2-1 from commit f225d58, and runs
-compact-place-1 and compact-2 from commits dee5325 and ec76cf6. "Placed"
+from commit dc30bda, run eco2-1 from commit f225d58, runs
+compact-place-1 and compact-2 from commits dee5325 and ec76cf6, and runs
+spare-place-1 and spare-2 from commits 8205ea6 and 2fa8d5a. The own
+clock check's figures were read on the same layouts. "Placed"
 figures use estimated wires and ideal clocks.
 
-| Target | Specification | Original | Kit update | Functional ECO | Compact derivative | Run |
-|---|---|---|---|---|---|---|
-| Core clock at SS, func and shift | 1.0 GHz, setup slack not negative | +59.9 ps | +49.5 ps (raised capacitance) | +49.7 ps (raised capacitance) | +64.9 ps (raised capacitance) | signoff-5, kit-update-1, eco2-1, compact-2 |
-| Hold, every mode and corner | not negative | +6.5 ps (FF) | +6.6 ps (FF) | +6.6 ps (FF) | +11.6 ps (FF, shift), +13.7 ps (FF, func) | signoff-5, kit-update-1, eco2-1, compact-2 |
-| Setup slack kept for the kit update | at least 30 ps at SS | +59.9 ps | - | - | - (built on the updated kit) | signoff-5 |
-| Throughput | at least 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | bench workload in each |
-| Latency, input register to output register | at most 14 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | bench workload in each |
-| One probe's update | at most 60,000 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | bench workload in each |
-| Cells | about 50,000 as placed | 50,832 placed, 55,216 final | 55,222 final | 55,243 final | 50,857 placed, 58,389 final | place-1, signoff-5, kit-update-1, eco2-1, compact-place-1, compact-2 |
-| SLVT share of cells | at most 35% | 7.6% | 7.6% | 7.6% | 4.1% | check-targets on each |
-| Starting utilization | 56%; 62% for the derivative | 56.0% (59.6% final) | 59.6% final | 59.6% final | 62.2% (67.3% final) | place-1, compact-place-1, check-targets, compact-2 |
-| Outline | 1.3:1 die, at most 21,300 um2 | die 166.374 x 127.980 um (1.3000:1, 21,293 um2), core 160.650 x 123.660 um | the same, frozen | the same, frozen | die 157.950 x 121.500 um (1.3000:1, 19,191 um2), core 152.226 x 117.180 um | signoff-5, kit-update-1, eco2-1, compact-2 |
-| Pin edges | in west, out east, feedback south | as specified | the same pins and order | the same pins and order | the same pins and order, new positions | check-targets, check-handoff |
-| Signal layers | M1 to M7, M8 and M9 power | as specified | as specified, M8 and M9 frozen | as specified, M8 and M9 frozen | as specified | check-targets, kit-update-1, eco2-1, compact-2 |
-| Clock slew at TT | at most 60 ps | 34.9 ps | 35.3 ps | 35.3 ps | 39.6 ps | signoff-5, kit-update-1, eco2-1, compact-2 |
-| Port registers near the mean clock arrival | within 30 ps | 6.7 ps | 7.3 ps | 7.4 ps | 13.8 ps | signoff-5, kit-update-1, eco2-1, compact-2 |
-| Setup and hold uncertainty, port budgets | as specified | sdc check passes | sdc check passes | sdc check passes | sdc check passes | signoff-5, kit-update-1, eco2-1, compact-2 |
-| Static IR drop | at most 2% per rail | 1.35% | 1.35% | 1.35% | 1.35% | signoff-5, kit-update-1, eco2-1, compact-2 |
-| DRC, LVS | no class beyond a stock block's | none | none | none | none | signoff-5, kit-update-1, eco2-1, compact-2 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.2% and 98.0%; 90% and 75% to 80% (see below) | the same | 98.3% and 98.2%; 90% and 80% (patched RTL) | the same as the functional ECO | signoff-5, kit-update-1, eco2-1, compact-2 |
-| Banned cells | none after the kit update | 6 instances | none | none | none at any stage | check-eco, kit-update-1, eco2-1, compact-2 |
-| Macros, pins, power grid | unchanged by the ECOs | - | unchanged | unchanged | new outline, same grid pitches | frozen, check-eco, compact-2 |
-| ECO size | three times the change (plan) | - | 12 added, 0 moved, 36 nets | 21 added, 0 moved, 49 nets | - (a new closure) | kit-update-1, eco2-1 |
+| Target | Specification | Original | Kit update | Functional ECO | Compact derivative | Spare-cell base | Run |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock at SS, func and shift | 1.0 GHz, setup slack not negative | +59.9 ps | +49.5 ps (raised capacitance) | +49.7 ps (raised capacitance) | +64.9 ps (raised capacitance) | +61.1 ps (raised capacitance) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 |
+| Hold, every mode and corner | not negative | +6.5 ps (FF) | +6.6 ps (FF) | +6.6 ps (FF) | +11.6 ps (FF, shift), +13.7 ps (FF, func) | +11.8 ps (FF, shift), +13.5 ps (FF, func) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 |
+| Setup slack kept for the kit update | at least 30 ps at SS | +59.9 ps | - | - | - (built on the updated kit) | - (built on the updated kit) | signoff-5 |
+| Throughput | at least 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | bench workload in each |
+| Latency, input register to output register | at most 14 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | bench workload in each |
+| One probe's update | at most 60,000 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | bench workload in each |
+| Cells | about 50,000 as placed | 50,832 placed, 55,216 final | 55,222 final | 55,243 final | 50,857 placed, 58,389 final | 51,126 placed, 55,895 final | place-1, signoff-5, kit-update-1, eco2-1, compact-place-1, compact-2, spare-place-1, spare-2 |
+| SLVT share of cells | at most 35% | 7.6% | 7.6% | 7.6% | 4.1% | 4.3% | check-targets on each |
+| Starting utilization | 56%; 62% for the derivative | 56.0% (59.6% final) | 59.6% final | 59.6% final | 62.2% (67.3% final) | 62.8% (67.0% final) | place-1, compact-place-1, check-targets, compact-2, spare-place-1, spare-2 |
+| Outline | 1.3:1 die, at most 21,300 um2 | die 166.374 x 127.980 um (1.3000:1, 21,293 um2), core 160.650 x 123.660 um | the same, frozen | the same, frozen | die 157.950 x 121.500 um (1.3000:1, 19,191 um2), core 152.226 x 117.180 um | the derivative's | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 |
+| Pin edges | in west, out east, feedback south | as specified | the same pins and order | the same pins and order | the same pins and order, new positions | the derivative's pins, order and positions | check-targets, check-handoff |
+| Signal layers | M1 to M7, M8 and M9 power | as specified | as specified, M8 and M9 frozen | as specified, M8 and M9 frozen | as specified | as specified | check-targets, kit-update-1, eco2-1, compact-2, spare-2 |
+| Clock slew at TT | at most 60 ps (own check: every tree pin at TT) | 34.9 ps (own check 44.7 ps; 54.7 at SS, 40.5 at FF) | 35.3 ps (own check 46.3 ps; 56.7 at SS, 42.0 at FF) | 35.3 ps (own check 46.3 ps; 56.7 at SS, 42.0 at FF) | 39.6 ps (own check 45.3 ps; 58.4 at SS, 42.7 at FF) | 32.1 ps (own check 49.3 ps; 58.5 at SS, 46.0 at FF) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2; check-clocks on each |
+| Port registers near the mean clock arrival | within 30 ps | 6.7 ps | 7.3 ps | 7.4 ps | 13.8 ps | 10.6 ps | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 |
+| Setup and hold uncertainty, port budgets | as specified | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 |
+| Static IR drop | at most 2% per rail | 1.35% | 1.35% | 1.35% | 1.35% | 1.35% | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 |
+| DRC, LVS | no class beyond a stock block's | none | none | none | none | none | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.2% and 98.0%; 90% and 75% to 80% (see below) | the same | 98.3% and 98.2%; 90% and 80% (patched RTL) | the same as the functional ECO | 98.3% and 98.2%; 93% and 80% (patched RTL with the revision patch) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 |
+| Banned cells | none after the kit update | 6 instances | none | none | none at any stage | none at any stage | check-eco, kit-update-1, eco2-1, compact-2, spare-2 |
+| Macros, pins, power grid | unchanged by the ECOs | - | unchanged | unchanged | new outline, same grid pitches | the derivative's outline and pins, M7 pairs over each macro | frozen, check-eco, compact-2, spare-2 |
+| ECO size | three times the change (plan) | - | 12 added, 0 moved, 36 nets | 21 added, 0 moved, 49 nets | - (a new closure) | - (a new closure) | kit-update-1, eco2-1 |
+| Spare cells | 1% to 2% of the standard-cell area, islands in every unit, fb_clk islands by the FIFO | - | - | - | - | 1,102 spares and 58 ties in 58 islands (148.8 um2, 1.7%), 4 on fb_clk; every unit of 100 registers or more holds islands | spare-place-1, check-spares |
+| Distance from a register to the nearest spare | at most 25 um (plan) | - | - | - | - | 22.2 um (gates), 21.4 um (flops on clk), 17.5 um (flops on fb_clk) | check-spares on spare-2 |
+| Revision byte | any value by a metal change; reads 0xFD500001 | constant | constant | constant | constant | tie pairs; bit 3 moved in metal proved equal to revision 0x09 | revision-metal, bench workload |
 
 On the workload at TT the original draws 53.03 mW, the kit update 53.18 mW,
-the functional ECO 53.19 mW and the compact derivative 52.69 mW. Sign-off
+the functional ECO 53.19 mW, the compact derivative 52.69 mW and the
+spare-cell base 53.24 mW. Sign-off
 adds the specification's 3 mW for each macro to the power that the SRAM
 views give, so the six macros take 34.9 mW in every closure and the
 standard cells 18.1 mW (original: 5.94 mW sequential, 9.38 mW
-combinational, 2.77 mW clock), 18.3 mW (functional ECO) and 17.8 mW
-(derivative: 5.95, 9.41 and 2.39 mW), and the IR analysis carries both
-shares. Power, IR drop and timing through the SRAMs rest on typical-only
+combinational, 2.77 mW clock), 18.3 mW (functional ECO), 17.8 mW
+(derivative: 5.95, 9.41 and 2.39 mW) and 18.3 mW (base: 6.17, 9.32 and
+2.83 mW, the clock tree reaching the spare flops), and the IR analysis
+carries both shares. In the base the worst drop stays 1.35% at `coef`'s
+supply pin, while the largest at `cap_y1`, which had no M7 strap over it,
+falls from 8.4 to 3.0 mV (run spare-2). Power, IR drop and timing through the SRAMs rest on typical-only
 macro views, so they are estimates. The SRAMs are drawn in the GDS as black
 boxes from their LEF, because the kit ships no layout for them.
 
@@ -105,13 +132,25 @@ it. Both figures pass the specification's 70%.
   REG_WRITE or REG_READ packets with the command use all nine.
 - Hold margin at FF is about 6.5 ps on the three released closures, on
   direct scan hops. The derivative pads those hops to 15 ps in its flow and
-  holds +11.6 ps at FF, on a reset synchronizer's bypass in scan shift.
+  holds +11.6 ps at FF, and the base +11.8 ps, on a reset synchronizer's
+  bypass in scan shift.
+- The base's spare gates cannot be tested, which costs about 1.5 points of
+  fault coverage by a pin count; the project runs no ATPG to measure it.
+- The base's clock tree has 262 more buffers than the derivative's and
+  draws 0.44 mW more, because it reaches the spare flops on the islands'
+  fixed places and is built for 48 ps; the share of each was not measured.
+- A metal-only fix must route its own antenna protection by layer changes,
+  since the kit has no antenna rules and its library no diode cell.
+- The base's tightest global-route spot reads 102% of what detailed
+  routing can fill, over `cap_y0`'s west edge; detailed routing left no
+  violation.
 - Seven mutants survive on both the frozen and the patched RTL. The
   testbench description gives the reason for each, and the pivot overflow
   code is checked by the solver's unit testbench instead. The mutant draw
   put none in the logic that the functional ECO adds.
 - The DRC deck runs on 45 of the released die's 221 windows and on 42 of
-  the derivative's 208, and the inside of the SRAMs is unchecked.
+  the derivative's and the base's 208, and the inside of the SRAMs is
+  unchecked.
 - The kit update's swap of banned sequential cells has never met an
   instance, since the design has none.
 - In release 1.0's closures, replies can leave out of command order (a
@@ -125,23 +164,21 @@ The test command is `make ci`. It runs the model's tests, the solver's unit
 testbench, the patches applied to copies of the RTL and testbench with the
 four-state reset check of the patched RTL and its sign-off subset (bench with
 the `cmd_error` run, coverage and mutants), the kit copy of the late update,
-checks that the ECO and derivative configurations read, and the compact
-derivative's flow through global placement with its floorplan check, its
-early sign-off run on the placed layout, equivalence of the placed netlist to
-the patched RTL and the scan shift simulation. The floorplan check, the
-stage check of banned cells, equivalence and the scan shift each also run
-once on a seeded fault that they must catch. A trial of `.ci/run` on a
-clean clone of commit 52b4ceb with an empty HOME passed its 18 steps in 18.5
-minutes on this machine, 14.8 minutes of it in the patched RTL's sign-off
-subset.
+checks that the ECO, derivative and base configurations read, and the
+spare-cell base's flow through global placement with its floorplan check,
+its early sign-off run on the placed layout, equivalence of the placed
+netlist to its RTL and the scan shift simulation. The floorplan check, the
+stage checks of banned cells and of the spares, equivalence and the scan
+shift each also run once on a seeded fault that they must catch. CI_TRIAL
 
 CI leaves to `make signoff`: the frozen RTL's bench, coverage, mutants and
 four-state runs, since `rtl/` and `tb/` are frozen and `tb/` is locked; the
 original flow with its floorplan, equivalence, scan and four-state checks and
-their faults; the whole sign-off command on the four configurations; the kit
-update, the functional ECO and the derivative with their hand-off views; the
-scan shift, four-state and equivalence checks of the four final netlists; the
-clock, target, ECO and hand-off checks of the four layouts; and the fault
+their faults; the whole sign-off command on the five configurations; the kit
+update, the functional ECO, the derivative and the base with their hand-off
+views; the scan shift, four-state and equivalence checks of the five final
+netlists; the clock, target, ECO and hand-off checks of the five layouts,
+the base's spare distances and its revision moved in metal; and the fault
 runs of those checks, of the ECOs' guards, of the kit copy's capacitance
 check and of the patched testbench on release 1.0's RTL.
 
@@ -152,8 +189,10 @@ the three released closures (`build/handoff/original/`,
 `build/handoff/kit_update/` and `build/handoff/functional/`: GDS, LEF,
 Liberty for SS, TT and FF, netlist, SPEF for each corner, SDC for each mode
 and the pin order). `make compact handoff-compact` builds the derivative and
-its views (`build/handoff/compact/`). `make signoff` runs the whole sign-off
-on the four configurations and the project's own checks on the four layouts;
+its views (`build/handoff/compact/`), and `make spare handoff-spare` the
+base and its views with the spare map (`build/handoff/spare/`). `make
+signoff` runs the whole sign-off on the five configurations and the
+project's own checks on the five layouts;
 `SIGNOFF_FLAGS=--release` makes it a release run. Every result is rebuilt
 from committed files into `build/`, and the frozen `rtl/` and `tb/` are never
 changed by the patches.
@@ -166,8 +205,8 @@ the measured peaks of 46.6 GB on 15 cores and 20 GB on 4. `SIGNOFF_JOBS` and
 `SIGNOFF_JOBS_FUNCTIONAL` override them. Release 1.1's release run of three
 levels took 89 minutes on a machine of 15 cores and 48 GB, and 170 minutes
 from a clean checkout on a slower machine of the same size. With the fourth
-level, release 1.2's run took 117 minutes here (`runs/release-1.2.rst`), so
-expect up to four hours on such a machine.
+level, release 1.2's run took 117 minutes here (`runs/release-1.2.rst`).
+RELEASE_TIME
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed in
@@ -181,7 +220,7 @@ applies the functional ECO's patches.
   memories, clocks and resets, floorplan, power and timing budget.
 - `doc/solver.rst`: the solver's bit-exact arithmetic.
 - `doc/interface.rst`: ports, registers, packets and where requests meet.
-- `doc/integration.rst`: the integration notes for the four closures.
+- `doc/integration.rst`: the integration notes for the five closures.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `runs/runs.rst`: the runs and their records.
 - `tools/README.rst`: the tools, their versions and which runs each step.
