@@ -21,4 +21,5 @@ rel-1.2    79ffc8b  sign-off   +64.9      0    +11.6    0          0           5
 spp-1      8205ea6  placement  +41.8      0    +3.4     0          -           51,126  11,513    spare-place-1 (base, spares and reorder, judged)
 spare-1    8205ea6  sign-off   +67.4      0    +12.9    0          0           55,742  8,617     spare-1 (PASS; own clock check FAIL at 60.8 ps)
 spare-2    2fa8d5a  sign-off   +61.1      0    +11.8    0          0           55,895  8,620     spare-2 (base, tree for 48 ps, recorded, PASS)
+rel-1.3    716f50d  sign-off   +61.1      0    +11.8    0          0           55,895  8,620     release-1.3 (five closures, --release, PASS)
 =========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================

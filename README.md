@@ -50,11 +50,12 @@ of `flow/compact.tcl`. Its configuration is
 `build/compact/`. It is signed off in run compact-2 (commit ec76cf6, SIGNOFF
 PASS, recorded in `runs/signoff.csv`).
 
-Release 1.2 is commit 79ffc8b. Its release run, one `make signoff` with
-`signoff run --release` on the four configurations and the project's own
-checks and fault runs on the four layouts from a fresh clone, gave SIGNOFF
-PASS on all four with every part passing, in 117 minutes
-(`runs/release-1.2.rst`). Release 1.1 is commit 941d61e
+Release 1.3 is commit 716f50d. Its release run, one `make signoff` with
+`signoff run --release` on the five configurations and the project's own
+checks and fault runs on the five layouts from a fresh clone, gave SIGNOFF
+PASS on all five with every part passing, in 150 minutes
+(`runs/release-1.3.rst`). Release 1.2 is commit 79ffc8b
+(`runs/release-1.2.rst`) and release 1.1 commit 941d61e
 (`runs/release-1.1.rst`).
 
 Release 1.1's functional ECO is a patch against the frozen RTL
@@ -139,6 +140,9 @@ it. Both figures pass the specification's 70%.
 - The base's clock tree has 262 more buffers than the derivative's and
   draws 0.44 mW more, because it reaches the spare flops on the islands'
   fixed places and is built for 48 ps; the share of each was not measured.
+- The fault run of the base's revision proof shows the proof does not pass
+  a netlist moved to 0x09 against revision 0x01, but eqcheck ends
+  undecided there rather than naming a difference.
 - A metal-only fix must route its own antenna protection by layer changes,
   since the kit has no antenna rules and its library no diode cell.
 - The base's tightest global-route spot reads 102% of what detailed
@@ -209,7 +213,8 @@ the measured peaks of 46.6 GB on 15 cores and 20 GB on 4. `SIGNOFF_JOBS` and
 levels took 89 minutes on a machine of 15 cores and 48 GB, and 170 minutes
 from a clean checkout on a slower machine of the same size. With the fourth
 level, release 1.2's run took 117 minutes here (`runs/release-1.2.rst`).
-With the fifth level, expect about 2.5 to 3.2 hours on such a machine.
+With the fifth level, release 1.3's run took 150 minutes here, with at
+least 8.1 GB of memory left (`runs/release-1.3.rst`).
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed in
