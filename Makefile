@@ -195,6 +195,7 @@ include eco/functional.mk
 include flow/derivative.mk
 include flow/compact.mk
 include flow/spare.mk
+include eco/metal.mk
 include eco/checks.mk
 
 # Equivalence, scan shift and four-state netlist checks
@@ -203,6 +204,7 @@ include tests/signoff.mk
 include tests/derivative.mk
 include tests/compact.mk
 include tests/spare.mk
+include tests/metal.mk
 
 # Testbench of the functional ECO on the frozen RTL
 include tests/functional.mk

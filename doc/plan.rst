@@ -1728,3 +1728,184 @@ RTL with the revision wrapper comes out slightly differently. Without the
 spares it would start at 62.0%, and the spares add 0.83 points. The leaf
 order recovers more than the spares take by the end. ``check-targets``
 holds the base to a start of 63% within a point.
+
+Metal-only ECO
+--------------
+
+Release 1.4 makes the first change after tape-out on the spare-cell base,
+as a change in the metal and via layers alone. It is the level
+``feldspar_dpd_metal``, configuration ``signoff/feldspar_dpd_metal.toml``,
+build folder ``build/metal/`` and ``make metal``, and it starts from the
+base's final routed database, which ``make spare`` rebuilds exactly (its
+record check passes). No cell is added, removed, moved or resized. The five
+released closures stay as they are.
+
+The change
+~~~~~~~~~~
+
+The change is review finding ER-5. In release 1.1 to 1.3, a REG_READ whose
+reply waits in the packet decoder behind a reply that the update controller
+owes returns the register as it was in the cycle after its argument beat.
+A REG_READ of STATE sent straight after a COMMIT can thus leave after an
+UPDATE_FAIL and still show the update running. In the new level the
+decoder reads a waiting REG_READ again in every cycle of its wait, so its
+reply carries the register as it stands in the cycle before the edge at
+which the reply is raised. Without a wait that is the cycle after the
+argument beat, as before. No beat is taken during a wait and no register
+has a read side effect, so only STATE (its phase, probe, ``fb_live``,
+``dropped`` and result fields) can change between the two reads, and every
+other reply is as before. The interface description (Reply order) gives
+the rule, its cases and the release 1.1 to 1.3 behaviour.
+
+``eco/metal.patch`` holds the RTL change and sets the revision to 0x02. It
+is applied to a copy of the RTL after release 1.1's patch and the revision
+patch (``make metal-sources``), and the copy is synthesized on the kit copy
+as the reference of the proofs (``make metal-synth``). In the RTL, the
+decode of a REG_READ becomes
+
+.. code-block:: systemverilog
+
+   assign reply_reread = reply_wait & ~rx_stat_head[30] & ~beat;
+   assign reg_read = (packet_done | reply_reread) & (cmd_op == OP_REG_READ) & register_known;
+
+The read raises the status register's clock-gate enable and selects the
+REG_DATA head and the register's value at its inputs, exactly as the first
+read does. The three terms each have a purpose:
+
+- ``reply_wait`` is a flop that is high from the edge after the argument
+  beat to the edge at which the decoder raises its reply, so the read ends
+  there and no second reply is raised.
+- The reply held is a REG_DATA when bit 30 of the status head is low
+  (REG_DATA is 0x80 and CMD_ERROR 0xC0), so a waiting CMD_ERROR (reasons 1
+  to 3, an interrupted packet's two) is never read again.
+- ``beat`` is low throughout a wait, since ``tready`` is held low from the
+  argument beat on. The term keeps the read out of any cycle in which the
+  decoder sees a packet's end or an error.
+
+The operation and address are those of the command register, which holds
+the REG_READ's command beat until the next command beat.
+
+Worked through the routed netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base's netlist the decode of a REG_READ is one AND5 gate. Its first
+input is the packet's end, and the other four decode the command
+register's operation and address. Its output reaches 12 loads: the status
+register's data selects, its clock-gate enable and, through an INVx4 that
+drives 34 more, the head's selects, the reply's ready term and bit 30 of
+the head. The change puts an OR2 of the packet's end and the new term on
+the AND5's first input, so every load sees the new decode, and builds the
+new term from the flops' inverted outputs and the decoder's ``beat`` net:
+
+==================  ===========  ==============================================
+Spare               Cell         Connection
+==================  ===========  ==============================================
+``spare_c16_2``     NOR2x1       A = ``~reply_wait``, B = ``beat``
+``spare_c16_4``     AND2x2       A = the NOR2, B = ``~rx_stat_head[30]``,
+                                 output ``reply_reread``
+``spare_c16_5``     OR2x2        A = the packet's end, B = ``reply_reread``,
+                                 output to the AND5's first input
+==================  ===========  ==============================================
+
+All three come from island ``spare_c16`` at (39.2, 60.5) um, 3.6 um from
+the middle of the decoder's status logic. No spare flop is needed. Each
+spare's inputs are cut from the island's tie. The revision moves bits 0 and
+1 to their other ties in the revision row (0x01 to 0x02, ID 0xFD500002):
+the two ties of each bit swap nets, and the tie cells stay where they are.
+
+The OR2 stands on the AND5's first input, not on its output, because
+sign-off's ``equiv`` check compares each register's next state with the
+synthesized netlist for every value of the other registers. Synthesis built
+the status register's inputs on the knowledge that the decode is high only
+for a REG_READ of a known register at a packet's end, and left the command
+bits that such a command holds at zero out of the selects. The new term
+therefore has to carry the same operation and address, and exclude a
+decoded beat. Two earlier forms were tried and failed that check: the OR2
+after the AND5 (20 data bits differ) and the term without ``beat`` on the
+first input (39 bits of the head and data differ). The form above passes it.
+
+=====================================  =====
+Item                                   Count
+=====================================  =====
+Spare gates used                       3
+Spare flops used                       0
+Islands used                           1
+Tie pins moved (revision bits 0, 1)    4
+Nets with changed pins                 12
+Cells added, removed, moved, resized   0
+=====================================  =====
+
+The twelve nets are the packet's end, the three new nets, the three nets
+that gain a load (``~reply_wait``, ``beat`` and ``~rx_stat_head[30]``), the
+island's tie net, and the four nets of the two revision bits.
+
+Timing of the new wires
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base, the worst setup path through the decode has 173.1 ps of slack
+at SS, from the command register to the status register's clock-gate
+enable. The new term starts at three flops whose other paths have more
+than 650 ps of slack at SS. The shortest new hold path runs from
+``rx_stat_head[30]`` through the AND2, the OR2, the AND5 and a data select
+to the status register. The OR2x2 drives only the AND5's input. Setup and
+hold before and after, at every corner and mode, and the worst paths
+through the three spares are in the run records. Any hold or slew fix
+would use spare buffers and wire alone.
+
+Frozen items
+~~~~~~~~~~~~
+
+Sign-off compares the final layout with the base's final DEF:
+
+==================  ======================================================
+Item                Reason
+==================  ======================================================
+``ports``,          The hand-off views keep release 1.3's ports, pins,
+``pins``,           pin order and outline.
+``pin_order``,
+``outline``
+``clock_tree``      No clock net, tree cell or sink changes.
+``placement``,      A metal-only change: the same cells in the same places,
+``base_layers``     filler and tap cells included. The flow adds no metal
+                    fill.
+Layers V4 to M9     The changed nets are routed on M2 to M4, so every layer
+                    above M4 stays as the base has it, the power grid's
+                    straps on M5 to M9 included.
+==================  ======================================================
+
+The netlist and its logic are not frozen, since the change is in the
+netlist. No item has an exception. The changed nets get their global
+routes on M2 to M4 alone, and only they are routed again. The grid's M1 and
+M2 rails and its vias to M5 are special nets, and the level's own wiring
+check (``make metal``) fails if any special net, or any signal net other
+than the twelve, differs from the base's DEF. The layers that change are
+listed from a layer-by-layer comparison of the base's and the level's GDS,
+which lists none when run on the base against itself; the change is
+expected to touch M1 to M4 and V1 to V3 at most, and any other layer fails
+the comparison.
+
+Spares after the change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``spare_c16`` keeps two NAND2, one NOR2 and no AND2 or OR2.
+``check-spares`` runs on the level's layout with the three used spares
+taken out, and the level's spare map marks each spare free or used.
+
+Verification
+~~~~~~~~~~~~
+
+- The testbench patch ``eco/tb_metal.patch`` expects ID 0xFD500002 and adds
+  the run ``state_wait``, which drives a REG_READ of STATE waiting behind a
+  COMMIT while an update ends with UPDATE_FAIL and with UPDATE_DONE, and
+  waiting reads of other registers, against the testbench's model. It is
+  seen to fail on the base's RTL (``metal-bench-fault``). Sign-off runs it
+  with every other run on the new RTL and, in its gate simulation, on the
+  final netlist.
+- Sign-off's ``equiv`` and ``rtl`` prove the final netlist equal to the
+  synthesis of the new RTL and to the RTL, and ``frozen`` compares the
+  layout with the base's. The project's proof of the final netlist against
+  the base's RTL must find the difference (``equiv-metal-fault``).
+- A gate-level ID read on the final netlist reads 0xFD500002.
+- Scan shift through every chain, four-state reset, clocks at every corner
+  and mode, targets, banned cells, spare distance and the hand-off views
+  are checked on the level as on the base.

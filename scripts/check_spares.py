@@ -75,12 +75,18 @@ def main():
     parser.add_argument("--flop-limit", type=float, required=True, help="um to the nearest spare flop of the own clock")
     parser.add_argument("--unit-registers", type=int, default=100, help="units with this many registers need an island")
     parser.add_argument("--map", help="write the spare map here")
+    parser.add_argument("--used", help="file of spares that a change has used, one a line")
     args = parser.parse_args()
 
     print(f"check_spares: reading {args.def_file}")
     sizes = read_widths(args.lef)
     components = read_def(args.def_file)
     domains = read_domains(args.chains)
+    used = set()
+    if args.used:
+        with open(args.used) as channel:
+            used = {line.strip() for line in channel if line.strip()}
+        print(f"check_spares: {len(used)} spares used by a change, left out of the distances")
     failures = 0
     passes = 0
 
@@ -107,7 +113,7 @@ def main():
             x, y = center(component)
             islands.setdefault(island, []).append((x, y))
             spare_rows.append((name, cell, component[2], component[3], component[4], island, domain))
-            if match.group(3) == "tie":
+            if match.group(3) == "tie" or name in used:
                 continue
             kind = kind_of(cell)
             if kind == "SDFH":
@@ -122,6 +128,10 @@ def main():
     if not registers:
         sys.exit("check_spares: FAIL, no register found")
     print(f"check_spares: {len(registers)} registers, {len(spare_rows)} spare cells in {len(islands)} islands")
+    missing = used - {row[0] for row in spare_rows}
+    for name in sorted(missing):
+        print(f"FAIL: used spare {name} is not in the layout")
+        failures += 1
 
     # Every island holds every kind
     kinds = args.kinds.split(",")
@@ -196,9 +206,11 @@ def main():
     if args.map:
         with open(args.map, "w") as channel:
             channel.write(f"# Spare cells of {args.def_file}, written by scripts/check_spares.py\n")
-            channel.write("instance\tcell\tx_um\ty_um\torient\tisland\tclock_domain\n")
+            state = "\tstate" if args.used else ""
+            channel.write(f"instance\tcell\tx_um\ty_um\torient\tisland\tclock_domain{state}\n")
             for name, cell, x, y, orient, island, domain in sorted(spare_rows, key=lambda row: (row[5], row[0])):
-                channel.write(f"{name}\t{cell}\t{x:.3f}\t{y:.3f}\t{orient}\t{island}\t{domain}\n")
+                state = ("\tused" if name in used else "\tfree") if args.used else ""
+                channel.write(f"{name}\t{cell}\t{x:.3f}\t{y:.3f}\t{orient}\t{island}\t{domain}{state}\n")
         print(f"check_spares: wrote {len(spare_rows)} spares to {args.map}")
 
     print(f"{passes} passed, {failures} failed")
