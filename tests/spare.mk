@@ -88,10 +88,9 @@ check-clocks-spare-fault: $(SPARE_VIEWS)/done scripts/check_clocks.tcl
 	@echo "check-clocks-spare-fault: PASS, the check caught hold under the aim"
 
 # A metal change of revision bit 3: the final netlist with the bit moved to
-# its other tie must equal the RTL with revision 0x09, and must not pass
-# against the RTL with revision 0x01. The proof finds no named difference
-# there, since the bit shows only after a register read, and ends undecided,
-# which the check counts as a failure.
+# its other tie must read ID 0xFD500009 in gate simulation and equal the RTL
+# with revision 0x09. Read against 0xFD500001 it must fail, naming the value
+# that it read.
 REVISION_FLIP := $(SPARE_CHECKS)/revision
 $(REVISION_FLIP)/design.json: $(SPARE_SOURCES_DONE)
 	@rm -rf $(REVISION_FLIP)/src
@@ -108,20 +107,63 @@ $(REVISION_FLIP)/synth/$(DESIGN).v: $(REVISION_FLIP)/design.json $(SPARE_FLOW_HO
 	$(call derivative_run,revision,$(REVISION_FLIP),synth,$(SPARE_ENV),FLOW_HOME=$(abspath $(SPARE_FLOW_HOME)) $(SYNTHESIZE) \
 	  $(REVISION_FLIP)/synth constraints/flow.sdc $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(REVISION_FLIP)/design.json'))['files']))" 2>/dev/null))
 
-.PHONY: revision-metal revision-metal-fault
-revision-metal: $(CHECKS)/netlist/$(SPARE_STAGE)/final.v $(REVISION_FLIP)/synth/$(DESIGN).v
-	$(PYTHON) scripts/netlist_fault.py move-revision-bit $< $(REVISION_FLIP)/final_bit3.v --bit 3
-	EQUIV_DESIGN=$(REVISION_FLIP)/design.json EQUIV_STAGES=$(REVISION_FLIP)/synth/stages \
-	  tools/equiv.sh $(REVISION_FLIP)/final_bit3.v $(CHECKS)/equiv/revision_metal
+# ID read of a final netlist in gate simulation
+REVISION_TB := tests/revision/revision_tb.sv
+REVISION_READ := $(CHECKS)/revision_read
+REVISION_BIT3 := $(REVISION_FLIP)/final_bit3.v
 
-revision-metal-fault: revision-metal
-	@{ $(SPARE_EQUIV_ENV) tools/equiv.sh $(REVISION_FLIP)/final_bit3.v $(CHECKS)/equiv/revision_fault; \
-	  echo $$? > $(REVISION_FLIP)/fault.status; } | tee $(REVISION_FLIP)/fault.log; \
-	status=$$(cat $(REVISION_FLIP)/fault.status); \
-	if [ $$status -eq 0 ]; then echo "revision-metal-fault: FAIL, the proof passed the moved netlist against revision 0x01"; exit 1; fi; \
-	grep -qE '^equiv: (differs at |FAIL)' $(REVISION_FLIP)/fault.log \
-	  || { echo "revision-metal-fault: FAIL, the proof gave no verdict line"; exit 1; }; \
-	echo "revision-metal-fault: PASS, the proof does not pass the moved netlist against revision 0x01 (exit $$status)"
+# Write the cell models of NETLIST and the file list with the expected ID
+# (revision_files NETLIST EXPECT OUT_DIR, EXPECT in hex without 0x)
+define revision_files
+@mkdir -p $(3)
+@$(PYTHON) scripts/liberty_models.py --netlist $(1) $(addprefix --liberty ,$(CELL_LIBERTY)) --skip 'fakeram*' \
+  --out $(3)/models.v > $(3)/models.log 2>&1 || { cat $(3)/models.log; echo "revision: FAIL, no cell models of $(1)"; exit 1; }
+@printf '%s\n' $(3)/models.v $(MACRO_MODELS) $(1) $(REVISION_TB) +expect_id=$(2) > $(3)/files.f
+endef
+
+# Read the ID of NETLIST, which must be EXPECT
+# (revision_read NETLIST EXPECT OUT_DIR)
+define revision_read
+$(call revision_files,$(1),$(2),$(3))
+@echo "== ID read of $(1), expecting 0x$(2)"
+@tools/fourstate.sh $(3)/files.f revision_tb > $(3)/run.log 2>&1; status=$$?; cat $(3)/run.log; exit $$status
+endef
+
+# Read the ID of NETLIST against the wrong EXPECT, which must fail by
+# naming READ
+# (revision_read_fault NETLIST EXPECT READ OUT_DIR)
+define revision_read_fault
+$(call revision_files,$(1),$(2),$(4))
+@echo "== ID read of $(1), expecting 0x$(2), which must fail with 0x$(3)"
+@if tools/fourstate.sh $(4)/files.f revision_tb > $(4)/run.log 2>&1; then \
+  cat $(4)/run.log; echo "revision: FAIL, the read passed against 0x$(2) where 0x$(3) is due"; exit 1; fi
+@grep -E '^(revision|fourstate): ' $(4)/run.log
+@grep -qx 'revision: FAIL: ID read 0x$(3) expected 0x$(2)' $(4)/run.log \
+  || { echo "revision: FAIL, the read failed for another reason"; exit 1; }
+@echo "revision: PASS, the read named 0x$(3) in place of 0x$(2)"
+endef
+
+.PHONY: revision-read-spare revision-metal revision-metal-fault
+
+# Base netlist, revision 0x01
+revision-read-spare: $(CHECKS)/netlist/$(SPARE_STAGE)/final.v $(REVISION_TB) scripts/liberty_models.py
+	$(call revision_read,$<,FD500001,$(REVISION_READ)/spare)
+
+# Copy of the base netlist with revision bit 3 moved to its other tie
+$(REVISION_BIT3): $(CHECKS)/netlist/$(SPARE_STAGE)/final.v scripts/netlist_fault.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/netlist_fault.py move-revision-bit $< $@ --bit 3
+
+# The moved copy must read revision 0x09, and must still equal the RTL with
+# revision 0x09, so that the move changed nothing else
+revision-metal: $(REVISION_BIT3) $(REVISION_TB) scripts/liberty_models.py $(REVISION_FLIP)/synth/$(DESIGN).v
+	$(call revision_read,$<,FD500009,$(REVISION_READ)/spare_bit3)
+	EQUIV_DESIGN=$(REVISION_FLIP)/design.json EQUIV_STAGES=$(REVISION_FLIP)/synth/stages \
+	  tools/equiv.sh $< $(CHECKS)/equiv/revision_metal
+
+# The moved copy read against revision 0x01 must fail, naming 0x09
+revision-metal-fault: $(REVISION_BIT3) $(REVISION_TB) scripts/liberty_models.py
+	$(call revision_read_fault,$<,FD500001,FD500009,$(REVISION_READ)/spare_bit3_fault)
 
 # Picture of the spare islands and the revision ties, highlighted among the
 # other cells
