@@ -72,7 +72,7 @@ metal-masks: $(SPARE)/final/$(DESIGN).gds $(METAL)/final/$(DESIGN).gds eco/mask_
 	@echo "== masks of the level against the base"
 	@timeout 900 $(KLAYOUT_PYTHON) eco/mask_diff.py $(SPARE)/final/$(DESIGN).gds $(METAL)/final/$(DESIGN).gds \
 	  > $(METAL_CHECKS)/masks.rpt 2>&1; status=$$?; \
-	  grep -vE ' xor +0 um2 in +0 polygons, 0 texts differ$$' $(METAL_CHECKS)/masks.rpt; \
+	  grep -vE ' xor +0[.0]* um2 in +0 polygons, 0 texts differ$$' $(METAL_CHECKS)/masks.rpt; \
 	  [ $$status -eq 0 ] || { echo "metal-masks: FAIL, the comparison did not run (exit $$status)"; exit 1; }
 	@awk -v allowed=' $(METAL_MASKS_ALLOWED) ' '/^masks changed: [0-9]+/ { found = 1; \
 	    for (i = 4; i <= NF; i++) { name = $$i; gsub(/[()]/, "", name); \
@@ -114,3 +114,6 @@ equiv-metal-base-fault: $(CHECKS)/netlist/$(METAL_STAGE)/final.v $(SPARE_SOURCES
 	grep -q '^equiv: differs at ' $(METAL_CHECKS)/fault/equiv_base.log \
 	  || { echo "equiv-metal-base-fault: FAIL, the proof named no differing output"; exit 1; }; \
 	echo "equiv-metal-base-fault: PASS, the proof found the change against the base's RTL"
+
+# The command reads the synthesis of the changed RTL
+signoff-command-metal: metal-synth
