@@ -140,20 +140,22 @@ check-targets-fault: build/final/$(DESIGN).def build/floorplan/$(DESIGN).odb scr
 	  || { echo "check-targets-fault: FAIL, the check did not fail on the die's ratio"; exit 1; }
 	@echo "check-targets-fault: PASS, the check caught the 164.970 x 127.980 um die"
 
+# Cores of each command, for the frozen RTL's levels and the patched RTL's
+# The command starts a four-core testbench build whenever one of its cores is
+# free, so -j 9 to 12 lets three builds run at once and -j 5 to 8 two. A build
+# takes 11 to 12 GB in its last two minutes, the patched coverage build about
+# 15. With three builds the frozen levels peaked at 38.9 GB (releases 1.2 and
+# 1.3), with two the patched levels at 24 to 34 GB, and four patched builds
+# at -j 15 ran out of memory. A third patched build would bring an estimated
+# 45 GB of the 47 GB free. The tools inside the command take one or four
+# threads at any -j from 4 up, so the figures do not depend on these counts.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_JOBS_FUNCTIONAL ?= 8
+
 # The sign-off command on a final layout: CONFIGURATION OUT_DIR. Only
 # SIGNOFF PASS passes, since the design is signed off by that verdict alone.
 # SIGNOFF_FLAGS can add --record or --release.
-# The command's cores are bounded by the memory available when make starts,
-# so that about 6 GB stay free. A level of the frozen RTL peaked at 46.6 GB
-# on 15 cores (3.1 GB a core), and one of the patched RTL at 20 GB on 4
-# (5 GB a core). On all fifteen cores the patched testbench's coverage
-# build was stopped by the kernel for lack of memory on 48 GB.
 SIGNOFF_FLAGS ?=
-SIGNOFF_MEMORY_GB := $(shell awk '/^MemAvailable:/ { print int($$2 / 1048576) }' /proc/meminfo)
-signoff_cores = $(shell cores=$$(( ($(SIGNOFF_MEMORY_GB) - 6) * 10 / $(1) )); \
-  [ $$cores -gt $$(nproc) ] && cores=$$(nproc); [ $$cores -lt 2 ] && cores=2; echo $$cores)
-SIGNOFF_JOBS ?= $(call signoff_cores,32)
-SIGNOFF_JOBS_FUNCTIONAL ?= $(call signoff_cores,50)
 define signoff_command
 @mkdir -p build/signoff
 @{ timeout 14400 signoff run signoff/$(1).toml -j $(or $(3),$(SIGNOFF_JOBS)) --out $(2) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(1).status; } 2>&1 \
@@ -177,72 +179,110 @@ signoff-command-kit-update: eco-frozen-start kit-update-synth
 signoff-command-functional: functional-sources functional-synth functional
 	$(call signoff_command,$(DESIGN)_eco2,build/signoff/$(DESIGN)_eco2,$(SIGNOFF_JOBS_FUNCTIONAL))
 
-# All five levels to GDS and views, the sign-off command on each, then the
-# project's own checks of each final layout and the faults of those checks,
-# each run even after a failure. Make is called
-# through a variable of its own, because make -n runs every line that names
-# $(MAKE) and would start the whole sign-off.
+# Every level to GDS and views, the sign-off command on each, then the
+# project's own checks and the faults of those checks, each run even after a
+# failure. scripts/signoff_parts.sh runs signoff_plan, one part a line:
+# phase, lane, name and make arguments. Phases run in turn, the lanes of a
+# phase side by side and the parts of a lane in order. Each part logs to
+# SIGNOFF_PARTS_DIR and prints its result lines when it ends.
+#
+# Two makes that run the same hash rule at once can leave a partial hash and
+# rebuild the kit under the other. The kit part therefore writes the shared
+# hashes first, and an "old PHASE FILES" line has later phases take them as
+# old (make -o). In the sign-off phase every hash is old, so a layout part
+# also builds what its command and checks read, and the scan shift is called
+# directly, because a level's scan-sim target starts a second make.
+#
+# The commands run one at a time, patched levels first so that the checks
+# lane uses the cores they leave. A second command at once would add a third
+# or fourth testbench build (the first release run lost three builds that
+# way), and two commands at -j 4 take longer than one after the other.
+# Make is called through a variable of its own, because make -n runs every
+# line that names $(MAKE).
 PART_MAKE = $(MAKE) --no-print-directory
+SIGNOFF_PARTS_DIR ?= build/signoff/parts
+
+define signoff_plan
+prepare kit      kit                       kit $(KIT_UPDATE)/eco/kit.sha256 functional-sources
+
+old layout build/kit_update/inputs.sha256 $(KIT_UPDATE)/eco/kit.sha256 $(FUNCTIONAL)/hash/sources.sha256
+layout  frozen   layout                    gds views handoff-original flow-ci
+layout  frozen   kit-update                kit-update handoff-kit-update eco-frozen-start kit-update-synth
+layout  frozen   functional                functional handoff-functional functional-synth
+layout  compact  compact                   compact handoff-compact
+layout  spare    spare                     spare handoff-spare
+layout  spare    metal                     metal handoff-metal handoff-metal-spares metal-sources metal-synth
+layout  spare    faults-bench-metal        metal-bench-fault
+layout  bench    faults-bench              functional-bench-fault
+
+old signoff build/**/*.sha256
+signoff commands command-functional        signoff-command-functional
+signoff commands command-compact           signoff-command-compact
+signoff commands command-spare             signoff-command-spare
+signoff commands command-metal             signoff-command-metal
+signoff commands command                   signoff-command
+signoff commands command-kit-update        signoff-command-kit-update
+
+signoff checks   scan-sim                  scan-sim SCAN_STAGE=final
+signoff checks   xprop                     xprop
+signoff checks   xprop-netlist             xprop-netlist
+signoff checks   xprop-final               xprop-final
+signoff checks   equiv-final               equiv-final
+signoff checks   check-clocks              check-clocks
+signoff checks   check-targets             check-targets
+
+signoff checks   scan-sim-kit-update       scan-sim SCAN_STAGE=kit_update/final
+signoff checks   xprop-kit-update          xprop-kit-update
+signoff checks   equiv-kit-update          equiv-kit-update
+signoff checks   check-clocks-kit-update   check-clocks-kit-update
+signoff checks   check-targets-kit-update  check-targets-kit-update
+signoff checks   check-eco                 check-eco
+signoff checks   check-handoff             check-handoff
+signoff checks   check-kit-rc              check-kit-rc
+
+signoff checks   scan-sim-functional       scan-sim SCAN_STAGE=$(FUNCTIONAL_STAGE) SCAN_CHAINS=$(FUNCTIONAL)/patch/chains.tsv
+signoff checks   xprop-functional          xprop-functional
+signoff checks   equiv-functional          equiv-functional
+signoff checks   check-clocks-functional   check-clocks-functional
+signoff checks   check-targets-functional  check-targets-functional
+signoff checks   check-eco-functional      check-eco-functional
+signoff checks   check-handoff-functional  check-handoff-functional
+
+signoff checks   scan-sim-compact          scan-sim SCAN_STAGE=$(COMPACT_STAGE)/final SCAN_CHAINS=$(COMPACT_FINAL_CHAINS)
+signoff checks   xprop-compact             xprop-compact
+signoff checks   equiv-compact             equiv-compact-final
+signoff checks   check-clocks-compact      check-clocks-compact
+signoff checks   check-targets-compact     check-targets-compact
+signoff checks   check-eco-compact         check-eco-compact
+signoff checks   check-handoff-compact     check-handoff-compact
+
+signoff checks   scan-sim-spare            scan-sim SCAN_STAGE=$(SPARE_STAGE)/final SCAN_CHAINS=$(SPARE_FINAL_CHAINS)
+signoff checks   xprop-spare               xprop-spare
+signoff checks   equiv-spare               equiv-spare-final
+signoff checks   check-clocks-spare        check-clocks-spare
+signoff checks   check-targets-spare       check-targets-spare
+signoff checks   check-eco-spare           check-eco-spare
+signoff checks   check-handoff-spare       check-handoff-spare
+signoff checks   check-spares              check-spares
+signoff checks   revision-metal            revision-metal
+
+signoff checks   revision-read-spare       revision-read-spare
+
+signoff checks   scan-sim-metal            scan-sim SCAN_STAGE=$(METAL_STAGE)/final SCAN_CHAINS=$(METAL_FINAL_CHAINS)
+signoff checks   xprop-metal               xprop-metal
+signoff checks   equiv-metal               equiv-metal-final
+signoff checks   check-clocks-metal        check-clocks-metal
+signoff checks   check-targets-metal       check-targets-metal
+signoff checks   check-eco-metal           check-eco-metal
+signoff checks   check-handoff-metal       check-handoff-metal
+signoff checks   check-spares-metal        check-spares-metal
+signoff checks   revision-read-metal       revision-read-metal
+signoff checks   metal-wires               metal-wires
+signoff checks   metal-masks               metal-masks
+
+signoff checks   faults                    check-targets-fault check-clocks-fault check-eco-fault check-handoff-fault check-kit-rc-fault kit-update-fault kit-update-recipe-fault functional-clock-fault xprop-fault xprop-netlist-fault check-floorplan-fault equiv-fault scan-sim-fault check-eco-compact-fault check-handoff-compact-fault compact-banned-fault check-spares-fault spare-stage-fault check-clocks-spare-fault revision-metal-fault metal-wires-fault metal-masks-fault equiv-metal-base-fault
+endef
+
+signoff: export SIGNOFF_PLAN = $(signoff_plan)
 signoff:
-	@passed=0; failed=0; missed=""; \
-	part() { \
-	  name=$$1; shift; start=$$(date +%s); echo "== signoff: $$name"; \
-	  if "$$@"; then passed=$$((passed + 1)); echo "signoff: $$name PASS in $$(( $$(date +%s) - start )) s"; \
-	  else failed=$$((failed + 1)); missed="$$missed $$name"; echo "signoff: $$name FAIL in $$(( $$(date +%s) - start )) s"; fi; \
-	}; \
-	part layout $(PART_MAKE) gds views handoff-original flow-ci; \
-	part command $(PART_MAKE) signoff-command; \
-	part scan-sim $(PART_MAKE) scan-sim SCAN_STAGE=final; \
-	part xprop $(PART_MAKE) xprop; \
-	part xprop-netlist $(PART_MAKE) xprop-netlist; \
-	part xprop-final $(PART_MAKE) xprop-final; \
-	part equiv-final $(PART_MAKE) equiv-final; \
-	part check-clocks $(PART_MAKE) check-clocks; \
-	part check-targets $(PART_MAKE) check-targets; \
-	part kit-update $(PART_MAKE) kit-update handoff-kit-update; \
-	part command-kit-update $(PART_MAKE) signoff-command-kit-update; \
-	part scan-sim-kit-update $(PART_MAKE) scan-sim SCAN_STAGE=kit_update/final; \
-	part xprop-kit-update $(PART_MAKE) xprop-kit-update; \
-	part equiv-kit-update $(PART_MAKE) equiv-kit-update; \
-	part check-clocks-kit-update $(PART_MAKE) check-clocks-kit-update; \
-	part check-targets-kit-update $(PART_MAKE) check-targets-kit-update; \
-	part check-eco $(PART_MAKE) check-eco; \
-	part check-handoff $(PART_MAKE) check-handoff; \
-	part check-kit-rc $(PART_MAKE) check-kit-rc; \
-	part functional $(PART_MAKE) functional handoff-functional; \
-	part command-functional $(PART_MAKE) signoff-command-functional; \
-	part scan-sim-functional $(PART_MAKE) scan-sim SCAN_STAGE=$(FUNCTIONAL_STAGE) SCAN_CHAINS=$(FUNCTIONAL)/patch/chains.tsv; \
-	part xprop-functional $(PART_MAKE) xprop-functional; \
-	part equiv-functional $(PART_MAKE) equiv-functional; \
-	part check-clocks-functional $(PART_MAKE) check-clocks-functional; \
-	part check-targets-functional $(PART_MAKE) check-targets-functional; \
-	part check-eco-functional $(PART_MAKE) check-eco-functional; \
-	part check-handoff-functional $(PART_MAKE) check-handoff-functional; \
-	part compact $(PART_MAKE) compact handoff-compact; \
-	part command-compact $(PART_MAKE) signoff-command-compact; \
-	part scan-sim-compact $(PART_MAKE) scan-sim-compact; \
-	part xprop-compact $(PART_MAKE) xprop-compact; \
-	part equiv-compact $(PART_MAKE) equiv-compact-final; \
-	part check-clocks-compact $(PART_MAKE) check-clocks-compact; \
-	part check-targets-compact $(PART_MAKE) check-targets-compact; \
-	part check-eco-compact $(PART_MAKE) check-eco-compact; \
-	part check-handoff-compact $(PART_MAKE) check-handoff-compact; \
-	part spare $(PART_MAKE) spare handoff-spare; \
-	part command-spare $(PART_MAKE) signoff-command-spare; \
-	part scan-sim-spare $(PART_MAKE) scan-sim-spare; \
-	part xprop-spare $(PART_MAKE) xprop-spare; \
-	part equiv-spare $(PART_MAKE) equiv-spare-final; \
-	part check-clocks-spare $(PART_MAKE) check-clocks-spare; \
-	part check-targets-spare $(PART_MAKE) check-targets-spare; \
-	part check-eco-spare $(PART_MAKE) check-eco-spare; \
-	part check-handoff-spare $(PART_MAKE) check-handoff-spare; \
-	part check-spares $(PART_MAKE) check-spares; \
-	part revision-metal $(PART_MAKE) revision-metal; \
-	part faults $(PART_MAKE) check-targets-fault check-clocks-fault check-eco-fault check-handoff-fault \
-	  check-kit-rc-fault kit-update-fault kit-update-recipe-fault functional-clock-fault functional-bench-fault \
-	  xprop-fault xprop-netlist-fault check-floorplan-fault equiv-fault scan-sim-fault check-eco-compact-fault \
-	  check-handoff-compact-fault compact-banned-fault check-spares-fault spare-stage-fault check-clocks-spare-fault \
-	  revision-metal-fault; \
-	[ -z "$$missed" ] || echo "signoff: failed:$$missed"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@printf '%s\n' "$$SIGNOFF_PLAN" | SIGNOFF_PART_MAKE='$(PART_MAKE)' bash scripts/signoff_parts.sh $(SIGNOFF_PARTS_DIR)
