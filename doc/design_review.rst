@@ -17,6 +17,10 @@ CR-1 to CR-14. The review of release 1.2 gave RV-14 to RV-17. For release
 1.3, the plan's section ECO-ready base was reviewed before the base's
 first recorded placement, by working cases through it against the rest of
 the specification, with no layout result read, and gave CR-15 to CR-29.
+The review of release 1.3 gave RV-18 to RV-21. For release 1.4, the plan's
+section Metal-only ECO was reviewed against the interface description
+before the ECO script was first run, with no code, patch or result read,
+and gave MR-1 to MR-20.
 Each fix below is part of the specification, and no requirement was
 eased.
 
@@ -30,8 +34,10 @@ on the patched RTL and testbench (eleven runs, all passing) and in the
 functional ECO's sign-off run eco2-1. The CR items were run in the
 derivative's placement run compact-place-1 and its sign-off run compact-2,
 which passed. The RV-14 to RV-17 and CR-15 to CR-29 items were run in the
-base's placement run spare-place-1 and its sign-off runs spare-1 and spare-2. The table
-is kept true as further runs are made.
+base's placement run spare-place-1 and its sign-off runs spare-1 and spare-2. The
+RV-18 to RV-21 and MR items were run in the metal-only ECO's sign-off run
+metal-1 and the release run of release 1.4. The table is kept true as
+further runs are made.
 
 .. list-table::
    :header-rows: 1
@@ -678,3 +684,181 @@ is kept true as further runs are made.
      - Each figure names spare-place-1, the study, spare-1 or spare-2, and the clock
        power is read from sign-off's power figure.
      - Text
+   * - RV-18
+     - ``revision-metal-fault`` failed only because the proof ended
+       undecided; it named no difference.
+     - Minor
+     - A gate simulation of an ID read on a final netlist compares the
+       REG_DATA word with the expected ID. The bit-3 copy reads
+       0xFD500009, and against 0xFD500001 the fault run fails naming
+       0xFD500009. The proof of the copy against the RTL with revision 0x09
+       stays.
+     - ``revision-read-spare``, ``revision-metal``,
+       ``revision-metal-fault``, ``revision-read-metal``
+   * - RV-19
+     - The split of the base's 262 extra tree buffers between the spare
+       flops' sinks and the 48 ps slew target was not measured.
+     - Minor
+     - One tree-stage trial without the spare flops' sinks: no buffer and
+       0.007 mW come from them, 42 buffers from the slew target, and the
+       rest with the base's own synthesis and placement (plan, ECO-ready
+       base, Settings). The base is unchanged.
+     - Trial in ``build/spare_rv19`` (tree stage only)
+   * - RV-20
+     - A release run of six levels would take about 6.5 hours at the
+       review's pace, longer than the six hours in which work must land.
+     - Moderate
+     - The time was read per check: each command builds the testbench six
+       times, half of its thread-seconds, and memory allows two patched
+       builds at once. ``make signoff`` now builds the layouts four at a
+       time, runs the commands one at a time at a pinned -j 12 (frozen
+       RTL) and -j 8 (patched), and runs the own checks beside them. Two
+       commands at once did not fit in memory. The goal of 4.5 hours at
+       the review's pace is not met: about 2.6 to 2.9 hours at the
+       record's pace are expected, 5.5 to 6.1 at the review's.
+     - Release 1.4's release run (length and memory low point)
+   * - RV-21
+     - The functional ECO's control mutants read 75% in the review's run,
+       while the README gave 80% for it.
+     - Minor
+     - No stored run reads 75% on a patched level. The one mutant whose
+       verdict rests on a time budget is the convolver's ``start |
+       second`` stuck at 1 (103 in the frozen draw, 102 in the patched),
+       proved equivalent in 5 to 12 s against a 21 s CPU limit in every
+       stored run. On a slower machine it can run out and survive, which
+       gives 75%. The README gives 75% to 80% in every column.
+     - Stored sign-off runs of all five levels (mutant proofs' logs)
+   * - MR-1
+     - The interface description still gave the old rule for a waiting
+       REG_READ, and the ID of release 1.3.
+     - Serious
+     - The interface description gives one rule (the cycle before the
+       REG_DATA is raised), the outcomes of a STATE read behind a COMMIT,
+       the ID of release 1.4, and a section Releases 1.1 to 1.3.
+     - Text, ``state_wait``
+   * - MR-2
+     - When STATE changes for an update status that is held one edge behind
+       a controller reply was not defined.
+     - Serious
+     - STATE changes at the edge at which the status is due, so the
+       REG_DATA that leaves just ahead of such an UPDATE_FAIL shows the
+       update ended. Stated in Reply order and Where requests meet.
+     - ``state_wait`` (capture timeout at the SET_DONE's edge and one edge
+       later)
+   * - MR-3
+     - The new term also reached the reply's ready term and could raise a
+       second reply.
+     - Serious
+     - The term is held by ``reply_wait``, which falls at the edge that
+       raises the decoder's reply, so it ends there. The ready term already
+       holds during a wait. Every run checks one reply per command and the
+       reply order.
+     - ``state_wait``, ``meet``, sign-off's gate simulation
+   * - MR-4
+     - The stated reason for the ``in_ready`` term was wrong.
+     - Moderate
+     - The term is now ``beat``, low throughout a wait, and it is needed:
+       without it sign-off's ``equiv`` finds 39 registers whose next state
+       differs in states where a beat is decoded.
+     - Sign-off ``equiv`` (trials and run metal-1)
+   * - MR-5
+     - Head bit 30 as the qualifier rests on its flop and polarity.
+     - Minor
+     - Bit 30 is a flop of its own whose input is the inverted REG_READ
+       decode, and its inverted output is used. Checked in the netlist.
+     - ``state_wait``, ``cmd_error``
+   * - MR-6
+     - Other gates could compute the same decode and miss the change.
+     - Moderate
+     - The change moved to the decode's first input, so every load of the
+       decode sees it, and sign-off's ``equiv`` proves every register.
+     - Sign-off ``equiv`` and ``rtl`` (run metal-1)
+   * - MR-7
+     - A proof against a fresh synthesis could flag unreachable states,
+       and could not catch a behaviour fault.
+     - Moderate
+     - The new term carries the command's operation and address and
+       excludes a decoded beat, so the netlist equals the RTL in every
+       state. The proof against the base's RTL must fail, and the
+       testbench covers the behaviour.
+     - Sign-off ``equiv``, ``equiv-metal-base-fault``, ``state_wait``
+   * - MR-8
+     - A reset during the wait could leak a REG_DATA.
+     - Moderate
+     - Both units take the same synchronized reset, and a waiting reply
+       ends with no status at reset, as before. Driven by the reset runs of
+       the existing testbench on the new RTL.
+     - ``meet`` (reset while a reply waits), ``reset_core``
+   * - MR-9
+     - ``dropped`` and ``fb_live`` at edge X.
+     - Moderate
+     - Stated: ``dropped`` is set one edge after the dropped status is
+       raised, so a REG_DATA at the next edge does not show it. Not driven
+       by a run.
+     - Text
+   * - MR-10
+     - Layers M1 to M4 and V1 to V3 were not held, so other wires could
+       move unseen.
+     - Serious
+     - The wiring check fails on any signal net other than the twelve, any
+       special net or any cell that differs from the base's DEF, and the
+       mask check fails on any layer outside M1 to M4 and V1 to V3.
+     - ``metal-wires``, ``metal-wires-fault``, ``metal-masks``,
+       ``metal-masks-fault``
+   * - MR-11
+     - "Fill included" was unclear.
+     - Moderate
+     - The flow adds filler and tap cells, and no metal fill; both are
+       held by ``base_layers``.
+     - Sign-off ``frozen``
+   * - MR-12
+     - The mask count assumed one mask a layer.
+     - Minor
+     - The check lists the layers that change: V1, M2, V2, M3, V3, M4.
+     - ``metal-masks``
+   * - MR-13
+     - ``spare_c16`` loses its AND2 and OR2, so their distance could
+       exceed 25 um.
+     - Moderate
+     - ``check-spares-metal`` reports every kind with the used spares left
+       out.
+     - ``check-spares-metal``
+   * - MR-14
+     - The base's stage checks expect revision 0x01 and untouched spares.
+     - Moderate
+     - The ECO script checks the start, each connection and revision 0x02
+       on its own, and the spare check takes the used spares out.
+     - ``make metal``, ``check-spares-metal``
+   * - MR-15
+     - Timing through the new wires was not listed.
+     - Moderate
+     - The worst setup and hold paths through each used spare are written
+       at SS and FF, and slack at every corner and mode before and after.
+     - Run metal-1
+   * - MR-16
+     - No verification list.
+     - Moderate
+     - The plan lists the checks of the level (Metal-only ECO,
+       Verification).
+     - Text
+   * - MR-17
+     - The net count and the wording of the tie swap.
+     - Minor
+     - Twelve nets, and the two ties of each bit swap nets.
+     - Text, ``make metal``
+   * - MR-18
+     - Why a repeated read is safe was not said.
+     - Minor
+     - No register has a read side effect; only STATE's fields can change.
+     - Text
+   * - MR-19
+     - ``reply_wait`` was assumed to be a flop.
+     - Minor
+     - It is a flop (``u_stream_rx.reply_wait``), read at its inverted
+       output.
+     - Netlist
+   * - MR-20
+     - The spare map had no column for used spares.
+     - Minor
+     - The level's spare map has a last column, free or used.
+     - ``handoff-metal-spares``

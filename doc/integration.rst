@@ -3,9 +3,12 @@ Feldspar-DPD integration notes
 
 Feldspar-DPD is a hard block on ASAP7 that predistorts four interleaved
 probe streams at 1.0 GHz and learns its coefficients from a feedback stream
-at 122.88 MHz. Release 1.3 adds the spare-cell base, the compact derivative
-with spare cells and a revision byte that a metal change can set, for
-tape-out. Release 1.2 added the compact derivative, a block of 157.950
+at 122.88 MHz. Release 1.4 adds the metal-only ECO, the spare-cell base with
+a change in its metal and via layers alone, in which a REG_READ of STATE
+that waits behind a COMMIT returns STATE as it is when its reply leaves.
+Release 1.3 added the spare-cell base, the compact derivative with spare
+cells and a revision byte that a metal change can set, for tape-out.
+Release 1.2 added the compact derivative, a block of 157.950
 x 121.500 um with release 1.1's function, for designs that pay for the
 block's area. Release 1.1 hands off the functional ECO, a block of 166.374
 x 127.980 um, a closure of the kit update's routed database in which
@@ -26,9 +29,9 @@ Views
 -----
 
 ``make handoff`` builds the three released closures from a clean checkout
-and writes their views, and ``make handoff-compact`` and ``make
-handoff-spare`` the derivative's and the base's, one folder per closure
-with the same file names:
+and writes their views, and ``make handoff-compact``, ``make handoff-spare``
+and ``make handoff-metal`` those of the derivative, the base and the
+metal-only ECO, one folder per closure with the same file names:
 
 =====================  ==========================================
 Closure                Folder
@@ -38,6 +41,7 @@ Kit update             ``build/handoff/kit_update/``
 Functional ECO         ``build/handoff/functional/``
 Compact derivative     ``build/handoff/compact/``
 Spare-cell base        ``build/handoff/spare/``
+Metal-only ECO         ``build/handoff/metal/``
 =====================  ==========================================
 
 =============================  ==================================================
@@ -297,18 +301,42 @@ the ports.
 Revision
 ~~~~~~~~
 
-The ID register (address 0x0000) reads 0xFD500001 in every closure. Bits
-7:0 are the revision, 0x01. You read it with a REG_READ of address 0; the
-interface description gives the packet. In the base each revision bit
-comes from one of two tie cells that stand side by side in one row at
-34.5, 53.0 um (``u_stream_rx.u_revision.g_bit[N].u_high`` and ``u_low``),
-and the bit's net is wired to the tie that 0x01 selects. A later metal-only
-change sets a revision by moving each changed bit's net to its other tie,
-a wire of a few tracks on M1 to M3, and leaves every cell where it is. The
-project proves such a change for bit 3 (revision 0x09) by equivalence of
-the moved netlist to the RTL with revision 0x09 (``make
-revision-metal``).
+The ID register (address 0x0000) reads 0xFD500001 in the closures of
+releases 1.0 to 1.3 and 0xFD500002 in release 1.4's. Bits 7:0 are the
+revision. You read it with a REG_READ of address 0; the interface
+description gives the packet. In the base each revision bit comes from one
+of two tie cells that stand side by side in one row at 34.5, 53.0 um
+(``u_stream_rx.u_revision.g_bit[N].u_high`` and ``u_low``), and the bit's
+net is wired to the tie that 0x01 selects. A later metal-only change sets a
+revision by moving each changed bit's net to its other tie, a wire of a few
+tracks on M1 to M4, and leaves every cell where it is. ``make
+revision-metal`` moves bit 3 in a copy of the base's final netlist and reads
+0xFD500009 from it in a gate simulation of an ID read.
 
+Metal-only ECO
+--------------
+
+Release 1.4's closure is the spare-cell base with one change in its metal
+and via layers: a REG_READ that waits behind a reply of the update
+controller returns the register as it stands when its reply is raised, so
+that a REG_READ of STATE sent straight after a COMMIT shows an update that
+has ended as ended (interface description, Reply order). Every other
+behaviour is release 1.3's. Its cells, their places, the outline, pins,
+pin order and the power grid are the base's, so it takes the base's spot
+and hook-up unchanged: ``make check-handoff-metal`` finds its abstract and
+pin file equal to the base's. Its views are in ``build/handoff/metal/``
+(``make handoff-metal``), with the spare map, whose last column marks each
+spare free or used.
+
+The change uses three spare gates of island ``spare_c16`` (a NOR2, an AND2
+and an OR2) and the revision ties of bits 0 and 1, and it changes the masks
+of V1, M2, V2, M3, V3 and M4 alone (``make metal-masks``). A host of
+release 1.1 to 1.3 needs no change. A host that followed an update by
+polling STATE may now take phase 0 in a REG_DATA as the update's end, even
+when the REG_DATA leaves just ahead of the UPDATE_FAIL that ends it.
+
+Known limitations
+-----------------
 
 - A reply that waits behind a COMMIT holds ``tready`` low and costs up to
   9.5 input slots, which counts against the host rule before an UPDATE.
@@ -320,6 +348,10 @@ revision-metal``).
 - The DRC deck ran on 45 of the die's 221 windows in each sign-off run.
 - The SRAMs are black boxes in the GDS, and every figure that involves them
   (timing through them, power, IR drop) is an estimate.
+- In the closures of releases 1.1 to 1.3, a REG_READ of STATE that waits
+  behind a COMMIT returns STATE from the cycle after its argument beat, and
+  can leave after an UPDATE_FAIL still showing the update running (see the
+  interface description, Releases 1.1 to 1.3).
 - In release 1.0's closures, replies can leave out of command order and
   CMD_ERROR's bits [21:16] differ between the two units (see the interface
   description, Release 1.0).

@@ -7,11 +7,12 @@ result on one AXI4-Stream output. Configuration packets ride in-band on the
 input, and status packets return in-band on the output. A feedback port takes
 the observation receiver's samples for the indirect-learning update.
 
-This description is that of release 1.1, the closure of the functional ECO,
-and of release 1.2's compact derivative, which is built from the same
-patched RTL and behaves exactly as release 1.1 at every port and register.
-Release 1.0's two closures differ from it only in the reply order and in the
-data word of CMD_ERROR, given in `Release 1.0`_.
+This description is that of release 1.4, the metal-only ECO of the
+spare-cell base, whose ID reads 0xFD500002. Releases 1.1 to 1.3 (the
+functional ECO, the compact derivative and the spare-cell base) differ from
+it only in the ID and in what a REG_READ that waits returns, given in
+`Releases 1.1 to 1.3`_. Release 1.0's two closures differ further in the
+reply order and in the data word of CMD_ERROR, given in `Release 1.0`_.
 
 Ports
 -----
@@ -176,7 +177,7 @@ Registers
 =======  ============  ===  ======  ===========  ==========================================
 Address  Name          Bit  Access  Reset        Function
 =======  ============  ===  ======  ===========  ==========================================
-0x0000   ID            32   RO      0xFD500001   Block and revision
+0x0000   ID            32   RO      0xFD500002   Block and revision
 0x0001   FB_ALIGN      8    RW      0            Feedback samples dropped after the phase point
 0x0002   FB_PHASE      4    RW      4            Core cycles from z(0) to the first usable feedback sample
 0x0003   LOADING       16   RW      0x0001       Diagonal loading, as a fraction of the scaled diagonal (Q0.16)
@@ -186,8 +187,13 @@ Address  Name          Bit  Access  Reset        Function
 0x0007   STATE         32   RO      0x00000000   Update state, see below
 =======  ============  ===  ======  ===========  ==========================================
 
-A REG_WRITE takes effect at the edge after its argument beat is taken, and a
-REG_READ returns the register as it is in the cycle after its argument beat.
+A REG_WRITE takes effect at the edge after its argument beat is taken. A
+REG_READ returns the register as it stands in the cycle before the edge at
+which the packet decoder raises its REG_DATA. For a reply that does not wait,
+that is the cycle after the argument beat. For one that waits (see `Reply
+order`_), it is the cycle after edge X, at which the update controller raises
+the reply that the REG_READ waited for. ID reads the block type 0xFD5000 and
+the revision in its low byte.
 Argument bits above a register's width are ignored, and unused bits of a
 register read as zero. STATE holds:
 
@@ -463,10 +469,47 @@ nothing, so a host that waits for SET_DONE or COEF_DATA before it sends the
 next configuration packet never meets the wait. The slots lost count in the
 budget of the host rule in `Update`_.
 
-A waiting REG_READ returns the register as it was in the cycle after its
-argument beat, as every REG_READ does, even when the reply leaves after a
-status raised later. A REG_READ of STATE that waits behind a COMMIT can thus
-leave after an UPDATE_FAIL and still show the update running.
+No beat is taken while a reply waits, and no register changes when it is
+read, so only STATE can change during a wait, and every other register reads
+as it did at the argument beat. STATE changes at the edge at which the
+update's status is raised, with one exception. When an UPDATE_FAIL or
+ALIGN_RESULT meets a reply of the update controller due at the same edge,
+the status is raised one edge later (see `Where requests meet`_), but STATE
+shows the end from the edge at which the status was due. UPDATE_DONE is
+never raised inside a wait, because the update controller serves the swap
+and its commands one at a time. A solve that ends during a wait shows as
+``STATE.phase`` 6 in the reply.
+
+The table gives the outcomes for a REG_READ of STATE sent straight after a
+COMMIT of another probe while an UPDATE runs. The REG_READ's argument beat
+is taken at edge r + 3 of the COMMIT, SET_DONE is raised at edge X = r + 20
+and the REG_DATA at X + 1. T is the edge at which the update's capture
+times out (UPDATE_FAIL reason 8).
+
+===========================  ==========================  ===============================  ===========================
+Update ends                  Raised                      Order of leaving                 STATE in the REG_DATA
+===========================  ==========================  ===============================  ===========================
+T = r + 4, the edge after    UPDATE_FAIL at T,           UPDATE_FAIL, SET_DONE, REG_DATA  Idle (phase 0), result 8
+the argument beat            SET_DONE at X, REG_DATA
+                             at X + 1
+T inside the wait            As above                    UPDATE_FAIL, SET_DONE, REG_DATA  Idle, result 8
+T = X, the edge of SET_DONE  SET_DONE at X, REG_DATA     SET_DONE, REG_DATA, UPDATE_FAIL  Idle, result 8
+                             and UPDATE_FAIL at X + 1
+T = X + 1, the edge of the   As above                    SET_DONE, REG_DATA, UPDATE_FAIL  Capture (phase 2), with the
+REG_DATA                                                                                  result of the update before
+The solve ends after r + 3   SET_DONE at X, REG_DATA at  SET_DONE, REG_DATA, UPDATE_DONE  Swap (phase 6), result
+and before X                 X + 1, UPDATE_DONE once                                      unchanged
+                             the swap has run
+===========================  ==========================  ===============================  ===========================
+
+A REG_DATA that shows an update running therefore always leaves ahead of
+the status that ends it. One that shows the update ended leaves after that
+status, or, when the status was held one edge behind a reply of the
+controller (third row), straight ahead of it. If you follow an update by
+reading STATE, you can take phase 0 in a REG_DATA as the end of the update
+even before its status has arrived. ``STATE.dropped`` is set when a status
+is dropped at the status queue, one edge after it is raised, so a REG_DATA
+raised at the edge after a dropped SET_DONE does not yet show that drop.
 
 Where requests meet
 -------------------
@@ -498,7 +541,8 @@ the update controller to an earlier command     with ``tready`` low, until the e
                                                 and COEF_READ of the active set at edge r, COEF_READ of another
                                                 set at r + 3, SET_DONE of REVERT at r + 12 and of COMMIT at
                                                 r + 20. A REG_READ sent straight after a COMMIT or REVERT is
-                                                therefore answered after its SET_DONE
+                                                therefore answered after its SET_DONE, with the register as it
+                                                stands in the cycle before its REG_DATA is raised
 A reply of the packet decoder while an UPDATE   The reply is not held for the update's status. UPDATE_DONE,
 or ALIGN_CHECK runs                             UPDATE_FAIL and ALIGN_RESULT are outside the reply order
 Two status packets raised in one cycle          Only the packet decoder's reply and a status of the update
@@ -508,9 +552,11 @@ Two status packets raised in one cycle          Only the packet decoder's reply 
 An UPDATE_FAIL or ALIGN_RESULT and a reply of   The reply is raised first, and the update's status one edge
 the update controller due at one edge           later. A reply of the packet decoder that waited for that
                                                 reply is raised at the same later edge and leaves before the
-                                                update's status
-A status packet raised while the queue is full  It is dropped and ``STATE.dropped`` is set. The replies that
-                                                leave are still in command order
+                                                update's status. STATE shows the end from the edge at which
+                                                the status was due, so a REG_DATA of STATE that waited shows
+                                                the update ended
+A status packet raised while the queue is full  It is dropped and ``STATE.dropped`` is set at the next edge. The
+                                                replies that leave are still in command order
 A status packet and a sample in one cycle       The sample leaves, the status waits
 A sample and a set change of its probe          The sample uses the old or the new set whole (see
                                                 `Coefficient sets`_)
@@ -559,11 +605,27 @@ Event                    Effect
                          (``STATE.fb_live``), updates are accepted again
 =======================  ==========================================================================
 
+Releases 1.1 to 1.3
+-------------------
+
+The functional ECO (release 1.1), the compact derivative (release 1.2) and
+the spare-cell base (release 1.3) behave as described above except in two
+points:
+
+* ID reads 0xFD500001 (revision 0x01).
+* A REG_READ returns the register as it was in the cycle after its argument
+  beat, also when its reply waits and leaves after a status raised later. A
+  REG_READ of STATE that waits behind a COMMIT can thus leave after an
+  UPDATE_FAIL and still show the update running. In the table of `Reply
+  order`_, the first three rows then show the capture (phase 2) and the last
+  row the solve (phase 5). Every other reply is the same in all of these
+  releases.
+
 Release 1.0
 -----------
 
 Release 1.0's two closures, the first closure and the kit update, behave as
-described above except in the two points below. Both were listed as known
+releases 1.1 to 1.3 except in the two points below. Both were listed as known
 limitations of release 1.0, and both are fixed in release 1.1 by the
 functional ECO, which changes no port and no other behaviour.
 

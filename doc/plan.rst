@@ -1709,6 +1709,19 @@ end of a top net that crossed the core (run spare-1). Built for 48 ps, the
 worst tree pin reads 49.3 ps at TT with the same skew, for 42 more tree
 buffers.
 
+The base's tree has 262 more buffers than the derivative's (678 against
+416) and 0.45 mW more clock power at TT, measured at the end of each tree
+stage with estimated wires and the sign-off workload's activity. One trial
+of the base's tree stage with the 116 spare flops' clock pins taken off the
+clock before the tree was built gave 691 buffers and 2.942 mW, against the
+base's 678 and 2.949 mW. The spare flops' sinks therefore cost no tree
+buffers and 0.007 mW, and their own 0.14 mW of clock pin power is counted
+as sequential. The 48 ps slew target accounts for 42 buffers (636 at 55 ps
+in run spare-1, the same placement), and the other 220 or so come with the
+base's own synthesis and placement, 230 of the 262 under the 84 clock
+gates, whose 7,727 sinks are the same in both. That part was not split
+further (trial folder ``build/spare_rv19``, not kept in the project).
+
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
