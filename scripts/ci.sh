@@ -46,6 +46,8 @@ run_step spare-equiv make equiv-spare-place
 run_step spare-equiv-fault make equiv-spare-fault
 run_step spare-scan make scan-sim-spare-place
 run_step spare-scan-fault make scan-sim-spare-fault
+run_step metal-sources make metal-sources
+run_step metal-config signoff validate signoff/feldspar_dpd_metal.toml
 
 if [ "${failed}" -ne 0 ]; then
   echo "ci: failed steps: ${failed_steps[*]}"
