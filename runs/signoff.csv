@@ -63,6 +63,22 @@ feldspar_dpd_eco2,setup_slack_ns,0.049731
 feldspar_dpd_eco2,synth_cells,48869
 feldspar_dpd_eco2,timed_endpoints,35356
 feldspar_dpd_eco2,wire_length_um,274141
+feldspar_dpd_metal,bench_latency_cycles,13
+feldspar_dpd_metal,bench_throughput_msps,491.521
+feldspar_dpd_metal,bench_update_cycles,53164
+feldspar_dpd_metal,cell_area_um2,8620.26
+feldspar_dpd_metal,core_area_um2,17837.8
+feldspar_dpd_metal,die_area_um2,19190.9
+feldspar_dpd_metal,excepted_endpoints,176
+feldspar_dpd_metal,exceptions,16
+feldspar_dpd_metal,hold_slack_ns,0.011524
+feldspar_dpd_metal,max_delays_ns,1
+feldspar_dpd_metal,period_ns,1
+feldspar_dpd_metal,power_mw,53.2398
+feldspar_dpd_metal,setup_slack_ns,0.061072
+feldspar_dpd_metal,synth_cells,47947
+feldspar_dpd_metal,timed_endpoints,35588
+feldspar_dpd_metal,wire_length_um,291442
 feldspar_dpd_spare,bench_latency_cycles,13
 feldspar_dpd_spare,bench_throughput_msps,491.521
 feldspar_dpd_spare,bench_update_cycles,53164

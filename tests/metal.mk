@@ -99,21 +99,24 @@ metal-masks-fault: $(SPARE)/final/$(DESIGN).gds $(METAL)/final/$(DESIGN).gds eco
 	@echo "metal-masks-fault: PASS, the base equals itself and the added Active box shows"
 
 # ID read of the final netlist, revision 0x02
-.PHONY: metal-wires metal-masks metal-masks-fault revision-read-metal equiv-metal-base-fault
+.PHONY: metal-wires metal-masks metal-masks-fault revision-read-metal equiv-metal-final-fault
 revision-read-metal: $(CHECKS)/netlist/$(METAL_STAGE)/final.v $(REVISION_TB) scripts/liberty_models.py
 	$(call revision_read,$<,FD500002,$(REVISION_READ)/metal)
 
-# The proof of the final netlist against the base's RTL must find the
-# change
-equiv-metal-base-fault: $(CHECKS)/netlist/$(METAL_STAGE)/final.v $(SPARE_SOURCES_DONE) $(SPARE)/synth/$(DESIGN).v
+# The proof of the final netlist with one inverter made a buffer must find
+# the difference. Against the base's RTL the same proof ends undecided
+# (exit 2), since the change shows only in a wait, so the bench fault run
+# covers that direction.
+equiv-metal-final-fault: $(CHECKS)/netlist/$(METAL_STAGE)/final.v $(METAL_SOURCES_DONE) $(METAL)/synth/$(DESIGN).v
 	@mkdir -p $(METAL_CHECKS)/fault
-	@{ $(SPARE_EQUIV_ENV) tools/equiv.sh $< $(CHECKS)/equiv/metal_base_fault; \
-	  echo $$? > $(METAL_CHECKS)/fault/equiv_base.status; } | tee $(METAL_CHECKS)/fault/equiv_base.log; \
-	status=$$(cat $(METAL_CHECKS)/fault/equiv_base.status); \
-	if [ $$status -ne 1 ]; then echo "equiv-metal-base-fault: FAIL, the proof ended with $$status, not with a difference"; exit 1; fi; \
-	grep -q '^equiv: differs at ' $(METAL_CHECKS)/fault/equiv_base.log \
-	  || { echo "equiv-metal-base-fault: FAIL, the proof named no differing output"; exit 1; }; \
-	echo "equiv-metal-base-fault: PASS, the proof found the change against the base's RTL"
+	$(PYTHON) scripts/netlist_fault.py drop-inverter $< $(METAL_CHECKS)/fault/final_inverter.v
+	@{ $(METAL_EQUIV_ENV) tools/equiv.sh $(METAL_CHECKS)/fault/final_inverter.v $(CHECKS)/equiv/metal_fault; \
+	  echo $$? > $(METAL_CHECKS)/fault/equiv.status; } | tee $(METAL_CHECKS)/fault/equiv.log; \
+	status=$$(cat $(METAL_CHECKS)/fault/equiv.status); \
+	if [ $$status -ne 1 ]; then echo "equiv-metal-final-fault: FAIL, the proof ended with $$status, not with a difference"; exit 1; fi; \
+	grep -q '^equiv: differs at ' $(METAL_CHECKS)/fault/equiv.log \
+	  || { echo "equiv-metal-final-fault: FAIL, the proof named no differing output"; exit 1; }; \
+	echo "equiv-metal-final-fault: PASS, the proof found the buffer in place of the inverter"
 
 # The command reads the synthesis of the changed RTL
 signoff-command-metal: metal-synth

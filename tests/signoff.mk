@@ -280,7 +280,7 @@ signoff checks   revision-read-metal       revision-read-metal
 signoff checks   metal-wires               metal-wires
 signoff checks   metal-masks               metal-masks
 
-signoff checks   faults                    check-targets-fault check-clocks-fault check-eco-fault check-handoff-fault check-kit-rc-fault kit-update-fault kit-update-recipe-fault functional-clock-fault xprop-fault xprop-netlist-fault check-floorplan-fault equiv-fault scan-sim-fault check-eco-compact-fault check-handoff-compact-fault compact-banned-fault check-spares-fault spare-stage-fault check-clocks-spare-fault revision-metal-fault metal-wires-fault metal-masks-fault equiv-metal-base-fault
+signoff checks   faults                    check-targets-fault check-clocks-fault check-eco-fault check-handoff-fault check-kit-rc-fault kit-update-fault kit-update-recipe-fault functional-clock-fault xprop-fault xprop-netlist-fault check-floorplan-fault equiv-fault scan-sim-fault check-eco-compact-fault check-handoff-compact-fault compact-banned-fault check-spares-fault spare-stage-fault check-clocks-spare-fault revision-metal-fault metal-wires-fault metal-masks-fault equiv-metal-final-fault
 endef
 
 signoff: export SIGNOFF_PLAN = $(signoff_plan)
