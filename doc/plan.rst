@@ -1860,10 +1860,12 @@ at SS, from the command register to the status register's clock-gate
 enable. The new term starts at three flops whose other paths have more
 than 650 ps of slack at SS. The shortest new hold path runs from
 ``rx_stat_head[30]`` through the AND2, the OR2, the AND5 and a data select
-to the status register. The OR2x2 drives only the AND5's input. Setup and
-hold before and after, at every corner and mode, and the worst paths
-through the three spares are in the run records. Any hold or slew fix
-would use spare buffers and wire alone.
+to the status register. The OR2x2 drives only the AND5's input. In run
+metal-1 the worst setup path through the spares has +151.4 ps at SS (from
+``in_valid`` through ``beat`` to the status clock gate's enable) and the
+worst hold path +101.6 ps at FF, and the worst slack at every corner and
+mode is the same before and after the change, so no hold or slew fix was
+needed. Any such fix would use spare buffers and wire alone.
 
 Frozen items
 ~~~~~~~~~~~~
@@ -1895,7 +1897,8 @@ than the twelve, differs from the base's DEF. The layers that change are
 listed from a layer-by-layer comparison of the base's and the level's GDS,
 which lists none when run on the base against itself; the change is
 expected to touch M1 to M4 and V1 to V3 at most, and any other layer fails
-the comparison.
+the comparison. In run metal-1 six masks changed: V1, M2, V2, M3, V3 and
+M4.
 
 Spares after the change
 ~~~~~~~~~~~~~~~~~~~~~~~

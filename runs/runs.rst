@@ -1,4 +1,6 @@
 Runs
+====
+
 =========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================
 Run        Commit   Stage      Setup WNS  TNS  Hold     Overflow   Router DRC  Cells   Area um2  Record
 =========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================
@@ -22,4 +24,5 @@ spp-1      8205ea6  placement  +41.8      0    +3.4     0          -           5
 spare-1    8205ea6  sign-off   +67.4      0    +12.9    0          0           55,742  8,617     spare-1 (PASS; own clock check FAIL at 60.8 ps)
 spare-2    2fa8d5a  sign-off   +61.1      0    +11.8    0          0           55,895  8,620     spare-2 (base, tree for 48 ps, recorded, PASS)
 rel-1.3    716f50d  sign-off   +61.1      0    +11.8    0          0           55,895  8,620     release-1.3 (five closures, --release, PASS)
+metal-1    c52544d  sign-off   +61.1      0    +11.5    0          0           55,895  8,620     metal-1 (metal-only ECO, 3 spares, recorded, PASS)
 =========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================

@@ -7,7 +7,7 @@ AXI4-Stream input, and retrains one probe at a time by indirect learning from
 the observation receiver's feedback. Each closure is flat, on the ASAP7 kit at
 1.0 GHz at the slow corner, with about 50,000 cells and six SRAM macros.
 
-The project holds five closures of the block, each a sign-off level of its
+The project holds six closures of the block, each a sign-off level of its
 own:
 
 | Level | Closure | Release | Built from | Die | Signed off in |
@@ -17,10 +17,26 @@ own:
 | `feldspar_dpd_eco2` | Functional ECO | 1.1 | ECO of the kit update's routed database, patched RTL | the same | eco2-1 |
 | `feldspar_dpd_compact` | Compact derivative | 1.2 | patched RTL, synthesis and layout on the kit copy | 157.950 x 121.500 um | compact-2 |
 | `feldspar_dpd_spare` | Spare-cell base | 1.3 | patched RTL with the revision patch, synthesis and layout on the kit copy, with spare cells | the same | spare-2 |
+| `feldspar_dpd_metal` | Metal-only ECO | 1.4 | change in metal and vias alone on the base's routed database, on three spare gates | the same | metal-1 |
+
+Release 1.4 adds the metal-only ECO, the first change after tape-out made
+on the spare-cell base in its metal and via layers alone. A REG_READ whose
+reply waits behind a reply of the update controller is read again in every
+cycle of its wait, so that a REG_READ of STATE sent straight after a
+COMMIT returns STATE as it is when its reply is raised and no longer shows
+an update running after its UPDATE_FAIL (review finding ER-5). The change
+(`eco/metal.patch`) takes a NOR2, an AND2 and an OR2 of one spare island,
+and moves revision bits 0 and 1 to their other ties (ID 0xFD500002). No
+cell is added, removed, moved or resized; twelve nets are routed again,
+and six masks change (V1, M2, V2, M3, V3, M4). Its configuration is
+`signoff/feldspar_dpd_metal.toml`, and `make metal` runs the ECO script
+(`eco/metal.tcl`) on the base's final database into `build/metal/`. It is
+signed off in run metal-1 (commit c52544d, SIGNOFF PASS, recorded in
+`runs/signoff.csv`).
 
 ![Spare islands and revision ties of the spare-cell base, highlighted](runs/img/spare-2-spares.png)
 
-Release 1.3 adds the spare-cell base: the compact derivative made ready for
+Release 1.3 added the spare-cell base: the compact derivative made ready for
 fixes after tape-out by a change in the metal and via layers alone. It
 carries 58 islands of spare cells (1,102 spares: NAND2, NOR2, AND2, OR2,
 XOR2, XNOR2, AOI21, AOI22, OAI21, OAI22, AO22 as a mux, INV, two buffers
@@ -71,41 +87,43 @@ frozen RTL is commit 071752b (`runs/rtl-freeze.rst`).
 
 Figures name the run that made them. Runs signoff-5 and kit-update-1 are
 from commit dc30bda, run eco2-1 from commit f225d58, runs
-compact-place-1 and compact-2 from commits dee5325 and ec76cf6, and runs
-spare-place-1 and spare-2 from commits 8205ea6 and 2fa8d5a. The own
+compact-place-1 and compact-2 from commits dee5325 and ec76cf6, runs
+spare-place-1 and spare-2 from commits 8205ea6 and 2fa8d5a, and run metal-1
+from commit c52544d. The own
 clock check's figures were read on the same layouts. "Placed"
 figures use estimated wires and ideal clocks.
 
-| Target | Specification | Original | Kit update | Functional ECO | Compact derivative | Spare-cell base | Run |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| Core clock at SS, func and shift | 1.0 GHz, setup slack not negative | +59.9 ps | +49.5 ps (raised capacitance) | +49.7 ps (raised capacitance) | +64.9 ps (raised capacitance) | +61.1 ps (raised capacitance) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 |
-| Hold, every mode and corner | not negative | +6.5 ps (FF) | +6.6 ps (FF) | +6.6 ps (FF) | +11.6 ps (FF, shift), +13.7 ps (FF, func) | +11.8 ps (FF, shift), +13.5 ps (FF, func) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 |
-| Setup slack kept for the kit update | at least 30 ps at SS | +59.9 ps | - | - | - (built on the updated kit) | - (built on the updated kit) | signoff-5 |
-| Throughput | at least 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | bench workload in each |
-| Latency, input register to output register | at most 14 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | bench workload in each |
-| One probe's update | at most 60,000 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | bench workload in each |
-| Cells | about 50,000 as placed | 50,832 placed, 55,216 final | 55,222 final | 55,243 final | 50,857 placed, 58,389 final | 51,126 placed, 55,895 final | place-1, signoff-5, kit-update-1, eco2-1, compact-place-1, compact-2, spare-place-1, spare-2 |
-| SLVT share of cells | at most 35% | 7.6% | 7.6% | 7.6% | 4.1% | 4.3% | check-targets on each |
-| Starting utilization | 56%; 62% for the derivative | 56.0% (59.6% final) | 59.6% final | 59.6% final | 62.2% (67.3% final) | 62.8% (67.0% final) | place-1, compact-place-1, check-targets, compact-2, spare-place-1, spare-2 |
-| Outline | 1.3:1 die, at most 21,300 um2 | die 166.374 x 127.980 um (1.3000:1, 21,293 um2), core 160.650 x 123.660 um | the same, frozen | the same, frozen | die 157.950 x 121.500 um (1.3000:1, 19,191 um2), core 152.226 x 117.180 um | the derivative's | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 |
-| Pin edges | in west, out east, feedback south | as specified | the same pins and order | the same pins and order | the same pins and order, new positions | the derivative's pins, order and positions | check-targets, check-handoff |
-| Signal layers | M1 to M7, M8 and M9 power | as specified | as specified, M8 and M9 frozen | as specified, M8 and M9 frozen | as specified | as specified | check-targets, kit-update-1, eco2-1, compact-2, spare-2 |
-| Clock slew at TT | at most 60 ps (own check: every tree pin at TT) | 34.9 ps (own check 44.7 ps; 54.7 at SS, 40.5 at FF) | 35.3 ps (own check 46.3 ps; 56.7 at SS, 42.0 at FF) | 35.3 ps (own check 46.3 ps; 56.7 at SS, 42.0 at FF) | 39.6 ps (own check 45.3 ps; 58.4 at SS, 42.7 at FF) | 32.1 ps (own check 49.3 ps; 58.5 at SS, 46.0 at FF) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2; check-clocks on each |
-| Port registers near the mean clock arrival | within 30 ps | 6.7 ps | 7.3 ps | 7.4 ps | 13.8 ps | 10.6 ps | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 |
-| Setup and hold uncertainty, port budgets | as specified | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 |
-| Static IR drop | at most 2% per rail | 1.35% | 1.35% | 1.35% | 1.35% | 1.35% | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 |
-| DRC, LVS | no class beyond a stock block's | none | none | none | none | none | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.2% and 98.0%; 90% and 75% to 80% (see below) | the same | 98.3% and 98.2%; 90% and 80% (patched RTL) | the same as the functional ECO | 98.3% and 98.2%; 93% and 80% (patched RTL with the revision patch) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 |
-| Banned cells | none after the kit update | 6 instances | none | none | none at any stage | none at any stage | check-eco, kit-update-1, eco2-1, compact-2, spare-2 |
-| Macros, pins, power grid | unchanged by the ECOs | - | unchanged | unchanged | new outline, same grid pitches | the derivative's outline and pins, M7 pairs over each macro | frozen, check-eco, compact-2, spare-2 |
-| ECO size | three times the change (plan) | - | 12 added, 0 moved, 36 nets | 21 added, 0 moved, 49 nets | - (a new closure) | - (a new closure) | kit-update-1, eco2-1 |
-| Spare cells | 1% to 2% of the standard-cell area, islands in every unit, fb_clk islands by the FIFO | - | - | - | - | 1,102 spares and 58 ties in 58 islands (148.8 um2, 1.7%), 4 on fb_clk; every unit of 100 registers or more holds islands | spare-place-1, check-spares |
-| Distance from a register to the nearest spare | at most 25 um (plan) | - | - | - | - | 22.2 um (gates), 21.4 um (flops on clk), 17.5 um (flops on fb_clk) | check-spares on spare-2 |
-| Revision byte | any value by a metal change; reads 0xFD500001 | constant | constant | constant | constant | tie pairs; bit 3 moved in metal proved equal to revision 0x09 | revision-metal, bench workload |
+| Target | Specification | Original | Kit update | Functional ECO | Compact derivative | Spare-cell base | Metal-only ECO | Run |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock at SS, func and shift | 1.0 GHz, setup slack not negative | +59.9 ps | +49.5 ps (raised capacitance) | +49.7 ps (raised capacitance) | +64.9 ps (raised capacitance) | +61.1 ps (raised capacitance) | +61.1 ps (raised capacitance) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
+| Hold, every mode and corner | not negative | +6.5 ps (FF) | +6.6 ps (FF) | +6.6 ps (FF) | +11.6 ps (FF, shift), +13.7 ps (FF, func) | +11.8 ps (FF, shift), +13.5 ps (FF, func) | +11.5 ps (FF, shift), +13.5 ps (FF, func) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
+| Setup slack kept for the kit update | at least 30 ps at SS | +59.9 ps | - | - | - (built on the updated kit) | - (built on the updated kit) | - (built on the updated kit) | signoff-5 |
+| Throughput | at least 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | bench workload in each |
+| Latency, input register to output register | at most 14 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | bench workload in each |
+| One probe's update | at most 60,000 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | bench workload in each |
+| Cells | about 50,000 as placed | 50,832 placed, 55,216 final | 55,222 final | 55,243 final | 50,857 placed, 58,389 final | 51,126 placed, 55,895 final | 55,895 final, the base's cells | place-1, signoff-5, kit-update-1, eco2-1, compact-place-1, compact-2, spare-place-1, spare-2 , metal-1 |
+| SLVT share of cells | at most 35% | 7.6% | 7.6% | 7.6% | 4.1% | 4.3% | 4.3% | check-targets on each |
+| Starting utilization | 56%; 62% for the derivative | 56.0% (59.6% final) | 59.6% final | 59.6% final | 62.2% (67.3% final) | 62.8% (67.0% final) | the base's (67.0% final) | place-1, compact-place-1, check-targets, compact-2, spare-place-1, spare-2 , metal-1 |
+| Outline | 1.3:1 die, at most 21,300 um2 | die 166.374 x 127.980 um (1.3000:1, 21,293 um2), core 160.650 x 123.660 um | the same, frozen | the same, frozen | die 157.950 x 121.500 um (1.3000:1, 19,191 um2), core 152.226 x 117.180 um | the derivative's | the base's, frozen | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
+| Pin edges | in west, out east, feedback south | as specified | the same pins and order | the same pins and order | the same pins and order, new positions | the derivative's pins, order and positions | the base's pins, order and positions, frozen | check-targets, check-handoff |
+| Signal layers | M1 to M7, M8 and M9 power | as specified | as specified, M8 and M9 frozen | as specified, M8 and M9 frozen | as specified | as specified | as specified, V4 to M9 frozen | check-targets, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
+| Clock slew at TT | at most 60 ps (own check: every tree pin at TT) | 34.9 ps (own check 44.7 ps; 54.7 at SS, 40.5 at FF) | 35.3 ps (own check 46.3 ps; 56.7 at SS, 42.0 at FF) | 35.3 ps (own check 46.3 ps; 56.7 at SS, 42.0 at FF) | 39.6 ps (own check 45.3 ps; 58.4 at SS, 42.7 at FF) | 32.1 ps (own check 49.3 ps; 58.5 at SS, 46.0 at FF) | 32.1 ps (own check 49.3 ps; 58.5 at SS, 46.0 at FF) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2; check-clocks on each , metal-1 |
+| Port registers near the mean clock arrival | within 30 ps | 6.7 ps | 7.3 ps | 7.4 ps | 13.8 ps | 10.6 ps | 10.7 ps | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
+| Setup and hold uncertainty, port budgets | as specified | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
+| Static IR drop | at most 2% per rail | 1.35% | 1.35% | 1.35% | 1.35% | 1.35% | 1.35% | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
+| DRC, LVS | no class beyond a stock block's | none | none | none | none | none | none | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.2% and 98.0%; 90% and 75% to 80% (see below) | the same | 98.3% and 98.2%; 90% and 75% to 80% (patched RTL) | the same as the functional ECO | 98.3% and 98.2%; 93% and 75% to 80% (patched RTL with the revision patch) | 98.3% and 98.2%; 90% and 75% to 80% (changed RTL) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
+| Banned cells | none after the kit update | 6 instances | none | none | none at any stage | none at any stage | none | check-eco, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
+| Macros, pins, power grid | unchanged by the ECOs | - | unchanged | unchanged | new outline, same grid pitches | the derivative's outline and pins, M7 pairs over each macro | the base's, frozen with its cells, places, clock tree and layers V4 to M9 | frozen, check-eco, compact-2, spare-2 , metal-1 |
+| ECO size | three times the change (plan) | - | 12 added, 0 moved, 36 nets | 21 added, 0 moved, 49 nets | - (a new closure) | - (a new closure) | 0 added, removed, resized or moved; 12 nets routed again (sign-off counts 10), 3 spares used | kit-update-1, eco2-1 , metal-1 |
+| Masks changed by the ECO | metal and vias alone (plan) | - | - | - | - | - | 6: V1, M2, V2, M3, V3, M4 | metal-masks on metal-1 |
+| Spare cells | 1% to 2% of the standard-cell area, islands in every unit, fb_clk islands by the FIFO | - | - | - | - | 1,102 spares and 58 ties in 58 islands (148.8 um2, 1.7%), 4 on fb_clk; every unit of 100 registers or more holds islands | 1,099 free, 3 used (marked in the spare map) | spare-place-1, check-spares , check-spares-metal |
+| Distance from a register to the nearest spare | at most 25 um (plan) | - | - | - | - | 22.2 um (gates), 21.4 um (flops on clk), 17.5 um (flops on fb_clk) | 22.2 um with the used spares left out (OR2 21.8 um, AND2 21.7 um) | check-spares on spare-2 , check-spares-metal |
+| Revision byte | any value by a metal change; reads 0xFD500001 (0xFD500002 in release 1.4) | constant | constant | constant | constant | tie pairs; bit 3 moved in metal proved equal to revision 0x09 | 0x02 by bits 0 and 1 moved in metal; reads 0xFD500002 | revision-metal, bench workload , revision-read-metal, state_wait |
 
 On the workload at TT the original draws 53.03 mW, the kit update 53.18 mW,
-the functional ECO 53.19 mW, the compact derivative 52.69 mW and the
-spare-cell base 53.24 mW. Sign-off
+the functional ECO 53.19 mW, the compact derivative 52.69 mW, and the
+spare-cell base and the metal-only ECO 53.24 mW each. Sign-off
 adds the specification's 3 mW for each macro to the power that the SRAM
 views give, so the six macros take 34.9 mW in every closure and the
 standard cells 18.1 mW (original: 5.94 mW sequential, 9.38 mW
@@ -118,11 +136,13 @@ falls from 8.4 to 3.0 mV (run spare-2). Power, IR drop and timing through the SR
 macro views, so they are estimates. The SRAMs are drawn in the GDS as black
 boxes from their LEF, because the kit ships no layout for them.
 
-The original's control mutants read 75% or 80% in the same frozen RTL:
-mutant 103 (`cmul_16x14.sv` line 144, `start | second` stuck at 1 in
-`stage7_enable`) is proved equivalent when its proof ends within the
-command's time budget, and stays a survivor when a loaded machine slows
-it. Both figures pass the specification's 70%.
+Every level's control mutants read 75% or 80%. The convolver's mutant
+`start | second` stuck at 1 in `stage7_enable` (`cmul_16x14.sv` line 144,
+number 103 in the frozen RTL's draw and 102 in the patched RTL's) is
+replaced when its proof ends within the command's budget of 21 s of CPU
+time, and survives when it does not. In every stored run here the proof
+took 5 to 12 s, so these levels read 80%; on a slower machine it can run
+out, which gives 75%. Both figures pass the specification's 70%.
 
 ## Known limitations
 
@@ -138,11 +158,17 @@ it. Both figures pass the specification's 70%.
 - The base's spare gates cannot be tested, which costs about 1.5 points of
   fault coverage by a pin count; the project runs no ATPG to measure it.
 - The base's clock tree has 262 more buffers than the derivative's and
-  draws 0.44 mW more, because it reaches the spare flops on the islands'
-  fixed places and is built for 48 ps; the share of each was not measured.
-- The fault run of the base's revision proof shows the proof does not pass
-  a netlist moved to 0x09 against revision 0x01, but eqcheck ends
-  undecided there rather than naming a difference.
+  draws 0.44 mW more. A tree-stage trial without the spare flops' sinks
+  puts none of the buffers on them, and 42 come from the 48 ps slew
+  target; the rest come with the base's own synthesis and placement and
+  were not split further.
+- The proof of the metal-only ECO's netlist against the base's RTL ends
+  undecided rather than naming the change; the testbench's fault run on
+  the base's RTL names it.
+- `state_wait` drives waits behind a COMMIT only, ending in capture
+  timeouts and a solve. Waits behind a REVERT or a COEF_READ, STATE
+  changes of `fb_live` or `dropped` inside a wait, and other update
+  endings inside a wait are not driven.
 - A metal-only fix must route its own antenna protection by layer changes,
   since the kit has no antenna rules and its library no diode cell.
 - The base's tightest global-route spot reads 102% of what detailed
@@ -157,6 +183,13 @@ it. Both figures pass the specification's 70%.
   unchecked.
 - The kit update's swap of banned sequential cells has never met an
   instance, since the design has none.
+- In the closures of releases 1.1 to 1.3, a REG_READ of STATE that waits
+  behind a COMMIT returns STATE from the cycle after its argument beat, and
+  can still show an update running after its UPDATE_FAIL. Release 1.4
+  fixes it.
+- `make signoff` takes about 2.6 to 2.9 hours for the six levels on this
+  machine, and an estimated 5.5 to 6.1 hours on one half as fast, where
+  4.5 hours was the aim. Memory allows only one sign-off command at a time.
 - In release 1.0's closures, replies can leave out of command order (a
   REG_READ straight after a COMMIT or REVERT is answered first), and
   CMD_ERROR's bits [21:16] are returned as sent by the packet decoder and
@@ -171,7 +204,9 @@ the `cmd_error` run, coverage and mutants), the kit copy of the late update,
 checks that the ECO, derivative and base configurations read, and the
 spare-cell base's flow through global placement with its floorplan check,
 its early sign-off run on the placed layout, equivalence of the placed
-netlist to its RTL and the scan shift simulation. The floorplan check, the
+netlist to its RTL and the scan shift simulation, and the metal-only ECO's
+patches applied to copies of the base's RTL and testbench with a check that
+its configuration reads. The floorplan check, the
 stage checks of banned cells and of the spares, equivalence and the scan
 shift each also run once on a seeded fault that they must catch. A trial
 of `.ci/run` on a clean clone of commit db063ed with an empty HOME passed
@@ -181,13 +216,16 @@ patched RTL's sign-off subset.
 CI leaves to `make signoff`: the frozen RTL's bench, coverage, mutants and
 four-state runs, since `rtl/` and `tb/` are frozen and `tb/` is locked; the
 original flow with its floorplan, equivalence, scan and four-state checks and
-their faults; the whole sign-off command on the five configurations; the kit
-update, the functional ECO, the derivative and the base with their hand-off
-views; the scan shift, four-state and equivalence checks of the five final
-netlists; the clock, target, ECO and hand-off checks of the five layouts,
-the base's spare distances and its revision moved in metal; and the fault
+their faults; the whole sign-off command on the six configurations, with the new
+`state_wait` run on the changed RTL and in gate simulation; the kit
+update, the functional ECO, the derivative, the base and the metal-only ECO
+with their hand-off views; the scan shift, four-state and equivalence
+checks of the six final netlists; the clock, target, ECO and hand-off
+checks of the six layouts, the spare distances, the ID reads, and the
+metal-only ECO's wiring and mask comparisons with the base; and the fault
 runs of those checks, of the ECOs' guards, of the kit copy's capacitance
-check and of the patched testbench on release 1.0's RTL.
+check, of the patched testbench on release 1.0's RTL and of the metal
+testbench on the base's RTL.
 
 `make` runs synthesis and the layout to the final routed database and GDS,
 the kit update's ECO on that database (`build/kit_update/`), the functional
@@ -197,24 +235,24 @@ the three released closures (`build/handoff/original/`,
 Liberty for SS, TT and FF, netlist, SPEF for each corner, SDC for each mode
 and the pin order). `make compact handoff-compact` builds the derivative and
 its views (`build/handoff/compact/`), and `make spare handoff-spare` the
-base and its views with the spare map (`build/handoff/spare/`). `make
-signoff` runs the whole sign-off on the five configurations and the
-project's own checks on the five layouts;
+base and its views with the spare map (`build/handoff/spare/`), and `make
+metal handoff-metal handoff-metal-spares` the metal-only ECO and its views
+with the spare map marking the used spares (`build/handoff/metal/`). `make
+signoff` runs the whole sign-off on the six configurations and the
+project's own checks on the six layouts;
 `SIGNOFF_FLAGS=--release` makes it a release run. Every result is rebuilt
 from committed files into `build/`, and the frozen `rtl/` and `tb/` are never
 changed by the patches.
 
-`make signoff` gives each sign-off command as many cores as the memory
-available when its part starts allows, keeping about 6 GB free: (available
-GB - 6) / 3.2 for the frozen RTL's two levels and (available GB - 6) / 5 for
-the patched RTL's two, at most `nproc` and at least 2. The figures come from
-the measured peaks of 46.6 GB on 15 cores and 20 GB on 4. `SIGNOFF_JOBS` and
-`SIGNOFF_JOBS_FUNCTIONAL` override them. Release 1.1's release run of three
-levels took 89 minutes on a machine of 15 cores and 48 GB, and 170 minutes
-from a clean checkout on a slower machine of the same size. With the fourth
-level, release 1.2's run took 117 minutes here (`runs/release-1.2.rst`).
-With the fifth level, release 1.3's run took 150 minutes here, with at
-least 8.1 GB of memory left (`runs/release-1.3.rst`).
+`make signoff` runs in phases (`scripts/signoff_parts.sh`, with the plan
+in `tests/signoff.mk`): the kit copy, then the six layouts in four lanes
+side by side, then the sign-off commands one at a time with the own checks
+and fault runs beside them. Each part logs to `build/signoff/parts/`. The
+commands take a pinned 12 cores on the frozen RTL's two levels and 8 on
+the patched RTL's four (`SIGNOFF_JOBS` and `SIGNOFF_JOBS_FUNCTIONAL`),
+the most with which their testbench builds fit in 48 GB. Release 1.1's
+release run of three levels took 89 minutes here, release 1.2's of four
+117 minutes and release 1.3's of five 150 minutes (`runs/release-1.3.rst`).
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed in
@@ -228,7 +266,7 @@ applies the functional ECO's patches.
   memories, clocks and resets, floorplan, power and timing budget.
 - `doc/solver.rst`: the solver's bit-exact arithmetic.
 - `doc/interface.rst`: ports, registers, packets and where requests meet.
-- `doc/integration.rst`: the integration notes for the five closures.
+- `doc/integration.rst`: the integration notes for the six closures.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `runs/runs.rst`: the runs and their records.
 - `tools/README.rst`: the tools, their versions and which runs each step.
