@@ -714,9 +714,10 @@ further runs are made.
        time, runs the commands one at a time at a pinned -j 12 (frozen
        RTL) and -j 8 (patched), and runs the own checks beside them. Two
        commands at once did not fit in memory. The goal of 4.5 hours at
-       the review's pace is not met: about 2.6 to 2.9 hours at the
-       record's pace are expected, 5.5 to 6.1 at the review's.
-     - Release 1.4's release run (length and memory low point)
+       the review's pace is not met: release 1.4's run of six levels took
+       168 minutes here (about 6 hours at the review's pace), 92% of it in
+       the commands, with at least 9.2 GB of memory left.
+     - Release 1.4's release run
    * - RV-21
      - The functional ECO's control mutants read 75% in the review's run,
        while the README gave 80% for it.

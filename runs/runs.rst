@@ -25,4 +25,5 @@ spare-1    8205ea6  sign-off   +67.4      0    +12.9    0          0           5
 spare-2    2fa8d5a  sign-off   +61.1      0    +11.8    0          0           55,895  8,620     spare-2 (base, tree for 48 ps, recorded, PASS)
 rel-1.3    716f50d  sign-off   +61.1      0    +11.8    0          0           55,895  8,620     release-1.3 (five closures, --release, PASS)
 metal-1    c52544d  sign-off   +61.1      0    +11.5    0          0           55,895  8,620     metal-1 (metal-only ECO, 3 spares, recorded, PASS)
+rel-1.4    cfdc2df  sign-off   +61.1      0    +11.5    0          0           55,895  8,620     release-1.4 (six closures, --release, PASS)
 =========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================

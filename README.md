@@ -66,11 +66,12 @@ of `flow/compact.tcl`. Its configuration is
 `build/compact/`. It is signed off in run compact-2 (commit ec76cf6, SIGNOFF
 PASS, recorded in `runs/signoff.csv`).
 
-Release 1.3 is commit 716f50d. Its release run, one `make signoff` with
-`signoff run --release` on the five configurations and the project's own
-checks and fault runs on the five layouts from a fresh clone, gave SIGNOFF
-PASS on all five with every part passing, in 150 minutes
-(`runs/release-1.3.rst`). Release 1.2 is commit 79ffc8b
+Release 1.4 is commit cfdc2df. Its release run, one `make signoff` with
+`signoff run --release` on the six configurations and the project's own
+checks and fault runs on the six layouts from a fresh clone, gave SIGNOFF
+PASS on all six with all 66 parts passing, in 168 minutes, with at least
+9.2 GB of memory left (`runs/release-1.4.rst`). Release 1.3 is commit
+716f50d (`runs/release-1.3.rst`), release 1.2 commit 79ffc8b
 (`runs/release-1.2.rst`) and release 1.1 commit 941d61e
 (`runs/release-1.1.rst`).
 
@@ -187,8 +188,8 @@ out, which gives 75%. Both figures pass the specification's 70%.
   behind a COMMIT returns STATE from the cycle after its argument beat, and
   can still show an update running after its UPDATE_FAIL. Release 1.4
   fixes it.
-- `make signoff` takes about 2.6 to 2.9 hours for the six levels on this
-  machine, and an estimated 5.5 to 6.1 hours on one half as fast, where
+- `make signoff` took 168 minutes for the six levels on this machine
+  (release 1.4), and would take about 6 hours on one half as fast, where
   4.5 hours was the aim. Memory allows only one sign-off command at a time.
 - In release 1.0's closures, replies can leave out of command order (a
   REG_READ straight after a COMMIT or REVERT is answered first), and
@@ -209,9 +210,8 @@ patches applied to copies of the base's RTL and testbench with a check that
 its configuration reads. The floorplan check, the
 stage checks of banned cells and of the spares, equivalence and the scan
 shift each also run once on a seeded fault that they must catch. A trial
-of `.ci/run` on a clean clone of commit db063ed with an empty HOME passed
-its 20 steps in 19 minutes on this machine, 15.7 minutes of it in the
-patched RTL's sign-off subset.
+of `.ci/run` on a clean clone of commit fc1c1ed with an empty HOME passed
+its 22 steps in 20 minutes on this machine.
 
 CI leaves to `make signoff`: the frozen RTL's bench, coverage, mutants and
 four-state runs, since `rtl/` and `tb/` are frozen and `tb/` is locked; the
@@ -252,7 +252,8 @@ commands take a pinned 12 cores on the frozen RTL's two levels and 8 on
 the patched RTL's four (`SIGNOFF_JOBS` and `SIGNOFF_JOBS_FUNCTIONAL`),
 the most with which their testbench builds fit in 48 GB. Release 1.1's
 release run of three levels took 89 minutes here, release 1.2's of four
-117 minutes and release 1.3's of five 150 minutes (`runs/release-1.3.rst`).
+117 minutes, release 1.3's of five 150 minutes, and release 1.4's of six
+168 minutes with at least 9.2 GB of memory left (`runs/release-1.4.rst`).
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed in
