@@ -178,7 +178,8 @@ out, which gives 75%. Both figures pass the specification's 70%.
 - Seven mutants survive on both the frozen and the patched RTL. The
   testbench description gives the reason for each, and the pivot overflow
   code is checked by the solver's unit testbench instead. The mutant draw
-  put none in the logic that the functional ECO adds.
+  put none in the logic that the functional ECO adds, nor in the metal-only
+  ECO's new term.
 - The DRC deck runs on 45 of the released die's 221 windows and on 42 of
   the derivative's and the base's 208, and the inside of the SRAMs is
   unchecked.
