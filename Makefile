@@ -196,6 +196,7 @@ include flow/derivative.mk
 include flow/compact.mk
 include flow/spare.mk
 include eco/metal.mk
+include flow/fast.mk
 include eco/checks.mk
 
 # Equivalence, scan shift and four-state netlist checks
@@ -205,6 +206,7 @@ include tests/derivative.mk
 include tests/compact.mk
 include tests/spare.mk
 include tests/metal.mk
+include tests/fast.mk
 
 # Testbench of the functional ECO on the frozen RTL
 include tests/functional.mk

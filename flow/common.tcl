@@ -79,10 +79,10 @@ proc set_layout_rules {} {
 
 # Open the database of an earlier stage with its constraints
 proc open_stage {stage {corners SS}} {
-  global build design
+  global build design flow_sdc
   read_platform $corners
   read_db $build/$stage/$design.odb
-  read_sdc constraints/flow.sdc
+  read_sdc $flow_sdc
   set_layout_rules
 }
 

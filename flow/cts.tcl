@@ -68,7 +68,7 @@ foreach pin $sram_clock_pins {
 # Read the constraints again, now that port budgets can refer to the tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree $reports/tree_built.rpt $timing_corners

@@ -4,7 +4,8 @@
 # same layout scripts with the settings of flow/NAME.tcl. Each one sets, ahead
 # of $(eval $(call derivative_flow,NAME,PREFIX)): PREFIX (its build folder),
 # PREFIX_KIT, PREFIX_ENV, PREFIX_SETUP, PREFIX_SOURCES_DONE,
-# PREFIX_SOURCES_INPUTS and PREFIX_RTL.
+# PREFIX_SOURCES_INPUTS and PREFIX_RTL, and PREFIX_FLOW_SDC where its layout
+# reads other constraints than constraints/flow.sdc.
 
 # Run one stage into its folder, and show the end of its log if it fails:
 # LEVEL FOLDER STAGE ENV COMMAND
@@ -28,6 +29,7 @@ endef
 # Stages, pictures and checks of one derivative: LEVEL PREFIX
 define derivative_flow
 $(2)_FLOW_HOME := $$($(2))/flow_home
+$(2)_FLOW_SDC ?= constraints/flow.sdc
 
 .PHONY: $(1) $(1)-synth $(1)-place $(1)-flow-ci $(1)-image $(1)-layout-image $(1)-check-floorplan $(1)-cells
 
@@ -58,7 +60,7 @@ $$($(2)_FLOW_HOME)/platforms/asap7: $(KIT_UPDATE)/eco/kit.sha256
 $(1)-synth: $$($(2))/synth/$(DESIGN).v
 $$($(2))/synth/$(DESIGN).v: $$($(2))/hash/synth.sha256 $$($(2)_SOURCES_DONE) $$($(2)_FLOW_HOME)/platforms/asap7
 	$$(call derivative_run,$(1),$$($(2)),synth,$$($(2)_ENV),FLOW_HOME=$$(abspath $$($(2)_FLOW_HOME)) $(SYNTHESIZE) \
-	  $$($(2))/synth constraints/flow.sdc $$($(2)_RTL))
+	  $$($(2))/synth $$($(2)_FLOW_SDC) $$($(2)_RTL))
 	@awk 'FILENAME == ARGV[1] { sub(/#.*/, ""); if (NF) banned[$$$$1]; next } ($$$$1 in banned) { print "banned: " $$$$1 " " $$$$2; found++ } \
 	  END { exit found > 0 }' $$($(2)_KIT)/banned_cells.txt $$@ \
 	  || { echo "$(1) synth: FAIL, the netlist holds a banned cell"; rm -f $$@; exit 1; }

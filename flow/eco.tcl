@@ -3,7 +3,7 @@
 source flow/common.tcl
 open_stage route $timing_corners
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set reports $build/eco/reports
 file mkdir $reports

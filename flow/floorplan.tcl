@@ -102,7 +102,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # Read the constraints now that the scan flops stand
-read_sdc constraints/flow.sdc
+read_sdc $flow_sdc
 set_layout_rules
 
 # Place pins by interface

@@ -8,6 +8,10 @@ if {[info exists ::env(FLOW_PLATFORM)]} {
 }
 set thread_count 4
 
+# Constraints of the layout stages, and the folder of the sign-off modes'
+set flow_sdc constraints/flow.sdc
+set mode_constraints constraints
+
 # Floorplan
 # The core holds the scan netlist's standard cells and the macros at 56%,
 # 1.3:1 wide to high. From the synthesis of the complete RTL: 7,231.9 um2 of

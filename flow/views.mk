@@ -55,13 +55,14 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(2): inputs changed"; fi
 endef
 
-# Run each session of a closure, with its database, kit and folder
+# Run each session of a closure, with its database, kit and folder, and
+# the settings of a variant where one is named
 define write_views
 @for run in $(VIEW_RUNS); do \
   corner=$${run%%:*}; mode=$${run##*:}; log=$(4)/views_$${corner}_$${mode}.log; \
   echo "== views $(1) $$corner $$mode"; \
   start=$$(date +%s); \
-  if ! FLOW_BUILD=$(2) FLOW_PLATFORM=$(3) VIEW_DIR=$(4) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+  if ! FLOW_BUILD=$(2) FLOW_PLATFORM=$(3) $(if $(5),FLOW_VARIANT=$(5)) VIEW_DIR=$(4) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
       timeout $(STAGE_TIMEOUT) $(LAYOUT) flow/views.tcl > $$log 2>&1; then \
     tail -30 $$log; echo "views $(1): FAIL, see $$log"; exit 1; \
   fi; \
@@ -80,13 +81,14 @@ define collect_views
 @touch $@
 endef
 
-# Rules of one closure: name, build folder, kit, session folder, hand-off folder
+# Rules of one closure: name, build folder, kit, session folder, hand-off
+# folder and, where its constraints are a variant's own, the variant
 define closure_views
 $(4)/inputs.sha256: flow/views.tcl flow/views.mk $(FLOW_SETUP) $(2)/final/$(DESIGN).odb $(call view_kit,$(3)) FORCE
 	$$(call hash_inputs,$$(filter-out FORCE,$$^),views $(1))
 
 $(4)/done: $(4)/inputs.sha256
-	$$(call write_views,$(1),$(2),$(3),$(4))
+	$$(call write_views,$(1),$(2),$(3),$(4),$(6))
 
 $(5)/inputs.sha256: $(4)/done $(2)/final/$(DESIGN).gds FORCE
 	$$(call hash_inputs,$(addprefix $(4)/,$(session_views)) $(2)/final/$(DESIGN).gds,hand-off $(1))

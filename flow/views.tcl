@@ -57,7 +57,7 @@ proc flatten_constraints {file channel} {
 }
 set constraints $views/${mode}_undriven.sdc
 set channel [open $constraints w]
-flatten_constraints constraints/$mode.sdc $channel
+flatten_constraints $mode_constraints/$mode.sdc $channel
 close $channel
 check_view $constraints
 

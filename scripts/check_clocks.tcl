@@ -53,7 +53,7 @@ set ::clock_tree_built 1
 foreach mode $modes {
   set_mode $mode
   define_scene $mode -mode $mode -liberty [corner_libraries $corner] -spef $corner
-  read_sdc -mode $mode constraints/$mode.sdc
+  read_sdc -mode $mode $mode_constraints/$mode.sdc
   set_propagated_clock [all_clocks]
 }
 
@@ -76,7 +76,7 @@ proc constraint_lines {file} {
 puts "-- constraints"
 set clock_path_limit {}
 foreach mode $modes {
-  foreach line [constraint_lines constraints/$mode.sdc] {
+  foreach line [constraint_lines $mode_constraints/$mode.sdc] {
     if {![regexp {^\s*set_max_transition\s+(.*)$} $line -> words] || [string first -clock_path $words] < 0} continue
     if {[regexp {(?:^|\s)([0-9]+(?:\.[0-9]+)?)(?:\s|$)} $words -> value]} {
       lappend clock_path_limit $value

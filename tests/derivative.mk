@@ -5,7 +5,8 @@
 # PREFIX_CHECKS, PREFIX_VIEWS, PREFIX_HANDOFF, PREFIX_EQUIV_ENV,
 # PREFIX_PLACE_CHAINS and PREFIX_FINAL_CHAINS (the chain listings of the
 # placed and the final netlist), and PREFIX_HANDOFF_REFERENCE and
-# PREFIX_HANDOFF_MODE (the hand-off that its pins must match, and how).
+# PREFIX_HANDOFF_MODE (the hand-off that its pins must match, and how), and
+# PREFIX_VIEW_VARIANT where its views read a variant's own constraints.
 define derivative_checks
 .PHONY: $(1)-early equiv-$(1)-place equiv-$(1)-final equiv-$(1)-fault scan-sim-$(1)-place \
   scan-sim-$(1) scan-sim-$(1)-fault xprop-$(1) $(1)-check-floorplan-fault signoff-command-$(1) \
@@ -142,7 +143,7 @@ check-handoff-$(1): $$($(2)_HANDOFF_REFERENCE)/done $$($(2)_HANDOFF)/done script
 	  echo $$$$? > $$(HANDOFF)/check_$(1).status; } | tee $$(HANDOFF)/check_$(1).log
 	@exit $$$$(cat $$(HANDOFF)/check_$(1).status)
 
-$$(eval $$(call closure_views,$(1),$$($(2)),$$($(2)_KIT),$$($(2)_VIEWS),$$($(2)_HANDOFF)))
+$$(eval $$(call closure_views,$(1),$$($(2)),$$($(2)_KIT),$$($(2)_VIEWS),$$($(2)_HANDOFF),$$($(2)_VIEW_VARIANT)))
 
 # The same comparison against a copy of the derivative's pin order with two
 # pins of one edge swapped must fail on those two pins

@@ -23,7 +23,7 @@ SPARE_KINDS := NAND2,NOR2,AND2,OR2,XOR2,XNOR2,AOI21,AOI22,OAI21,OAI22,AO22,INV,B
 SPARE_LIMIT_UM := 25
 SPARE_LEFS := $(foreach vt,L R SL,$(SPARE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach sram,$(VIEW_SRAMS),$(SPARE_KIT)/lef/$(sram).lef)
-check_spares = timeout 600 $(PYTHON) scripts/check_spares.py --def $(1) --lef $(SPARE_LEFS) --chains $(SPARE_FINAL_CHAINS) \
+check_spares = timeout 600 $(PYTHON) scripts/check_spares.py --def $(1) --lef $(SPARE_LEFS) --chains $(or $(2),$(SPARE_FINAL_CHAINS)) \
   --kinds $(SPARE_KINDS) --gate-limit $(SPARE_LIMIT_UM) --flop-limit $(SPARE_LIMIT_UM)
 
 check-spares: $(SPARE)/final/$(DESIGN).def $(SPARE_FINAL_CHAINS) scripts/check_spares.py
