@@ -49,3 +49,14 @@ $(FAST_DESIGN): $(FAST_SOURCES_DONE)
 .PHONY: fast-sources
 
 $(eval $(call derivative_flow,fast,FAST))
+
+# Paths over budget by unit, at placement and after the tree stage's
+# repair, in the functional mode's view
+.PHONY: fast-trial
+fast-trial: $(FAST)/trial/place_paths.rpt $(FAST)/trial/cts_paths.rpt
+$(FAST)/trial/%_paths.rpt: flow/trial_paths.tcl $(FAST)/%/$(DESIGN).odb
+	@mkdir -p $(@D)
+	@echo "== fast trial $*"
+	@env $(FAST_ENV) TRIAL_STAGE=$* timeout 900 $(LAYOUT) flow/trial_paths.tcl > $(FAST)/trial/$*.log 2>&1 \
+	  || { tail -20 $(FAST)/trial/$*.log; echo "fast trial $*: FAIL, see $(FAST)/trial/$*.log"; exit 1; }
+	@sed -n '3,/^$$/p' $@

@@ -56,6 +56,9 @@ foreach key [lsort [dict keys $ends]] {
   if {[string match *,* $key]} continue
   puts $channel [format "%-14s %6d %10.1f %9.1f" $key [dict get $ends $key] [dict get $ends $key,worst] [dict get $ends $key,tns]]
 }
+if {![dict size $ends]} {
+  puts $channel "none            0"
+}
 puts $channel ""
 puts $channel [format "%8s %6s %-14s %-14s %-56s %s" "slack ps" levels "from unit" "to unit" startpoint endpoint]
 set classes [dict create]
