@@ -1925,3 +1925,163 @@ Verification
 - Scan shift through every chain, four-state reset, clocks at every corner
   and mode, targets, banned cells, spare distance and the hand-off views
   are checked on the level as on the base.
+
+Fast grade
+----------
+
+An emulator variant carries four probes at 153.6 Msps each, 614.4 Msps in
+all, through the same block. The forward path still takes one sample every
+two core cycles, so the core clock becomes 1.2288 GHz (813.8 ps) and the
+feedback clock 153.6 MHz (6.510 ns). The grade is a new tape-out base from
+synthesis on: the level ``feldspar_dpd_fast``, configuration
+``signoff/feldspar_dpd_fast.toml`` (which includes the grade's own locked
+limits), build folder ``build/fast/`` and ``make fast``. The six released
+closures stay as they are.
+
+The function is release 1.4's: the frozen RTL with ``eco/rtl.patch``,
+``eco/revision.patch`` and ``eco/metal.patch``, so the ID reads 0xFD500002.
+Ports, pin edges, pin order, macros, the forward latency of 13 cycles and
+every register are as released. What differs is the clocks, the
+constraints in ``constraints/fast``, the outline, the spare islands in the
+capture channels, and the testbench's two clock periods. Figures marked
+fast-place-0 come from the trial in ``runs/fast-place-0.rst``.
+
+Timing budget
+~~~~~~~~~~~~~
+
+A register-to-register stage at SS has about 660 ps for logic and wire:
+
+==============================================  =======
+Item                                            ps
+==============================================  =======
+Clock period                                    813.8
+Setup uncertainty                               -30
+Setup of the capturing flop                     -20
+Clock to output of an LVT scan flop             -70
+5% derate, data path and unshared clock path    -33
+Logic and wire                                  660
+==============================================  =======
+
+The clock to output is that of the x4 scan flop that repair leaves on the
+heaviest loads, at the tree's slew (69 ps at SS in fast-place-0's tree
+stage), and setup is 15 to 28 ps by the data slew. The common part of the
+clock paths gets its derate back, so the derate is about 5% of the data
+path alone.
+
+The port budgets stay in nanoseconds, because the fabric, the DAC interface
+and the observation receiver do not get faster. Each is counted from the
+mean clock arrival at the port registers.
+
+======================================  ==========================  ======
+Port path                               Budget                      ps
+======================================  ==========================  ======
+Transmit in, pin to register            813.8 - 400 - 30 - 20       364
+``s_axis_tready`` and transmit out      813.8 - 550 - 30 - 70       164
+Feedback in, pin to register            6,510 - 3,700 - 250 - 20    2,540
+======================================  ==========================  ======
+
+Every transmit port has a register next to it and no logic between, so
+the output budget holds the register's clock to output (within the
+234 ps that the period leaves after the 550 ps budget and the
+uncertainty), the inverter after its QN, the port buffer and the route,
+and the input budget of 384 ps holds the port buffer, the route and
+setup. The port registers stay within 30 ps of the mean arrival, as on
+the other closures.
+
+Trial and changes
+~~~~~~~~~~~~~~~~~
+
+The trial synthesized and placed release 1.4's RTL unchanged at 813.8 ps
+(fast-place-0). Before any timing repair, 43 ends missed: 34 in the
+convolver (worst -30.6 ps at 17 levels, from a multiplier's ``second``
+select through the partial products into ``im_sum``), 8 in the basis
+generator (-15.0 ps at 12 levels, a square into the magnitude sum) and one
+transmit port (-4.6 ps, ``m_axis_tuser[1]``). The points that the earlier
+releases found tight all met on placed wires:
+
+=======================================  ==========================  =====================
+Point                                    fast-place-0, placed        After the tree stage
+=======================================  ==========================  =====================
+Correlator metric to ``corr_lag``        +52.9 ps, 22 levels         +43.9 ps
+Accumulator add (one cycle)              +40.2 ps, 19 levels         +45.9 ps
+SRAM reads into the correlator           +340.1 ps, 2 levels         +323.8 ps
+Solver                                   +29.1 ps, 21 levels         +42.9 ps
+Coefficient sets to the multipliers      +325.1 ps, 5 levels         +292.2 ps
+Packet decoder and reply                 +107.7 ps, 11 levels        +113.3 ps
+``s_axis_tready`` and transmit out       -4.6 ps, 4 levels           +32.6 ps
+=======================================  ==========================  =====================
+
+The tree stage's repair (sizing and threshold voltage choice, on placed
+wires) closed every end. No path therefore calls for a change of RTL: the
+grade adds no pipeline stage, no flop and no cycle, and the forward latency
+stays 13 cycles for every probe. A stage added for speed would have cost a
+cycle of latency in the forward path or an update cycle in the correlator,
+with its flops, and would have needed the specification's latency to move.
+
+Constraints
+~~~~~~~~~~~
+
+The grade's constraints are the released ones with three changes. The
+crossings into each domain (the FIFO's pointers and words, and the
+feedback side's released reset) are bound to one fast core period,
+813.8 ps. The reset ports stay bound to the released 1,000 ps, because the
+wire to each reset synchronizer's first stage carries about 200 ps of delay
+buffers at SS for hold in scan shift, which does not fit in 813.8 ps after
+the 400 ps input budget. The layout's own constraints bound the test
+controls and the reset ports to the released 1,000 ps as well, since
+sign-off holds the first constant in the functional mode and times both
+only in scan shift.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade takes the original closure's outline, 166.374 x 127.980 um
+(21,293 um2, under the specification's 21,300) at 1.3:1, with the released
+core of 2,975 sites by 458 rows. The trial's netlist starts at 56.7% there
+(8,002.0 um2 of standard cells with the spares and ties, and 3,257.9 um2 of
+macros), against 63% for the compact outline, which would leave less room
+for the repair that the faster clock needs. ``check-targets`` holds the
+grade to a start of 57% within a point. The macro row, the channels, the
+pin edges and the released pin order follow from the core as on the other
+closures.
+
+Clock tree, power and IR
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as on the spare-cell base: slew at most 48 ps at SS,
+skew at most 25 ps, the SRAMs on the register tree, the chains restitched
+by clock leaf, and hold at FF aimed at 10 ps in both modes. The trial's
+tree stage gave 225 ps of mean insertion on ``clk`` at SS and 17 ps of skew.
+
+Power scales with the clock, apart from the 18 mW that sign-off adds for
+the macros. From release 1.4's 53.2 mW at 1.0 GHz the grade comes to about
+62 mW at 1.2288 GHz, and its static drop to about 1.6% on each rail against
+the specification's 2%. The grid is the base's, with M7 straps over every
+macro. Sign-off's power and IR checks give the measured figures.
+
+Spares and revision
+~~~~~~~~~~~~~~~~~~~
+
+The island mix, the tie-offs and the spare flops are the base's. The grid
+of 10 by 7 places over the larger core puts no place in the two capture
+channels, whose read registers then lie 44 to 64 um from any island, so
+the grade adds an island in the middle of each channel for each of the
+three lowest grid rows. That gives 56 islands on ``clk`` and 4 on
+``fb_clk`` by the FIFO, 1,200 cells and 154.0 um2, about 1.8% of the
+standard-cell area. The revision ties stand at 34.5, 53.0 um with value
+0x02, and their loads land within 7.3 um of them.
+
+Verification
+~~~~~~~~~~~~
+
+- The testbench patch ``eco/tb_fast.patch``, applied after the locked
+  patches, runs the core at 0.8138 ns and the sample clock at 6.510 ns and
+  keeps every check. Sign-off runs all its runs on the RTL and, in its gate
+  simulation, on the final netlist, with coverage and mutants.
+- The throughput goal is 614.4 Msps on the workload, the latency at most
+  14 cycles and the same for every probe, and one probe's update within
+  60,000 cycles.
+- Scan shift through every chain, four-state reset, equivalence of the
+  final netlist to the RTL, clocks at every corner and mode, targets,
+  banned cells, spare distance, the hand-off against release 1.4's and the
+  ID read run on the grade as on the base.
