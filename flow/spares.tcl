@@ -197,19 +197,6 @@ for {set grid_row 0} {$grid_row < $rows} {incr grid_row} {
     }
   }
 }
-
-# Where the grid's places in the capture channels fall on the macros'
-# halos, islands stand in the middle of each channel instead, one for each
-# of the lowest grid rows
-if {[info exists spare_channel_rows]} {
-  foreach {west east} [list $cap_z0 $cap_y0 $cap_z1 $cap_y1] {
-    set channel_x [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
-    for {set grid_row 0} {$grid_row < $spare_channel_rows} {incr grid_row} {
-      set center_y [expr {[$core_box yMin] + ($grid_row + 0.5) * $row_pitch}]
-      incr core_islands [place_island $channel_x $center_y clk spare_c$core_islands]
-    }
-  }
-}
 close $listing
 if {!$feedback_islands} {
   error "spares: no island on fb_clk"

@@ -9,7 +9,7 @@ FAST_EQUIV_ENV := EQUIV_DESIGN=$(FAST_DESIGN) EQUIV_STAGES=$(FAST)/synth/stages
 FAST_PLACE_CHAINS := $(FAST)/scan/chains.tsv
 FAST_FINAL_CHAINS := $(FAST)/cts/chains.tsv
 FAST_HANDOFF_REFERENCE := $(METAL_HANDOFF)
-FAST_HANDOFF_MODE := --new-outline
+FAST_HANDOFF_MODE :=
 
 $(eval $(call derivative_checks,fast,FAST))
 
