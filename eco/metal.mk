@@ -16,9 +16,10 @@ METAL_RUNS := +test=state_wait
 METAL_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(METAL_DESIGN)'))['files']))")
 METAL_USED_SPARES := spare_c16_2 spare_c16_4 spare_c16_5
 
-.PHONY: metal metal-sources metal-synth metal-before metal-after metal-image
+.PHONY: metal metal-sources metal-synth metal-before metal-after metal-image metal-zoom
 
-metal: $(METAL)/metal.rpt $(METAL)/final/$(DESIGN).gds $(METAL)/paths/done $(METAL)/image/changed.png
+metal: $(METAL)/metal.rpt $(METAL)/final/$(DESIGN).gds $(METAL)/paths/done $(METAL)/image/changed.png \
+  $(METAL)/image/zoom.png
 	@cat $(METAL)/metal.rpt
 
 # Inputs of each step. A step runs again when the content of its inputs
@@ -152,3 +153,19 @@ $(METAL)/image/changed.png: eco/image.tcl $(METAL)/final/$(DESIGN).def $(METAL_F
 	  timeout 300 openroad -no_init -gui eco/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
 	@grep '^image:' $(@D)/image.log
 	convert $(@D)/full.png -colors 16 $@
+
+# Close-up of the used spares and the nets routed again, over a strip of
+# the spare row at three times the scale. The grey outlines are darkened
+# ahead of the cut to 16 colours, which would otherwise merge the spares'
+# colour into them.
+metal-zoom: $(METAL)/image/zoom.png
+$(METAL)/image/zoom.png: eco/zoom.tcl $(METAL)/final/$(DESIGN).def $(METAL_FLOW_HOME)/platforms/asap7
+	@mkdir -p $(@D)
+	@printf '%s\n' $(METAL_USED_SPARES) > $(@D)/used.txt
+	FLOW_HOME=$(abspath $(METAL_FLOW_HOME)) IMAGE_DEF=$(METAL)/final/$(DESIGN).def \
+	  IMAGE_SPARES=$(@D)/used.txt IMAGE_NETS=$(METAL)/final/reports/rerouted_nets.txt \
+	  IMAGE_PNG=$(@D)/zoom_full.png IMAGE_DETAIL_PNG=$(@D)/zoom_detail.png \
+	  timeout 300 openroad -no_init -gui -exit eco/zoom.tcl > $(@D)/zoom.log 2>&1 || { tail -20 $(@D)/zoom.log; exit 1; }
+	@grep '^image:' $(@D)/zoom.log
+	convert $(@D)/zoom_full.png -size 400x2 xc:gray $(@D)/zoom_detail.png -append +repage \
+	  -fuzz 20% -fill '#4c4c4c' -opaque '#8c8c8c' -colors 16 -depth 8 $@

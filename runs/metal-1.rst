@@ -130,6 +130,25 @@ Coverage, lines and branches        98.3%, 98.2%        98.3%, 98.2%
 Mutants, all and control            93%, 80%            90%, 80%
 ==================================  ==================  ==================
 
+The worst hold path in ``shift`` at FF is the same in both runs:
+``rst_n`` through its port buffer and an inverter into
+``u_rst_core.rst_meta``, whose cells, wires and capture clock (133.16 ps)
+are unchanged. The 0.3 ps comes from the port budget's reference. The
+shift constraints time ``rst_n`` from the clock pin whose mid arrival is
+nearest the mean over the 8,414 register clock pins. The new wires add up
+to 0.017 fF of coupling to 18 clock nets, which makes 727 sinks 1 to 51 fs
+later and moves the mean from 127.56977 to 127.57021 ps. The nearest pin
+then changes from ``u_correlator.sums_wdata[24]`` to
+``u_ldl_solver.u_sequencer.out_count[2]``, whose early arrival is 0.29 ps
+earlier (118.221 against 118.507 ps), and that launches the hold check
+0.29 ps sooner. The FF ``func`` setup figure moves by the same change of
+reference. Both layouts timed against each pin give the same slack
+(11.81 ps against the first, 11.52 ps against the second). Why the
+project's own timing reads +11.4 ps both before and after was not
+traced. This was found after the run, from sign-off's timing reports
+and extracted wires of spare-2 and metal-1, and is design review finding
+RV-23.
+
 Layout
 ------
 
@@ -138,6 +157,16 @@ Layout
 
 The picture shows the three used spares of island ``spare_c16``
 highlighted among the decoder's cells (35.0 to 46.3 by 55.5 to 65.8 um).
+
+.. image:: img/metal-1-zoom.png
+   :width: 400
+
+The close-up (``make metal-zoom``, written after the run for review
+finding RV-22) holds the three spares and every wire of the twelve nets,
+22.9 to 46.9 by 51.8 to 74.0 um: the spares in magenta, the seven logic
+nets in yellow and the tie nets in green. Below it, a strip of the spare
+row at three times the scale (38.8 to 42.5 by 59.9 to 61.4 um). Two of the
+twelve nets keep one pin and no wire, so nothing is drawn for them.
 
 Own checks
 ----------
