@@ -11,7 +11,7 @@ METAL_FLOW_HOME := $(METAL)/flow_home
 METAL_SOURCES := $(METAL)/src
 METAL_SOURCES_DONE := $(METAL_SOURCES)/done
 METAL_DESIGN := $(METAL)/design.json
-METAL_PATCHES := eco/metal.patch eco/tb_metal.patch
+METAL_PATCHES := eco/metal.patch eco/tb_metal.patch eco/tb_wait.patch
 METAL_RUNS := +test=state_wait
 METAL_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(METAL_DESIGN)'))['files']))")
 METAL_USED_SPARES := spare_c16_2 spare_c16_4 spare_c16_5
