@@ -8,3 +8,9 @@ set mode_constraints constraints/fast
 
 # Revision ties
 set revision_value 0x02
+
+# Routed repair
+# Sign-off read the reset synchronizers' first stages 2 ps under the flow
+# in scan shift at FF (8.6 ps against 10.5 ps), so their padding aims
+# higher to keep the 10 ps hold aim
+set reset_hold_target 14

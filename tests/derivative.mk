@@ -5,8 +5,9 @@
 # PREFIX_CHECKS, PREFIX_VIEWS, PREFIX_HANDOFF, PREFIX_EQUIV_ENV,
 # PREFIX_PLACE_CHAINS and PREFIX_FINAL_CHAINS (the chain listings of the
 # placed and the final netlist), and PREFIX_HANDOFF_REFERENCE and
-# PREFIX_HANDOFF_MODE (the hand-off that its pins must match, and how), and
-# PREFIX_VIEW_VARIANT where its views read a variant's own constraints.
+# PREFIX_HANDOFF_MODE (the hand-off that its pins must match, and how),
+# PREFIX_VIEW_VARIANT where its views read a variant's own constraints, and
+# PREFIX_SIGNOFF_FLAGS and PREFIX_SIGNOFF_OPEN where it has pending items.
 define derivative_checks
 .PHONY: $(1)-early equiv-$(1)-place equiv-$(1)-final equiv-$(1)-fault scan-sim-$(1)-place \
   scan-sim-$(1) scan-sim-$(1)-fault xprop-$(1) $(1)-check-floorplan-fault signoff-command-$(1) \
@@ -90,7 +91,7 @@ $(1)-banned-fault: $$($(2))/place/$$(DESIGN).odb
 # The sign-off command on the derivative, with the functional ECO's cores,
 # since it builds the same patched testbench
 signoff-command-$(1): $$($(2)_SOURCES_DONE) $(1)
-	$$(call signoff_command,$$(DESIGN)_$(1),build/signoff/$$(DESIGN)_$(1),$$(SIGNOFF_JOBS_FUNCTIONAL))
+	$$(call signoff_command,$$(DESIGN)_$(1),build/signoff/$$(DESIGN)_$(1),$$(SIGNOFF_JOBS_FUNCTIONAL),$$($(2)_SIGNOFF_FLAGS),$$($(2)_SIGNOFF_OPEN))
 
 # Clock trees at every corner and mode, on the parasitics of its views
 check-clocks-$(1): $$($(2)_VIEWS)/done scripts/check_clocks.tcl

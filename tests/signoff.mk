@@ -152,17 +152,23 @@ check-targets-fault: build/final/$(DESIGN).def build/floorplan/$(DESIGN).odb scr
 SIGNOFF_JOBS ?= 12
 SIGNOFF_JOBS_FUNCTIONAL ?= 8
 
-# The sign-off command on a final layout: CONFIGURATION OUT_DIR. Only
-# SIGNOFF PASS passes, since the design is signed off by that verdict alone.
-# SIGNOFF_FLAGS can add --record or --release.
+# The sign-off command on a final layout: CONFIGURATION OUT_DIR [JOBS
+# [FLAGS OPEN]]. Only SIGNOFF PASS passes, since the design is signed off by
+# that verdict alone. SIGNOFF_FLAGS can add --record or --release. A level
+# with rows in signoff/pending names its own FLAGS and, as OPEN, those rows:
+# its part then also ends with SIGNOFF OPEN, by which the command says that
+# all that failed is on the pending list, and is reported as open, not as
+# signed off.
 SIGNOFF_FLAGS ?=
 define signoff_command
 @mkdir -p build/signoff
-@{ timeout 14400 signoff run signoff/$(1).toml -j $(or $(3),$(SIGNOFF_JOBS)) --out $(2) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(1).status; } 2>&1 \
+@{ timeout 14400 signoff run signoff/$(1).toml -j $(or $(3),$(SIGNOFF_JOBS)) --out $(2) $(if $(5),$(4),$(SIGNOFF_FLAGS)); echo $$? > build/signoff/$(1).status; } 2>&1 \
   | tee build/signoff/$(1).log
 @status=$$(cat build/signoff/$(1).status); \
 verdict=$$(grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' build/signoff/$(1).log | tail -1); \
 if [ "$$verdict" = "SIGNOFF PASS" ] && [ "$$status" -eq 0 ]; then echo "signoff-command $(1): PASS"; \
+elif [ -n "$(5)" ] && [ "$$verdict" = "SIGNOFF OPEN" ] && [ "$$status" -eq 0 ]; then \
+  echo "signoff-command $(1): OPEN, not signed off, with $(5) pending"; \
 else echo "signoff-command $(1): FAIL, $${verdict:-no verdict} with exit $$status, see $(2)/report.json"; exit 1; fi
 endef
 
@@ -203,19 +209,21 @@ PART_MAKE = $(MAKE) --no-print-directory
 SIGNOFF_PARTS_DIR ?= build/signoff/parts
 
 define signoff_plan
-prepare kit      kit                       kit $(KIT_UPDATE)/eco/kit.sha256 functional-sources
+prepare kit      kit                       kit $(KIT_UPDATE)/eco/kit.sha256 functional-sources spare-sources metal-sources
 
-old layout build/kit_update/inputs.sha256 $(KIT_UPDATE)/eco/kit.sha256 $(FUNCTIONAL)/hash/sources.sha256
+old layout build/kit_update/inputs.sha256 $(KIT_UPDATE)/eco/kit.sha256 $(FUNCTIONAL)/hash/sources.sha256 $(SPARE)/hash/sources.sha256 $(METAL)/hash/sources.sha256
 layout  frozen   layout                    gds views handoff-original flow-ci
 layout  frozen   kit-update                kit-update handoff-kit-update eco-frozen-start kit-update-synth
 layout  frozen   functional                functional handoff-functional functional-synth
 layout  compact  compact                   compact handoff-compact
 layout  spare    spare                     spare handoff-spare
 layout  spare    metal                     metal handoff-metal handoff-metal-spares metal-sources metal-synth
-layout  spare    faults-bench-metal        metal-bench-fault
+layout  spare    faults-bench-metal        metal-bench-fault metal-bench-wait-fault
+layout  fast     fast                      fast handoff-fast fast-sources fast-synth
 layout  bench    faults-bench              functional-bench-fault
 
 old signoff build/**/*.sha256
+signoff commands command-fast              signoff-command-fast
 signoff commands command-functional        signoff-command-functional
 signoff commands command-compact           signoff-command-compact
 signoff commands command-spare             signoff-command-spare
@@ -279,6 +287,16 @@ signoff checks   check-spares-metal        check-spares-metal
 signoff checks   revision-read-metal       revision-read-metal
 signoff checks   metal-wires               metal-wires
 signoff checks   metal-masks               metal-masks
+
+signoff checks   scan-sim-fast             scan-sim SCAN_STAGE=$(FAST_STAGE)/final SCAN_CHAINS=$(FAST_FINAL_CHAINS)
+signoff checks   xprop-fast                xprop-fast
+signoff checks   equiv-fast                equiv-fast-final
+signoff checks   check-clocks-fast         check-clocks-fast
+signoff checks   check-targets-fast        check-targets-fast
+signoff checks   check-eco-fast            check-eco-fast
+signoff checks   check-handoff-fast        check-handoff-fast
+signoff checks   check-spares-fast         check-spares-fast
+signoff checks   revision-read-fast        revision-read-fast
 
 signoff checks   faults                    check-targets-fault check-clocks-fault check-eco-fault check-handoff-fault check-kit-rc-fault kit-update-fault kit-update-recipe-fault functional-clock-fault xprop-fault xprop-netlist-fault check-floorplan-fault equiv-fault scan-sim-fault check-eco-compact-fault check-handoff-compact-fault compact-banned-fault check-spares-fault spare-stage-fault check-clocks-spare-fault revision-metal-fault metal-wires-fault metal-masks-fault equiv-metal-final-fault
 endef
