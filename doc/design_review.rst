@@ -20,7 +20,11 @@ the specification, with no layout result read, and gave CR-15 to CR-29.
 The review of release 1.3 gave RV-18 to RV-21. For release 1.4, the plan's
 section Metal-only ECO was reviewed against the interface description
 before the ECO script was first run, with no code, patch or result read,
-and gave MR-1 to MR-20.
+and gave MR-1 to MR-20. The review of release 1.4 gave RV-22 to RV-25. For
+release 1.5, the plan's section Fast grade was reviewed against the
+grade's specification and its limits after the first trial and before any
+RTL or testbench change was written, with no run record, code or result
+read, and gave FG-1 to FG-11.
 Each fix below is part of the specification, and no requirement was
 eased.
 
@@ -863,3 +867,87 @@ further runs are made.
      - Minor
      - The level's spare map has a last column, free or used.
      - ``handoff-metal-spares``
+   * - FG-1
+     - The forward path takes 614.40 Msps against the 614.4 Msps goal, and
+       the testbench offers 614.44 Msps, so no slot is spare: a
+       configuration beat costs a sample's slot for good, and the
+       whole-period count of the figure costs one more.
+     - Serious
+     - The plan derives the figure from the testbench's window (Fast grade,
+       Throughput and input slots): at most 613.53 Msps with the workload's
+       49 beats, 614.37 Msps with none. The goal is kept as specified, and
+       its miss is listed in ``signoff/pending`` with that reason. The
+       testbench's source gives up a slot wherever samples wait, and the
+       rate and latency checks of every run stay.
+     - Run fast-1
+   * - FG-2
+     - The trial's conditions, the post-repair slack of the ends that
+       missed, a routing margin and a fallback were not given.
+     - Serious
+     - The plan gives the conditions, the placed and post-tree slack of
+       each point, the routed and sign-off slack, the repair's 40 ps
+       margin, and the fourteenth-stage fallback with its cost.
+     - Runs fast-place-0, fast-place-1, fast-1
+   * - FG-3
+     - The reset ports' bound of 1,000 ps is longer than the period, with a
+       reason taken from the layout.
+     - Serious
+     - The reset ports reach only the synchronizers' first stages, whose
+       scheme sign-off's crossings check holds. The plan gives the measured
+       cost of 813.8 ps (-2.1 to +17.2 ps in the flow) against the shift
+       hold padding, and sign-off's sdc, constrained and exceptions checks
+       pass with the bound. It stays 1,000 ps.
+     - Runs fast-place-0 (sign-off subset), fast-1
+   * - FG-4
+     - The stage budget was about 40 ps optimistic.
+     - Moderate
+     - Recomputed with the worst setup, the x1 flop's clock to output, the
+       unshared clock derate and the skew: 621 ps.
+     - Text
+   * - FG-5
+     - The port budgets left out the derate and the constraints' reference,
+       and the missing output port was not explained.
+     - Moderate
+     - The table includes the derate, the text names ``at_mean_arrival`` as
+       the reference, and gives the worst output's cells and slack.
+     - Text, run fast-1
+   * - FG-6
+     - No cell counts by unit or SLVT share after repair.
+     - Moderate
+     - Placed counts in the plan, final counts and the growth by unit
+       against the base in the run record, SLVT share from
+       ``check-targets-fast``.
+     - Run fast-1
+   * - FG-7
+     - The grid was the base's on another outline, and the power and IR
+       figures had no derivation.
+     - Moderate
+     - The grade keeps the base's outline, macro row and grid. The estimate
+       gives its inputs and is marked as one; sign-off measures both.
+     - Run fast-1
+   * - FG-8
+     - The 60 ps slew limit at TT and its check were not cited, and the
+       69 ps figure was unclear.
+     - Minor
+     - Both are given; 69 ps is a clock to output.
+     - Text, ``check-clocks-fast``
+   * - FG-9
+     - The spare share had no denominator, and no distance or unit list.
+     - Minor
+     - The share is taken of the final standard-cell area, with the worst
+       distance for gates and for the flops of each clock.
+     - ``check-spares-fast``
+   * - FG-10
+     - The larger outline was chosen without a figure.
+     - Minor
+     - A second trial in release 1.4's outline closed as well with two ends
+       missing at placement against 43, so the grade keeps release 1.4's
+       outline.
+     - Run fast-place-1
+   * - FG-11
+     - The crossings' reason was not restated, and no mean time between
+       failures was estimated.
+     - Minor
+     - The reason is restated. No estimate is made, since the kit gives no
+       metastability figures.
+     - Text

@@ -13,6 +13,9 @@ functional ECO, the compact derivative and the spare-cell base) differ from
 it only in the ID and in what a REG_READ that waits returns, given in
 `Releases 1.1 to 1.3`_. Release 1.0's two closures differ further in the
 reply order and in the data word of CMD_ERROR, given in `Release 1.0`_.
+The fast grade of release 1.5 is release 1.4's function at 1.2288 GHz, and
+differs only in its clocks and in how a host must pace its input, given in
+`Fast grade`_.
 
 Ports
 -----
@@ -604,6 +607,50 @@ Event                    Effect
 ``fb_rst_n`` high        Once the feedback side is out of reset and the core has seen it
                          (``STATE.fb_live``), updates are accepted again
 =======================  ==========================================================================
+
+Fast grade
+----------
+
+The fast grade (release 1.5) carries four probes at 153.6 Msps each. It is
+release 1.4's design with the same ports, pins, registers, ID (0xFD500002),
+replies and timing in cycles, run at other clock rates:
+
+==========================  ====================  ====================
+Item                        Release 1.4           Fast grade
+==========================  ====================  ====================
+``clk``                     1.0 GHz               1.2288 GHz
+``fb_clk``                  122.88 MHz            153.6 MHz
+Input slots                 500 Msps              614.4 Msps
+Four probes at full rate    491.52 Msps           614.4 Msps
+Forward latency             13 cycles, 13 ns      13 cycles, 10.6 ns
+Minimum ``rst_n``           48 cycles, 48 ns      48 cycles, 39.1 ns
+Minimum ``fb_rst_n``        6 cycles, 48.8 ns     6 cycles, 39.1 ns
+One probe's update          53.2 us               43.1 us
+==========================  ====================  ====================
+
+The input and output budgets stay in nanoseconds (see the integration
+notes), and in scan shift both clocks run at 100 MHz as before.
+
+At this grade a feedback period is eight core cycles, so four probes that
+each send one sample a period fill every input slot, and the quiet wait
+drains no delay. Each slot that configuration traffic costs, as counted in
+the table of `Update`_, delays every later sample until you give it back.
+You give a slot back by leaving an input slot without a sample of a probe
+other than the probe under update. Before UPDATE or ALIGN_CHECK, give back
+every slot that your traffic has cost before the capture starts (edge S),
+or the pairs move and the alignment check ends the update. At two slots a
+feedback period, the nine slots of three REG_WRITE or REG_READ packets and
+the command are given back in five periods. The rule for COMMIT, REVERT
+and COEF_READ before and in the quiet wait is unchanged. The two clocks
+are not locked, so four probes can also run ahead of the block: leave a
+slot free whenever a sample of an earlier period still waits when the next
+period starts.
+
+While all four probes stream at full rate, every configuration beat
+therefore costs one sample's slot, and the throughput of the samples falls
+below 614.4 Msps by the configuration traffic. On the testbench's workload,
+whose window holds 49 configuration beats, it is 613.34 Msps against the
+specification's 614.4 Msps, which is listed as open.
 
 Releases 1.1 to 1.3
 -------------------

@@ -1940,83 +1940,138 @@ closures stay as they are.
 
 The function is release 1.4's: the frozen RTL with ``eco/rtl.patch``,
 ``eco/revision.patch`` and ``eco/metal.patch``, so the ID reads 0xFD500002.
-Ports, pin edges, pin order, macros, the forward latency of 13 cycles and
-every register are as released. What differs is the clocks, the
-constraints in ``constraints/fast``, the outline, the spare islands in the
-capture channels, and the testbench's two clock periods. Figures marked
-fast-place-0 come from the trial in ``runs/fast-place-0.rst``.
+Ports, pin edges, pin order and positions, outline, macros, the forward
+latency of 13 cycles and every register are release 1.4's. What differs is
+the clocks, the constraints in ``constraints/fast``, one routed-repair
+setting, and the testbench's two clock periods and its source pacing.
+Figures marked fast-place-0 and fast-place-1 come from the two trials in
+``runs/fast-place-0.rst`` and ``runs/fast-place-1.rst``.
 
 Timing budget
 ~~~~~~~~~~~~~
 
-A register-to-register stage at SS has about 660 ps for logic and wire:
+A register-to-register stage at SS has about 620 ps for logic and wire:
 
 ==============================================  =======
 Item                                            ps
 ==============================================  =======
 Clock period                                    813.8
 Setup uncertainty                               -30
-Setup of the capturing flop                     -20
-Clock to output of an LVT scan flop             -70
-5% derate, data path and unshared clock path    -33
-Logic and wire                                  660
+Setup of the capturing flop, worst data slew    -28
+Clock to output of an x1 LVT scan flop          -74
+5% derate on the data path                      -31
+Derate on the unshared clock path (10% of 50)   -5
+Skew between launch and capture                 -25
+Logic and wire                                  621
 ==============================================  =======
 
-The clock to output is that of the x4 scan flop that repair leaves on the
-heaviest loads, at the tree's slew (69 ps at SS in fast-place-0's tree
-stage), and setup is 15 to 28 ps by the data slew. The common part of the
-clock paths gets its derate back, so the derate is about 5% of the data
-path alone.
+The clock to output is the x1 scan flop's at the tree's slew (73.6 ps at SS
+in the fast-place-1 layout; repair leaves x4 flops at 69 ps on the heaviest
+loads). Setup is 15 to 28 ps by the data slew. The common part of the clock
+paths gets its derate back (clock reconvergence pessimism), so only the
+last 50 ps or so of each leaf are derated, and the skew is the tree's bound.
+The repair in the flow aims 40 ps past the budget (``setup_margin``), which
+is the routing and extraction margin.
 
 The port budgets stay in nanoseconds, because the fabric, the DAC interface
-and the observation receiver do not get faster. Each is counted from the
-mean clock arrival at the port registers.
+and the observation receiver do not get faster. The constraints give each
+port's delay against the clock pin of the register whose arrival is nearest
+the mean arrival at all registers (``at_mean_arrival`` in
+``constraints/ports_func.sdc``), and sign-off reads them the same way, so
+the budgets hold the port registers' own clock to output and setup but not
+the tree's insertion.
 
-======================================  ==========================  ======
-Port path                               Budget                      ps
-======================================  ==========================  ======
-Transmit in, pin to register            813.8 - 400 - 30 - 20       364
-``s_axis_tready`` and transmit out      813.8 - 550 - 30 - 70       164
-Feedback in, pin to register            6,510 - 3,700 - 250 - 20    2,540
-======================================  ==========================  ======
+======================================  ==============================  ======
+Port path                               Budget                          ps
+======================================  ==============================  ======
+Transmit in, pin to register            813.8 - 400 - 30 - 28 - 5       351
+``s_axis_tready`` and transmit out      813.8 - 550 - 30 - 74 - 12      148
+Feedback in, pin to register            6,510 - 3,700 - 250 - 28 - 5    2,527
+======================================  ==============================  ======
 
-Every transmit port has a register next to it and no logic between, so
-the output budget holds the register's clock to output (within the
-234 ps that the period leaves after the 550 ps budget and the
-uncertainty), the inverter after its QN, the port buffer and the route,
-and the input budget of 384 ps holds the port buffer, the route and
-setup. The port registers stay within 30 ps of the mean arrival, as on
-the other closures.
+The last term of each row is the derate on the port path and on the
+register's unshared clock. Every transmit port has a register next to it
+and no logic between: an input goes through its port buffer to the
+register, and an output leaves the register's QN through an inverter and
+the port buffer. In the fast-place-1 layout the worst output is
+``s_axis_tready``: 73.6 ps of clock to output, 41.8 ps of inverter and
+39.3 ps of port buffer, 155 ps of the 234 ps that the period leaves after
+the 550 ps budget and the uncertainty, with 60.3 ps to spare after derate
+(the flow's own timing of the final stage). The worst input,
+``s_axis_tdata[19]``, takes 41 ps of port buffer and three hold buffers of
+the 384 ps. The trial's one output over budget at placement
+(``m_axis_tuser[1]``, -4.6 ps in fast-place-0) was the same three cells
+before repair sized them. The port registers stay within 30 ps of the mean
+arrival, which ``check-clocks-fast`` and sign-off's clocks check hold.
 
-Trial and changes
-~~~~~~~~~~~~~~~~~
+Trials and changes
+~~~~~~~~~~~~~~~~~~
 
-The trial synthesized and placed release 1.4's RTL unchanged at 813.8 ps
-(fast-place-0). Before any timing repair, 43 ends missed: 34 in the
-convolver (worst -30.6 ps at 17 levels, from a multiplier's ``second``
-select through the partial products into ``im_sum``), 8 in the basis
-generator (-15.0 ps at 12 levels, a square into the magnitude sum) and one
-transmit port (-4.6 ps, ``m_axis_tuser[1]``). The points that the earlier
-releases found tight all met on placed wires:
+Both trials synthesized release 1.4's RTL unchanged at 813.8 ps on the kit
+update's copy, with scan flops, clock gates, the 5% derate and the clocks'
+uncertainty in, and timed the placement at SS in the functional mode's view
+(``make fast-trial``). In the original closure's outline (fast-place-0) 43
+ends missed before any timing repair: 34 in the convolver (worst -30.6 ps
+at 17 levels, from a multiplier's ``second`` select through the partial
+products into ``im_sum``), 8 in the basis generator (-15.0 ps at 12
+levels, a square into the magnitude sum) and one transmit port. In release
+1.4's outline (fast-place-1) two ends missed, both in the same multiplier
+(-3.3 ps at 16 levels). After the tree stage's repair no end missed in
+either, and the points that the earlier releases found tight stood as
+follows (fast-place-1):
 
-=======================================  ==========================  =====================
-Point                                    fast-place-0, placed        After the tree stage
-=======================================  ==========================  =====================
-Correlator metric to ``corr_lag``        +52.9 ps, 22 levels         +43.9 ps
-Accumulator add (one cycle)              +40.2 ps, 19 levels         +45.9 ps
-SRAM reads into the correlator           +340.1 ps, 2 levels         +323.8 ps
-Solver                                   +29.1 ps, 21 levels         +42.9 ps
-Coefficient sets to the multipliers      +325.1 ps, 5 levels         +292.2 ps
-Packet decoder and reply                 +107.7 ps, 11 levels        +113.3 ps
-``s_axis_tready`` and transmit out       -4.6 ps, 4 levels           +32.6 ps
-=======================================  ==========================  =====================
+=======================================  ====================  ====================
+Point                                    Placed                After the tree stage
+=======================================  ====================  ====================
+Correlator metric to ``corr_lag``        +13.7 ps, 20 levels   +77.9 ps
+Accumulator add (one cycle)              +34.7 ps, 19 levels   +47.9 ps
+SRAM reads into the correlator           +370.7 ps, 2 levels   +353.7 ps
+Solver                                   +29.8 ps, 14 levels   +43.7 ps
+Coefficient sets to the multipliers      +303.4 ps, 5 levels   +302.8 ps
+Packet decoder and reply                 +87.0 ps, 12 levels   +171.0 ps
+``s_axis_tready`` and transmit out       +8.2 ps, 4 levels     +40.4 ps
+=======================================  ====================  ====================
 
-The tree stage's repair (sizing and threshold voltage choice, on placed
-wires) closed every end. No path therefore calls for a change of RTL: the
-grade adds no pipeline stage, no flop and no cycle, and the forward latency
-stays 13 cycles for every probe. A stage added for speed would have cost a
-cycle of latency in the forward path or an update cycle in the correlator,
-with its flops, and would have needed the specification's latency to move.
+After routing and extraction the flow's own worst setup slack at SS is
++36.9 ps on ``clk``, and sign-off's timing of that layout (before the
+grade's testbench was complete) read +44.0 ps at SS and +13.9 ps of hold at
+FF in the functional mode. No end is under the routing margin that the
+trials could not recover, so no path calls for a change of RTL: the grade
+adds no pipeline stage, no flop and no cycle, and the forward latency stays
+13 cycles for every probe.
+
+Had a path in the forward path stayed over budget, the specification's
+fallback was a fourteenth stage, identical for every probe: a register
+after the multipliers' first half, ahead of stage 6 where the set is
+copied, which costs one cycle of latency, the flops of that stage and a
+change of one number in the testbench, with the trial's path report as its reason.
+A path in the correlator or the solver would have moved work around the
+one-cycle accumulator add instead, at the cost of update cycles.
+
+Throughput and input slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block takes one input beat every two core cycles, 1 / (2 x 813.8 ps)
+= 614.40 Msps, and four probes offer 614.4 Msps, so at this grade every
+input slot is a sample's. At 1.0 GHz the 500 Msps of slots left 1.7% spare
+for configuration beats and for the delays that the quiet wait absorbs;
+here nothing is spare. Every configuration beat takes a sample's slot, and
+the sample stream falls one slot behind for good while all four probes
+stream. The testbench's sample clock of 6.510 ns offers 614.44 Msps, a
+little above what the block can take, so its source gives up a slot of the
+probes outside the loop wherever a sample of an earlier tick still waits.
+
+The specification's throughput goal, at least 614.4 Msps on the workload
+(the testbench's ``throughput_msps`` with the sample clock at 6.510 ns), is
+therefore out of reach for this function at this clock. The figure counts
+the samples taken over the window's whole sample periods. In the workload's
+window of 8,639 periods the block has 34,553.9 slots, 49 of which carry the
+workload's configuration beats, so even a perfect host gets at most
+613.53 Msps; without any beat the whole-period count alone gives
+614.37 Msps, and 614.4 would need a window of at least 15,625 periods with
+no configuration. The grade reads 613.34 Msps. The goal stays in the
+configuration as the specification gives it, and its miss is listed in
+``signoff/pending`` with this reason.
 
 Constraints
 ~~~~~~~~~~~
@@ -2024,63 +2079,98 @@ Constraints
 The grade's constraints are the released ones with three changes. The
 crossings into each domain (the FIFO's pointers and words, and the
 feedback side's released reset) are bound to one fast core period,
-813.8 ps. The reset ports stay bound to the released 1,000 ps, because the
-wire to each reset synchronizer's first stage carries about 200 ps of delay
-buffers at SS for hold in scan shift, which does not fit in 813.8 ps after
-the 400 ps input budget. The layout's own constraints bound the test
+813.8 ps, as the released ones are to one released period. The reset ports
+reach only the first stage of each reset synchronizer, whose structure
+sign-off's crossings check holds. Their bound stays at the released
+1,000 ps: the wire to each first stage carries 7 to 9 delay buffers at SS
+for hold in scan shift (``reset_hold_target``), and one fast core period
+after the 400 ps input budget left -2.1 to +17.2 ps in the flow's own
+timing of the original outline. Each domain sees the release on its own
+edges after the synchronizer's two stages, so the bound does not move the
+reset timing. Sign-off's sdc, constrained and exceptions checks pass with
+it (fast-place-0's layout). The layout's own constraints bound the test
 controls and the reset ports to the released 1,000 ps as well, since
 sign-off holds the first constant in the functional mode and times both
 only in scan shift.
 
+The synchronizers' mean time between failures is not estimated here, for
+this grade or the released ones, because the kit gives no metastability
+figures for its flops.
+
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
-The grade takes the original closure's outline, 166.374 x 127.980 um
-(21,293 um2, under the specification's 21,300) at 1.3:1, with the released
-core of 2,975 sites by 458 rows. The trial's netlist starts at 56.7% there
-(8,002.0 um2 of standard cells with the spares and ties, and 3,257.9 um2 of
-macros), against 63% for the compact outline, which would leave less room
-for the repair that the faster clock needs. ``check-targets`` holds the
-grade to a start of 57% within a point. The macro row, the channels, the
-pin edges and the released pin order follow from the core as on the other
-closures.
+The grade keeps release 1.4's outline, 157.950 x 121.500 um (19,191 um2,
+under the specification's 21,300) at 1.3:1, with its core of 2,819 sites
+by 434 rows. The trial's netlist starts at 63.0% there (7,983.0 um2 of
+standard cells with the spares and ties, and 3,257.9 um2 of macros), which
+meets the specification's 56%, and ``check-targets`` holds the grade to a
+start of 63% within a point. The original closure's larger outline was
+tried first (fast-place-0, 56.7%): its longer wires left 43 ends over
+budget at placement against 2, and its grid of islands missed the capture
+channels, while both outlines ended within 1.2 ps of each other after
+routing. The smaller die, the spare grid and the pin positions therefore
+stay release 1.4's, and the grade's hand-off is compared with release
+1.4's pin for pin.
+
+Cells
+~~~~~
+
+==============  ============  ============  ============  ============
+Unit            Base placed   Grade placed  Base final    Grade final
+==============  ============  ============  ============  ============
+Whole block     51,126        52,009        55,895        see fast-1
+==============  ============  ============  ============  ============
+
+The grade's placed count is fast-place-1's, 1.7% more than the spare-cell
+base's, and the SLVT share as placed is 4.6% against 3.8%. The final counts
+by unit, and the growth by unit against the base, are in the run record of
+the grade's sign-off run. No stage uses a banned cell.
 
 Clock tree, power and IR
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree is built as on the spare-cell base: slew at most 48 ps at SS,
 skew at most 25 ps, the SRAMs on the register tree, the chains restitched
-by clock leaf, and hold at FF aimed at 10 ps in both modes. The trial's
-tree stage gave 225 ps of mean insertion on ``clk`` at SS and 17 ps of skew.
+by clock leaf, and hold at FF aimed at 10 ps in both modes. The
+specification holds the slew at every tree pin to 60 ps at TT, which
+``check-clocks-fast`` checks at every corner and mode. The fast-place-1
+trial's tree gave 224 ps of mean insertion on ``clk`` at SS, 29 ps of
+skew and 50.5 ps of slew at SS.
 
-Power scales with the clock, apart from the 18 mW that sign-off adds for
-the macros. From release 1.4's 53.2 mW at 1.0 GHz the grade comes to about
-62 mW at 1.2288 GHz, and its static drop to about 1.6% on each rail against
-the specification's 2%. The grid is the base's, with M7 straps over every
-macro. Sign-off's power and IR checks give the measured figures.
+The grid is the base's, with M7 straps over every macro, since the outline
+and the macro row are. Power scales with the clock apart from leakage and
+the 18 mW that sign-off adds for the macros. From release 1.4's 53.2 mW at
+TT (18.3 mW of standard cells, 16.9 mW from the SRAM views and 18 mW
+added), dynamic power times 1.2288 gives about 62 mW, or 1.17 times the
+current, and the static drop of 1.35% at ``coef`` comes to about 1.6% on
+each rail against the specification's 2%. These are estimates until
+sign-off's power and IR checks measure them.
 
 Spares and revision
 ~~~~~~~~~~~~~~~~~~~
 
-The island mix, the tie-offs and the spare flops are the base's. The grid
-of 10 by 7 places over the larger core puts no place in the two capture
-channels, whose read registers then lie 44 to 64 um from any island, so
-the grade adds an island in the middle of each channel for each of the
-three lowest grid rows. That gives 56 islands on ``clk`` and 4 on
-``fb_clk`` by the FIFO, 1,200 cells and 154.0 um2, about 1.8% of the
-standard-cell area. The revision ties stand at 34.5, 53.0 um with value
-0x02, and their loads land within 7.3 um of them.
+The islands are the base's: 54 on ``clk`` over the core and 4 on
+``fb_clk`` by the FIFO, 1,102 spares and 58 ties (148.8 um2). That is 1.7%
+of the grade's final standard-cell area (8,722.9 um2 in the layout of
+fast-place-1's commit), and every unit of 100 registers or more holds
+islands. The spare flops are scanned and take part in the leaf restitch
+like every other flop. On the grade's routed layout every register lies
+within 22.1 um of a spare gate of each kind (OAI22), within 21.5 um of a spare flop
+on ``clk`` and within 18.7 um of one on ``fb_clk`` (``check-spares-fast``). The revision
+ties stand at 34.5, 53.0 um with value 0x02.
 
 Verification
 ~~~~~~~~~~~~
 
 - The testbench patch ``eco/tb_fast.patch``, applied after the locked
-  patches, runs the core at 0.8138 ns and the sample clock at 6.510 ns and
-  keeps every check. Sign-off runs all its runs on the RTL and, in its gate
-  simulation, on the final netlist, with coverage and mutants.
-- The throughput goal is 614.4 Msps on the workload, the latency at most
-  14 cycles and the same for every probe, and one probe's update within
-  60,000 cycles.
+  patches and ``eco/tb_wait.patch``, runs the core at 0.8138 ns and the
+  sample clock at 6.510 ns and keeps every check. Sign-off runs all its
+  runs on the RTL and, in its gate simulation, on the final netlist, with
+  coverage and mutants.
+- The latency goal is at most 14 cycles, the same for every probe, and one
+  probe's update within 60,000 cycles; the grade gives 13 cycles and
+  53,022 cycles.
 - Scan shift through every chain, four-state reset, equivalence of the
   final netlist to the RTL, clocks at every corner and mode, targets,
   banned cells, spare distance, the hand-off against release 1.4's and the
