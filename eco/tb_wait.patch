@@ -25,10 +25,18 @@ inside the wait. The testbench's description gets the run's row.
 
 --- a/tb/feldspar_dpd_tb.sv
 +++ b/tb/feldspar_dpd_tb.sv
-@@ -5002,6 +5002,529 @@
+@@ -5000,6 +5000,552 @@
+     reg_write(REG_LOADING, 32'h0000_0001);
+     check_sets(other, "after the COMMITs");
      final_checks();
-   endtask
- 
++
++    // Second part, from reset, in a process of its own. Written in line with the first, it made the simulator's
++    // coverage build define one symbol twice.
++    fork
++      test_wait_fields();
++    join
++  endtask
++
 +  // Run wait_fields
 +
 +  // fb_live and dropped as the bench expects them, each from its edge on
@@ -41,6 +49,7 @@ inside the wait. The testbench's description gets the run's row.
 +  int          live_rise_lo = -1;
 +  int          live_rise_hi = -1;
 +  longint      live_drop_edge = -1;
++  bit          live_drop_pending = 1'b0;
 +  real         live_fall_time = 0.0;
 +
 +  // Argument edges and values of REG_READs of STATE sent back to back
@@ -244,19 +253,22 @@ inside the wait. The testbench's description gets the run's row.
 +    return 1'b1;
 +  endfunction
 +
-+  // fb_rst_n falls 0.3 cycles after edge e
++  // fb_rst_n falls 0.3 cycles after edge e, driven by the process below
 +  task automatic live_drop_at(input longint e);
 +    if (cyc >= e) fail($sformatf("bench: fb_rst_n planned after edge %0d at edge %0d", e, cyc));
 +    live_drop_edge = e;
-+    fork
-+      begin
-+        until_edge(live_drop_edge);
-+        #(0.3 * period);
-+        fb_rst_n = 1'b0;
-+        live_fall_time = $realtime;
-+      end
-+    join_none
++    live_drop_pending = 1'b1;
 +  endtask
++
++  always begin
++    @(posedge clk);
++    if (live_drop_pending && cyc >= live_drop_edge) begin
++      live_drop_pending = 1'b0;
++      #(0.3 * period);
++      fb_rst_n = 1'b0;
++      live_fall_time = $realtime;
++    end
++  end
 +
 +  // Release fb_rst_n 0.3 cycles after the first core edge that follows an fb_clk edge, once it has been low for
 +  // longer than its minimum length. Returns that core edge.
@@ -494,13 +506,26 @@ inside the wait. The testbench's description gets the run's row.
 +    else note($sformatf("wait_fields: STATE %08h after rst_n", run_values[0]));
 +  endtask
 +
-+  // Both resets again in the middle of a run, as long as at power-up, so that a second part starts from reset
++  // Both resets again in the middle of a run, as long as at power-up and in the same order, so that a second part
++  // starts from reset
 +  task automatic restart(input int core_length, input int fb_length);
++    realtime fall;
 +    stop_stream();
-+    fork
-+      fb_reset(fb_length, 0.4);
-+      core_reset(core_length, 0.37 * period);
-+    join
++    @(posedge fb_clk);
++    #(0.4);
++    fb_rst_n = 1'b0;
++    @(posedge clk);
++    #(0.37 * period);
++    rst_n = 1'b0;
++    core_reset_fall();
++    fall = $realtime;
++    #(real'(fb_length) * FB_PERIOD);
++    @(posedge fb_clk);
++    #(0.4);
++    fb_rst_n = 1'b1;
++    #(fall + real'(core_length) * period - $realtime);
++    rst_n = 1'b1;
++    core_reset_rise();
 +    cycles(10);
 +    wait_fb_live(3000, "restart");
 +    note("out of reset again");
@@ -550,12 +575,11 @@ inside the wait. The testbench's description gets the run's row.
 +    note("wait_fields: UPDATE_FAIL 8 dropped at a full status queue, then REG_READs of STATE that wait");
 +    drop_then_wait(up, other);
 +    final_checks();
-+  endtask
-+
-   // Start
+   endtask
  
-   initial begin
-@@ -5039,6 +5562,6 @@
+   // Start
+@@ -5038,7 +5584,7 @@
+       "pacing":     watchdog = 50000;
        "meet":       watchdog = 400000;
        "cmd_error":  watchdog = 200000;
 -      "state_wait": watchdog = 320000;
@@ -563,17 +587,6 @@ inside the wait. The testbench's description gets the run's row.
        default: begin
          fail($sformatf("unknown test %s", test_name));
          watchdog = 10;
-@@ -5079,6 +5602,9 @@
-           "meet":       test_meet();
-           "cmd_error":  test_cmd_error();
--          "state_wait": test_state_wait();
-+          "state_wait": begin
-+            test_state_wait();
-+            test_wait_fields();
-+          end
-           default: ;
-         endcase
-         if (!finished) begin
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -291,6 +291,19 @@
