@@ -733,6 +733,40 @@ further runs are made.
        stored run. On a slower machine it can run out and survive, which
        gives 75%. The README gives 75% to 80% in every column.
      - Stored sign-off runs of all five levels (mutant proofs' logs)
+   * - RV-22
+     - The picture of run metal-1 did not show the change.
+     - Minor
+     - ``make metal-zoom`` draws island ``spare_c16``'s three used spares
+       and the twelve nets' wires in their own colours, with a strip of the
+       spare row at three times the scale.
+     - ``runs/img/metal-1-zoom.png``
+   * - RV-23
+     - Sign-off's hold in ``shift`` at FF moved by 0.3 ps with no cell or
+       other wire changed.
+     - Minor
+     - The worst path is ``rst_n`` into ``u_rst_core.rst_meta`` in both
+       runs. The new wires' coupling moved 727 clock sinks by up to 51 fs,
+       which changed the port budget's reference pin to one whose early
+       arrival is 0.29 ps earlier (the metal-1 record).
+     - Sign-off's timing and parasitics of spare-2 and metal-1
+   * - RV-24
+     - ``state_wait`` drove only waits behind a COMMIT.
+     - Moderate
+     - ``eco/tb_wait.patch`` gives ``state_wait`` a second part: waits
+       behind a REVERT, ``fb_live`` falling and rising inside waits, a
+       feedback reset ending an update inside a wait, and ``dropped`` read
+       in waits. A status cannot be dropped inside a wait, which the
+       testbench description gives as not covered.
+       ``metal-bench-wait-fault`` needs exactly its nine stale replies on
+       the base's RTL.
+     - Runs metal-2 and fast-1, ``metal-bench-wait-fault``
+   * - RV-25
+     - A seventh level lengthens the release run.
+     - Moderate
+     - Estimated from release 1.4's parts: about 3.4 hours here, under
+       four, with no check dropped. The release run of release 1.5 gives
+       the measured length, memory low point and per-check times.
+     - Release 1.5's release run (not yet run)
    * - MR-1
      - The interface description still gave the old rule for a waiting
        REG_READ, and the ID of release 1.3.

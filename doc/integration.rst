@@ -3,7 +3,10 @@ Feldspar-DPD integration notes
 
 Feldspar-DPD is a hard block on ASAP7 that predistorts four interleaved
 probe streams at 1.0 GHz and learns its coefficients from a feedback stream
-at 122.88 MHz. Release 1.4 adds the metal-only ECO, the spare-cell base with
+at 122.88 MHz. Release 1.5 adds the fast grade, a new tape-out base of
+release 1.4's function at 1.2288 GHz with the feedback clock at 153.6 MHz,
+in release 1.4's outline with its pins in the same places (see Fast
+grade). Release 1.4 added the metal-only ECO, the spare-cell base with
 a change in its metal and via layers alone, in which a REG_READ of STATE
 that waits behind a COMMIT returns STATE as it is when its reply leaves.
 Release 1.3 added the spare-cell base, the compact derivative with spare
@@ -29,9 +32,10 @@ Views
 -----
 
 ``make handoff`` builds the three released closures from a clean checkout
-and writes their views, and ``make handoff-compact``, ``make handoff-spare``
-and ``make handoff-metal`` those of the derivative, the base and the
-metal-only ECO, one folder per closure with the same file names:
+and writes their views, and ``make handoff-compact``, ``make handoff-spare``,
+``make handoff-metal`` and ``make fast handoff-fast`` those of the
+derivative, the base, the metal-only ECO and the fast grade, one folder per
+closure with the same file names:
 
 =====================  ==========================================
 Closure                Folder
@@ -42,6 +46,7 @@ Functional ECO         ``build/handoff/functional/``
 Compact derivative     ``build/handoff/compact/``
 Spare-cell base        ``build/handoff/spare/``
 Metal-only ECO         ``build/handoff/metal/``
+Fast grade             ``build/handoff/fast/``
 =====================  ==========================================
 
 =============================  ==================================================
@@ -184,6 +189,39 @@ the drawing pulls each rail end back to 40 nm from that pin to meet the M4
 spacing rule. Replace each black box with the macro's own layout before you
 stream out the chip, and check the spacing there, because nothing inside a
 real macro has been checked.
+
+Fast grade
+----------
+
+The fast grade runs ``clk`` at 1.2288 GHz (813.8 ps) and ``fb_clk`` at
+153.6 MHz (6.510 ns), and both at 100 MHz in scan shift. Its outline, pins,
+pin order and pin positions, layers, power grid and macros are release
+1.4's (``check-handoff-fast`` compares its hand-off with release 1.4's pin
+for pin), so it takes release 1.4's spot. Its views and spare map are in
+``build/handoff/fast/``, and the timing models are those of the faster
+clock. The port budgets stay in nanoseconds: 400 ps for the transmit
+input, 550 ps for the transmit output and ``s_axis_tready``, and 3.7 ns for
+the feedback input, each from the mean arrival at the port registers,
+which lie within 6.0 ps of it (``check-clocks-fast``):
+
+==========  ======  ==============
+Clock       Corner  Mean arrival
+==========  ======  ==============
+``clk``     SS      223.7 ps
+``clk``     TT      162.7 ps
+``clk``     FF      128.6 ps
+``fb_clk``  SS      124.8 ps
+``fb_clk``  TT      90.7 ps
+``fb_clk``  FF      71.9 ps
+==========  ======  ==============
+
+At this grade four probes at full rate fill every input slot, so each
+configuration beat costs one sample's slot, which your fabric must hold
+back or give back before an update's capture, as the interface
+description's section Fast grade sets out. Size the fabric's buffer for
+the configuration traffic that you send while all four probes stream.
+The minimum reset lengths stay 48 ``clk`` and 6 ``fb_clk`` cycles (39.1 ns
+each), and the forward latency 13 cycles (10.6 ns).
 
 Kit update
 ----------

@@ -7,8 +7,8 @@ AXI4-Stream input, and retrains one probe at a time by indirect learning from
 the observation receiver's feedback. Each closure is flat, on the ASAP7 kit at
 1.0 GHz at the slow corner, with about 50,000 cells and six SRAM macros.
 
-The project holds six closures of the block, each a sign-off level of its
-own:
+The project holds seven closures of the block, each a sign-off level of
+its own. Six run the core at 1.0 GHz; the fast grade runs it at 1.2288 GHz:
 
 | Level | Closure | Release | Built from | Die | Signed off in |
 |---|---|---|---|---|---|
@@ -17,9 +17,29 @@ own:
 | `feldspar_dpd_eco2` | Functional ECO | 1.1 | ECO of the kit update's routed database, patched RTL | the same | eco2-1 |
 | `feldspar_dpd_compact` | Compact derivative | 1.2 | patched RTL, synthesis and layout on the kit copy | 157.950 x 121.500 um | compact-2 |
 | `feldspar_dpd_spare` | Spare-cell base | 1.3 | patched RTL with the revision patch, synthesis and layout on the kit copy, with spare cells | the same | spare-2 |
-| `feldspar_dpd_metal` | Metal-only ECO | 1.4 | change in metal and vias alone on the base's routed database, on three spare gates | the same | metal-1 |
+| `feldspar_dpd_metal` | Metal-only ECO | 1.4 | change in metal and vias alone on the base's routed database, on three spare gates | the same | metal-1 (metal-2 with the longer `state_wait`) |
+| `feldspar_dpd_fast` | Fast grade | 1.5 (in progress) | release 1.4's RTL, synthesis and layout on the kit copy at 1.2288 GHz, with spare cells | the same | not signed off: fast-1 ends SIGNOFF OPEN on the throughput goal |
 
-Release 1.4 adds the metal-only ECO, the first change after tape-out made
+Release 1.5, in progress, adds the fast grade: release 1.4's function
+closed at 1.2288 GHz with the feedback clock at 153.6 MHz, for an emulator
+that carries four probes at 153.6 Msps each, as a new tape-out base. It
+keeps release 1.4's RTL (no path of the trials fast-place-0 and
+fast-place-1 needed a change), outline, pins and their positions, spare
+islands, revision 0x02 and its 13-cycle latency; it differs in its clocks
+and constraints (`constraints/fast`), its routed-repair setting and its
+testbench's clocks and pacing (`eco/tb_fast.patch`). Its configuration is
+`signoff/feldspar_dpd_fast.toml`, with the grade's own locked limits, and
+`make fast handoff-fast` builds it and its views into `build/fast/` and
+`build/handoff/fast/`. Every sign-off check passes in run fast-1 but one
+goal: the workload's throughput reads 613.34 Msps against the
+specification's 614.4. At two cycles of 813.8 ps a beat the block has
+exactly the slots that four probes at 153.6 Msps fill, so each in-band
+configuration beat costs a sample; no design of this function at this
+clock reaches the goal on this workload (see the plan, Fast grade). The
+item stands in `signoff/pending`, so the grade is open, not signed off.
+The release run of release 1.5 has not been made yet.
+
+Release 1.4 added the metal-only ECO, the first change after tape-out made
 on the spare-cell base in its metal and via layers alone. A REG_READ whose
 reply waits behind a reply of the update controller is read again in every
 cycle of its wait, so that a REG_READ of STATE sent straight after a
@@ -89,42 +109,44 @@ frozen RTL is commit 071752b (`runs/rtl-freeze.rst`).
 Figures name the run that made them. Runs signoff-5 and kit-update-1 are
 from commit dc30bda, run eco2-1 from commit f225d58, runs
 compact-place-1 and compact-2 from commits dee5325 and ec76cf6, runs
-spare-place-1 and spare-2 from commits 8205ea6 and 2fa8d5a, and run metal-1
-from commit c52544d. The own
+spare-place-1 and spare-2 from commits 8205ea6 and 2fa8d5a, run metal-1
+from commit c52544d, and runs fast-place-1 and fast-1 from commits 71ba32f
+and c5975c6. The own
 clock check's figures were read on the same layouts. "Placed"
 figures use estimated wires and ideal clocks.
 
-| Target | Specification | Original | Kit update | Functional ECO | Compact derivative | Spare-cell base | Metal-only ECO | Run |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Core clock at SS, func and shift | 1.0 GHz, setup slack not negative | +59.9 ps | +49.5 ps (raised capacitance) | +49.7 ps (raised capacitance) | +64.9 ps (raised capacitance) | +61.1 ps (raised capacitance) | +61.1 ps (raised capacitance) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
-| Hold, every mode and corner | not negative | +6.5 ps (FF) | +6.6 ps (FF) | +6.6 ps (FF) | +11.6 ps (FF, shift), +13.7 ps (FF, func) | +11.8 ps (FF, shift), +13.5 ps (FF, func) | +11.5 ps (FF, shift), +13.5 ps (FF, func) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
-| Setup slack kept for the kit update | at least 30 ps at SS | +59.9 ps | - | - | - (built on the updated kit) | - (built on the updated kit) | - (built on the updated kit) | signoff-5 |
-| Throughput | at least 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | bench workload in each |
-| Latency, input register to output register | at most 14 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | bench workload in each |
-| One probe's update | at most 60,000 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | bench workload in each |
-| Cells | about 50,000 as placed | 50,832 placed, 55,216 final | 55,222 final | 55,243 final | 50,857 placed, 58,389 final | 51,126 placed, 55,895 final | 55,895 final, the base's cells | place-1, signoff-5, kit-update-1, eco2-1, compact-place-1, compact-2, spare-place-1, spare-2 , metal-1 |
-| SLVT share of cells | at most 35% | 7.6% | 7.6% | 7.6% | 4.1% | 4.3% | 4.3% | check-targets on each |
-| Starting utilization | 56%; 62% for the derivative | 56.0% (59.6% final) | 59.6% final | 59.6% final | 62.2% (67.3% final) | 62.8% (67.0% final) | the base's (67.0% final) | place-1, compact-place-1, check-targets, compact-2, spare-place-1, spare-2 , metal-1 |
-| Outline | 1.3:1 die, at most 21,300 um2 | die 166.374 x 127.980 um (1.3000:1, 21,293 um2), core 160.650 x 123.660 um | the same, frozen | the same, frozen | die 157.950 x 121.500 um (1.3000:1, 19,191 um2), core 152.226 x 117.180 um | the derivative's | the base's, frozen | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
-| Pin edges | in west, out east, feedback south | as specified | the same pins and order | the same pins and order | the same pins and order, new positions | the derivative's pins, order and positions | the base's pins, order and positions, frozen | check-targets, check-handoff |
-| Signal layers | M1 to M7, M8 and M9 power | as specified | as specified, M8 and M9 frozen | as specified, M8 and M9 frozen | as specified | as specified | as specified, V4 to M9 frozen | check-targets, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
-| Clock slew at TT | at most 60 ps (own check: every tree pin at TT) | 34.9 ps (own check 44.7 ps; 54.7 at SS, 40.5 at FF) | 35.3 ps (own check 46.3 ps; 56.7 at SS, 42.0 at FF) | 35.3 ps (own check 46.3 ps; 56.7 at SS, 42.0 at FF) | 39.6 ps (own check 45.3 ps; 58.4 at SS, 42.7 at FF) | 32.1 ps (own check 49.3 ps; 58.5 at SS, 46.0 at FF) | 32.1 ps (own check 49.3 ps; 58.5 at SS, 46.0 at FF) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2; check-clocks on each , metal-1 |
-| Port registers near the mean clock arrival | within 30 ps | 6.7 ps | 7.3 ps | 7.4 ps | 13.8 ps | 10.6 ps | 10.7 ps | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
-| Setup and hold uncertainty, port budgets | as specified | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
-| Static IR drop | at most 2% per rail | 1.35% | 1.35% | 1.35% | 1.35% | 1.35% | 1.35% | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
-| DRC, LVS | no class beyond a stock block's | none | none | none | none | none | none | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.2% and 98.0%; 90% and 75% to 80% (see below) | the same | 98.3% and 98.2%; 90% and 75% to 80% (patched RTL) | the same as the functional ECO | 98.3% and 98.2%; 93% and 75% to 80% (patched RTL with the revision patch) | 98.3% and 98.2%; 90% and 75% to 80% (changed RTL) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
-| Banned cells | none after the kit update | 6 instances | none | none | none at any stage | none at any stage | none | check-eco, kit-update-1, eco2-1, compact-2, spare-2 , metal-1 |
-| Macros, pins, power grid | unchanged by the ECOs | - | unchanged | unchanged | new outline, same grid pitches | the derivative's outline and pins, M7 pairs over each macro | the base's, frozen with its cells, places, clock tree and layers V4 to M9 | frozen, check-eco, compact-2, spare-2 , metal-1 |
-| ECO size | three times the change (plan) | - | 12 added, 0 moved, 36 nets | 21 added, 0 moved, 49 nets | - (a new closure) | - (a new closure) | 0 added, removed, resized or moved; 12 nets routed again (sign-off counts 10), 3 spares used | kit-update-1, eco2-1 , metal-1 |
-| Masks changed by the ECO | metal and vias alone (plan) | - | - | - | - | - | 6: V1, M2, V2, M3, V3, M4 | metal-masks on metal-1 |
-| Spare cells | 1% to 2% of the standard-cell area, islands in every unit, fb_clk islands by the FIFO | - | - | - | - | 1,102 spares and 58 ties in 58 islands (148.8 um2, 1.7%), 4 on fb_clk; every unit of 100 registers or more holds islands | 1,099 free, 3 used (marked in the spare map) | spare-place-1, check-spares , check-spares-metal |
-| Distance from a register to the nearest spare | at most 25 um (plan) | - | - | - | - | 22.2 um (gates), 21.4 um (flops on clk), 17.5 um (flops on fb_clk) | 22.2 um with the used spares left out (OR2 21.8 um, AND2 21.7 um) | check-spares on spare-2 , check-spares-metal |
-| Revision byte | any value by a metal change; reads 0xFD500001 (0xFD500002 in release 1.4) | constant | constant | constant | constant | tie pairs; bit 3 moved in metal proved equal to revision 0x09 | 0x02 by bits 0 and 1 moved in metal; reads 0xFD500002 | revision-metal, bench workload , revision-read-metal, state_wait |
+| Target | Specification | Original | Kit update | Functional ECO | Compact derivative | Spare-cell base | Metal-only ECO | Fast grade | Run |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock at SS, func and shift | 1.0 GHz (fast grade 1.2288 GHz), setup slack not negative | +59.9 ps | +49.5 ps (raised capacitance) | +49.7 ps (raised capacitance) | +64.9 ps (raised capacitance) | +61.1 ps (raised capacitance) | +61.1 ps (raised capacitance) | +44.0 ps at 1.2288 GHz (raised capacitance) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-1 |
+| Hold, every mode and corner | not negative | +6.5 ps (FF) | +6.6 ps (FF) | +6.6 ps (FF) | +11.6 ps (FF, shift), +13.7 ps (FF, func) | +11.8 ps (FF, shift), +13.5 ps (FF, func) | +11.5 ps (FF, shift), +13.5 ps (FF, func) | +13.9 ps (FF, func and shift) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-1 |
+| Setup slack kept for the kit update | at least 30 ps at SS | +59.9 ps | - | - | - (built on the updated kit) | - (built on the updated kit) | - (built on the updated kit) | - (built on the updated kit) | signoff-5, fast-1 |
+| Throughput | at least 491.52 Msps (fast grade 614.4 Msps) | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 613.34 Msps against the grade's 614.4 Msps: open (see below) | bench workload in each, fast-1 |
+| Latency, input register to output register | at most 14 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | bench workload in each, fast-1 |
+| One probe's update | at most 60,000 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,022 cycles | bench workload in each, fast-1 |
+| Cells | about 50,000 as placed | 50,832 placed, 55,216 final | 55,222 final | 55,243 final | 50,857 placed, 58,389 final | 51,126 placed, 55,895 final | 55,895 final, the base's cells | 52,009 placed, 56,966 final | place-1, signoff-5, kit-update-1, eco2-1, compact-place-1, compact-2, spare-place-1, spare-2 , metal-1, fast-1 |
+| SLVT share of cells | at most 35% | 7.6% | 7.6% | 7.6% | 4.1% | 4.3% | 4.3% | 7.3% | check-targets on each, fast-1 |
+| Starting utilization | 56%; 62% for the derivative | 56.0% (59.6% final) | 59.6% final | 59.6% final | 62.2% (67.3% final) | 62.8% (67.0% final) | the base's (67.0% final) | 63.0% (67.6% final) | place-1, compact-place-1, check-targets, compact-2, spare-place-1, spare-2 , metal-1, fast-1 |
+| Outline | 1.3:1 die, at most 21,300 um2 | die 166.374 x 127.980 um (1.3000:1, 21,293 um2), core 160.650 x 123.660 um | the same, frozen | the same, frozen | die 157.950 x 121.500 um (1.3000:1, 19,191 um2), core 152.226 x 117.180 um | the derivative's | the base's, frozen | release 1.4's (19,191 um2) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-1 |
+| Pin edges | in west, out east, feedback south | as specified | the same pins and order | the same pins and order | the same pins and order, new positions | the derivative's pins, order and positions | the base's pins, order and positions, frozen | release 1.4's pins, order and positions | check-targets, check-handoff, fast-1 |
+| Signal layers | M1 to M7, M8 and M9 power | as specified | as specified, M8 and M9 frozen | as specified, M8 and M9 frozen | as specified | as specified | as specified, V4 to M9 frozen | as specified | check-targets, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-1 |
+| Clock slew at TT | at most 60 ps (own check: every tree pin at TT) | 34.9 ps (own check 44.7 ps; 54.7 at SS, 40.5 at FF) | 35.3 ps (own check 46.3 ps; 56.7 at SS, 42.0 at FF) | 35.3 ps (own check 46.3 ps; 56.7 at SS, 42.0 at FF) | 39.6 ps (own check 45.3 ps; 58.4 at SS, 42.7 at FF) | 32.1 ps (own check 49.3 ps; 58.5 at SS, 46.0 at FF) | 32.1 ps (own check 49.3 ps; 58.5 at SS, 46.0 at FF) | 34.9 ps (own check 36.9 ps; 50.5 at SS, 33.2 at FF) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2; check-clocks on each , metal-1, fast-1 |
+| Port registers near the mean clock arrival | within 30 ps | 6.7 ps | 7.3 ps | 7.4 ps | 13.8 ps | 10.6 ps | 10.7 ps | 20.2 ps (own check 6.0 ps) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-1 |
+| Setup and hold uncertainty, port budgets | as specified | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes, against the grade's limits | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-1 |
+| Static IR drop | at most 2% per rail | 1.35% | 1.35% | 1.35% | 1.35% | 1.35% | 1.35% | 1.49% | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-1 |
+| DRC, LVS | no class beyond a stock block's | none | none | none | none | none | none | none | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-1 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.2% and 98.0%; 90% and 75% to 80% (see below) | the same | 98.3% and 98.2%; 90% and 75% to 80% (patched RTL) | the same as the functional ECO | 98.3% and 98.2%; 93% and 75% to 80% (patched RTL with the revision patch) | 98.3% and 98.2%; 90% and 75% to 80% (changed RTL) | 98.4% and 98.3%; 90% and 80% (the grade's testbench) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-1 |
+| Banned cells | none after the kit update | 6 instances | none | none | none at any stage | none at any stage | none | none at any stage | check-eco, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-1 |
+| Macros, pins, power grid | unchanged by the ECOs | - | unchanged | unchanged | new outline, same grid pitches | the derivative's outline and pins, M7 pairs over each macro | the base's, frozen with its cells, places, clock tree and layers V4 to M9 | the base's outline, pins and grid, M7 pairs over each macro | frozen, check-eco, compact-2, spare-2 , metal-1, fast-1 |
+| ECO size | three times the change (plan) | - | 12 added, 0 moved, 36 nets | 21 added, 0 moved, 49 nets | - (a new closure) | - (a new closure) | 0 added, removed, resized or moved; 12 nets routed again (sign-off counts 10), 3 spares used | - (a new closure) | kit-update-1, eco2-1 , metal-1, fast-1 |
+| Masks changed by the ECO | metal and vias alone (plan) | - | - | - | - | - | 6: V1, M2, V2, M3, V3, M4 | - | metal-masks on metal-1, fast-1 |
+| Spare cells | 1% to 2% of the standard-cell area, islands in every unit, fb_clk islands by the FIFO | - | - | - | - | 1,102 spares and 58 ties in 58 islands (148.8 um2, 1.7%), 4 on fb_clk; every unit of 100 registers or more holds islands | 1,099 free, 3 used (marked in the spare map) | the base's: 1,102 spares and 58 ties in 58 islands (148.8 um2, 1.7%), 4 on fb_clk | spare-place-1, check-spares , check-spares-metal, fast-1 |
+| Distance from a register to the nearest spare | at most 25 um (plan) | - | - | - | - | 22.2 um (gates), 21.4 um (flops on clk), 17.5 um (flops on fb_clk) | 22.2 um with the used spares left out (OR2 21.8 um, AND2 21.7 um) | 22.1 um (gates), 21.5 um (flops on clk), 18.7 um (flops on fb_clk) | check-spares on spare-2 , check-spares-metal, fast-1 |
+| Revision byte | any value by a metal change; reads 0xFD500001 (0xFD500002 in release 1.4) | constant | constant | constant | constant | tie pairs; bit 3 moved in metal proved equal to revision 0x09 | 0x02 by bits 0 and 1 moved in metal; reads 0xFD500002 | tie pairs, 0x02; reads 0xFD500002 | revision-metal, bench workload , revision-read-metal, state_wait, fast-1 |
 
 On the workload at TT the original draws 53.03 mW, the kit update 53.18 mW,
-the functional ECO 53.19 mW, the compact derivative 52.69 mW, and the
-spare-cell base and the metal-only ECO 53.24 mW each. Sign-off
+the functional ECO 53.19 mW, the compact derivative 52.69 mW, the
+spare-cell base and the metal-only ECO 53.24 mW each, and the fast grade
+62.74 mW at 1.2288 GHz (38.6 mW of it in the macros, run fast-1). Sign-off
 adds the specification's 3 mW for each macro to the power that the SRAM
 views give, so the six macros take 34.9 mW in every closure and the
 standard cells 18.1 mW (original: 5.94 mW sequential, 9.38 mW
@@ -166,10 +188,24 @@ out, which gives 75%. Both figures pass the specification's 70%.
 - The proof of the metal-only ECO's netlist against the base's RTL ends
   undecided rather than naming the change; the testbench's fault run on
   the base's RTL names it.
-- `state_wait` drives waits behind a COMMIT only, ending in capture
-  timeouts and a solve. Waits behind a REVERT or a COEF_READ, STATE
-  changes of `fb_live` or `dropped` inside a wait, and other update
-  endings inside a wait are not driven.
+- `state_wait` drives waits behind a COMMIT and a REVERT, `fb_live`
+  falling and rising inside waits and `dropped` read in waits
+  (`eco/tb_wait.patch`). A status dropped inside a wait cannot happen, and
+  a REG_READ straight behind a COEF_READ does not wait, so neither is
+  driven; ALIGN_RESULT and the UPDATE_FAIL reasons other than 6 and 8
+  ending inside a wait are not driven.
+- The fast grade is open, not signed off: its workload throughput reads
+  613.34 Msps against the specification's 614.4 Msps, since at 1.2288 GHz
+  the block's input slots equal what four probes at 153.6 Msps send, and
+  each in-band configuration beat costs a sample (at most 613.53 Msps is
+  reachable on the workload). The item stands in `signoff/pending`.
+- At the fast grade a host must give back, by leaving input slots free,
+  every slot that its configuration traffic costs before an update's
+  capture; the testbench drives this for the nine slots of three packets
+  and the command only.
+- No release run has been made with the fast grade yet. From release
+  1.4's parts and run fast-1 (35 minutes), `make signoff` over the seven
+  levels should take about 3.4 hours here.
 - A metal-only fix must route its own antenna protection by layer changes,
   since the kit has no antenna rules and its library no diode cell.
 - The base's tightest global-route spot reads 102% of what detailed
@@ -191,7 +227,8 @@ out, which gives 75%. Both figures pass the specification's 70%.
   fixes it.
 - `make signoff` took 168 minutes for the six levels on this machine
   (release 1.4), and would take about 6 hours on one half as fast, where
-  4.5 hours was the aim. Memory allows only one sign-off command at a time.
+  4.5 hours was the aim. Memory allows only one sign-off command at a time,
+  and no testbench build of its own beside one: each takes about 15 GB.
 - In release 1.0's closures, replies can leave out of command order (a
   REG_READ straight after a COMMIT or REVERT is answered first), and
   CMD_ERROR's bits [21:16] are returned as sent by the packet decoder and
@@ -203,24 +240,23 @@ The test command is `make ci`. It runs the model's tests, the solver's unit
 testbench, the patches applied to copies of the RTL and testbench with the
 four-state reset check of the patched RTL and its sign-off subset (bench with
 the `cmd_error` run, coverage and mutants), the kit copy of the late update,
-checks that the ECO, derivative and base configurations read, and the
-spare-cell base's flow through global placement with its floorplan check,
-its early sign-off run on the placed layout, equivalence of the placed
-netlist to its RTL and the scan shift simulation, and the metal-only ECO's
-patches applied to copies of the base's RTL and testbench with a check that
-its configuration reads. The floorplan check, the
-stage checks of banned cells and of the spares, equivalence and the scan
-shift each also run once on a seeded fault that they must catch. A trial
-of `.ci/run` on a clean clone of commit fc1c1ed with an empty HOME passed
-its 22 steps in 20 minutes on this machine.
+checks that the ECO, derivative, base and metal configurations read, the
+metal-only ECO's and the fast grade's patches applied to copies of the RTL
+and testbench with a check that the grade's configuration reads, and the
+fast grade's flow through global placement with its floorplan check, its
+early sign-off run on the placed layout, equivalence of the placed netlist
+to its RTL and the scan shift simulation. The floorplan check, the stage
+check of banned cells, equivalence and the scan shift each also run once
+on a seeded fault that they must catch. The spare-cell base's flow and
+stage fault, which CI ran up to release 1.4, are left to `make signoff`.
 
 CI leaves to `make signoff`: the frozen RTL's bench, coverage, mutants and
 four-state runs, since `rtl/` and `tb/` are frozen and `tb/` is locked; the
 original flow with its floorplan, equivalence, scan and four-state checks and
-their faults; the whole sign-off command on the six configurations, with the new
-`state_wait` run on the changed RTL and in gate simulation; the kit
-update, the functional ECO, the derivative, the base and the metal-only ECO
-with their hand-off views; the scan shift, four-state and equivalence
+their faults; the whole sign-off command on the seven configurations, with
+`state_wait` on the changed RTL and in gate simulation; the kit update, the
+functional ECO, the derivative, the base, the metal-only ECO and the fast
+grade with their hand-off views; the scan shift, four-state and equivalence
 checks of the six final netlists; the clock, target, ECO and hand-off
 checks of the six layouts, the spare distances, the ID reads, and the
 metal-only ECO's wiring and mask comparisons with the base; and the fault
@@ -238,23 +274,28 @@ and the pin order). `make compact handoff-compact` builds the derivative and
 its views (`build/handoff/compact/`), and `make spare handoff-spare` the
 base and its views with the spare map (`build/handoff/spare/`), and `make
 metal handoff-metal handoff-metal-spares` the metal-only ECO and its views
-with the spare map marking the used spares (`build/handoff/metal/`). `make
-signoff` runs the whole sign-off on the six configurations and the
-project's own checks on the six layouts;
+with the spare map marking the used spares (`build/handoff/metal/`), and
+`make fast handoff-fast` the fast grade and its views with the spare map
+(`build/handoff/fast/`). `make signoff` runs the whole sign-off on the
+seven configurations and the project's own checks on the seven layouts;
 `SIGNOFF_FLAGS=--release` makes it a release run. Every result is rebuilt
 from committed files into `build/`, and the frozen `rtl/` and `tb/` are never
 changed by the patches.
 
 `make signoff` runs in phases (`scripts/signoff_parts.sh`, with the plan
-in `tests/signoff.mk`): the kit copy, then the six layouts in four lanes
-side by side, then the sign-off commands one at a time with the own checks
-and fault runs beside them. Each part logs to `build/signoff/parts/`. The
-commands take a pinned 12 cores on the frozen RTL's two levels and 8 on
-the patched RTL's four (`SIGNOFF_JOBS` and `SIGNOFF_JOBS_FUNCTIONAL`),
+in `tests/signoff.mk`): the kit copy and the patched sources, then the
+seven layouts in five lanes side by side, then the sign-off commands one
+at a time with the own checks and fault runs beside them. Each part logs
+to `build/signoff/parts/`. The commands take a pinned 12 cores on the
+frozen RTL's two levels and 8 on the patched RTL's five
+(`SIGNOFF_JOBS` and `SIGNOFF_JOBS_FUNCTIONAL`),
 the most with which their testbench builds fit in 48 GB. Release 1.1's
 release run of three levels took 89 minutes here, release 1.2's of four
 117 minutes, release 1.3's of five 150 minutes, and release 1.4's of six
 168 minutes with at least 9.2 GB of memory left (`runs/release-1.4.rst`).
+The fast grade's part runs without the release bars, since its throughput
+goal stands in `signoff/pending`, and ends SIGNOFF OPEN, which the part
+reports as open and not as signed off.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed in
@@ -268,7 +309,7 @@ applies the functional ECO's patches.
   memories, clocks and resets, floorplan, power and timing budget.
 - `doc/solver.rst`: the solver's bit-exact arithmetic.
 - `doc/interface.rst`: ports, registers, packets and where requests meet.
-- `doc/integration.rst`: the integration notes for the six closures.
+- `doc/integration.rst`: the integration notes for the seven closures.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `runs/runs.rst`: the runs and their records.
 - `tools/README.rst`: the tools, their versions and which runs each step.
