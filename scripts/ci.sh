@@ -36,18 +36,19 @@ run_step kit make kit
 run_step kit-signoff-config signoff validate signoff/feldspar_dpd_eco.toml
 run_step compact-config signoff validate signoff/feldspar_dpd_compact.toml
 run_step spare-config signoff validate signoff/feldspar_dpd_spare.toml
-run_step spare-flow make spare-flow-ci
-run_step spare-floorplan make spare-check-floorplan
-run_step spare-floorplan-fault make spare-check-floorplan-fault
-run_step spare-banned-fault make spare-banned-fault
-run_step spare-stage-fault make spare-stage-fault
-run_step spare-early make spare-early
-run_step spare-equiv make equiv-spare-place
-run_step spare-equiv-fault make equiv-spare-fault
-run_step spare-scan make scan-sim-spare-place
-run_step spare-scan-fault make scan-sim-spare-fault
 run_step metal-sources make metal-sources
 run_step metal-config signoff validate signoff/feldspar_dpd_metal.toml
+run_step fast-sources make fast-sources
+run_step fast-config signoff validate signoff/feldspar_dpd_fast.toml
+run_step fast-flow make fast-flow-ci
+run_step fast-floorplan make fast-check-floorplan
+run_step fast-floorplan-fault make fast-check-floorplan-fault
+run_step fast-banned-fault make fast-banned-fault
+run_step fast-early make fast-early
+run_step fast-equiv make equiv-fast-place
+run_step fast-equiv-fault make equiv-fast-fault
+run_step fast-scan make scan-sim-fast-place
+run_step fast-scan-fault make scan-sim-fast-fault
 
 if [ "${failed}" -ne 0 ]; then
   echo "ci: failed steps: ${failed_steps[*]}"

@@ -43,7 +43,8 @@ def drop_inverter(text, arguments):
     for bit in range(32):
         port = f'm_axis_tdata[{bit}]'
         driver = driver_of(text, port)
-        if driver and driver.group(1).startswith('BUF'):
+        # Step back over the port buffer and any repair buffers after it
+        while driver and driver.group(1).startswith('BUF'):
             driver = driver_of(text, pin_net(driver.group(3), 'A'))
         if driver and driver.group(1).startswith('INV'):
             master = driver.group(1)
