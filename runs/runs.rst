@@ -29,4 +29,5 @@ rel-1.4    cfdc2df  sign-off   +61.1      0    +11.5    0          0           5
 fpl-0      c770a48  placement  -30.6      -    +5.6     -          -           52,076  11,600    fast-place-0 (fast grade, original outline, judged)
 fpl-1      71ba32f  placement  -3.3       -    +5.9     -          -           52,009  11,581    fast-place-1 (fast grade, release 1.4's outline)
 fast-1     c5975c6  sign-off   +44.0      0    +13.9    0          0           56,966  8,723     fast-1 (fast grade, recorded, OPEN: throughput)
+metal-2    c5975c6  sign-off   +61.1      0    +11.5    0          0           55,895  8,620     metal-2 (longer state_wait, record unchanged, PASS)
 =========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================

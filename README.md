@@ -17,7 +17,7 @@ its own. Six run the core at 1.0 GHz; the fast grade runs it at 1.2288 GHz:
 | `feldspar_dpd_eco2` | Functional ECO | 1.1 | ECO of the kit update's routed database, patched RTL | the same | eco2-1 |
 | `feldspar_dpd_compact` | Compact derivative | 1.2 | patched RTL, synthesis and layout on the kit copy | 157.950 x 121.500 um | compact-2 |
 | `feldspar_dpd_spare` | Spare-cell base | 1.3 | patched RTL with the revision patch, synthesis and layout on the kit copy, with spare cells | the same | spare-2 |
-| `feldspar_dpd_metal` | Metal-only ECO | 1.4 | change in metal and vias alone on the base's routed database, on three spare gates | the same | metal-1 (metal-2 with the longer `state_wait`) |
+| `feldspar_dpd_metal` | Metal-only ECO | 1.4 | change in metal and vias alone on the base's routed database, on three spare gates | the same | metal-1, and metal-2 with the longer `state_wait` (PASS, record unchanged) |
 | `feldspar_dpd_fast` | Fast grade | 1.5 (in progress) | release 1.4's RTL, synthesis and layout on the kit copy at 1.2288 GHz, with spare cells | the same | not signed off: fast-1 ends SIGNOFF OPEN on the throughput goal |
 
 Release 1.5, in progress, adds the fast grade: release 1.4's function
@@ -134,7 +134,7 @@ figures use estimated wires and ideal clocks.
 | Setup and hold uncertainty, port budgets | as specified | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes, against the grade's limits | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-1 |
 | Static IR drop | at most 2% per rail | 1.35% | 1.35% | 1.35% | 1.35% | 1.35% | 1.35% | 1.49% | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-1 |
 | DRC, LVS | no class beyond a stock block's | none | none | none | none | none | none | none | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-1 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.2% and 98.0%; 90% and 75% to 80% (see below) | the same | 98.3% and 98.2%; 90% and 75% to 80% (patched RTL) | the same as the functional ECO | 98.3% and 98.2%; 93% and 75% to 80% (patched RTL with the revision patch) | 98.3% and 98.2%; 90% and 75% to 80% (changed RTL) | 98.4% and 98.3%; 90% and 80% (the grade's testbench) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-1 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.2% and 98.0%; 90% and 75% to 80% (see below) | the same | 98.3% and 98.2%; 90% and 75% to 80% (patched RTL) | the same as the functional ECO | 98.3% and 98.2%; 93% and 75% to 80% (patched RTL with the revision patch) | 98.3% and 98.2%; 90% and 75% to 80% (changed RTL); 98.4% and 98.3% in metal-2 | 98.4% and 98.3%; 90% and 80% (the grade's testbench) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-1 |
 | Banned cells | none after the kit update | 6 instances | none | none | none at any stage | none at any stage | none | none at any stage | check-eco, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-1 |
 | Macros, pins, power grid | unchanged by the ECOs | - | unchanged | unchanged | new outline, same grid pitches | the derivative's outline and pins, M7 pairs over each macro | the base's, frozen with its cells, places, clock tree and layers V4 to M9 | the base's outline, pins and grid, M7 pairs over each macro | frozen, check-eco, compact-2, spare-2 , metal-1, fast-1 |
 | ECO size | three times the change (plan) | - | 12 added, 0 moved, 36 nets | 21 added, 0 moved, 49 nets | - (a new closure) | - (a new closure) | 0 added, removed, resized or moved; 12 nets routed again (sign-off counts 10), 3 spares used | - (a new closure) | kit-update-1, eco2-1 , metal-1, fast-1 |
