@@ -2119,13 +2119,15 @@ Cells
 ==============  ============  ============  ============  ============
 Unit            Base placed   Grade placed  Base final    Grade final
 ==============  ============  ============  ============  ============
-Whole block     51,126        52,009        55,895        see fast-1
+Whole block     51,126        52,009        55,895        56,966
 ==============  ============  ============  ============  ============
 
 The grade's placed count is fast-place-1's, 1.7% more than the spare-cell
-base's, and the SLVT share as placed is 4.6% against 3.8%. The final counts
-by unit, and the growth by unit against the base, are in the run record of
-the grade's sign-off run. No stage uses a banned cell.
+base's, and the SLVT share as placed is 4.6% against 3.8%. Finished, the
+grade has 1,071 cells (1.9%) more than the base (run fast-1) and an SLVT
+share of 7.3% against 4.3%; run fast-1's record gives the counts and the
+growth by unit, the most in the correlator, the basis generator and the
+transmit side. No stage uses a banned cell.
 
 Clock tree, power and IR
 ~~~~~~~~~~~~~~~~~~~~~~~~
