@@ -249,6 +249,8 @@ to its RTL and the scan shift simulation. The floorplan check, the stage
 check of banned cells, equivalence and the scan shift each also run once
 on a seeded fault that they must catch. The spare-cell base's flow and
 stage fault, which CI ran up to release 1.4, are left to `make signoff`.
+A trial of `.ci/run` on a clean clone of commit 4d9c6b2 with an empty HOME
+passed its 23 steps in 20 minutes on this machine.
 
 CI leaves to `make signoff`: the frozen RTL's bench, coverage, mutants and
 four-state runs, since `rtl/` and `tb/` are frozen and `tb/` is locked; the
