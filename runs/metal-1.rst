@@ -182,7 +182,7 @@ passed 298 of 298 against release 1.3's hand-off (the same ports, edges,
 pin order, pin shapes and size), ``revision-read-metal`` read ID
 0xFD500002 in a gate simulation of the final netlist, and the scan shift
 through all 16 chains (16 of 16), the four-state check (340 of 340),
-``metal-wires`` and ``metal-masks`` passed. eqcheck proved the final
+``metal-wires`` and ``metal-masks`` passed. The equivalence checker proved the final
 netlist equal to the changed RTL in 12 s (``equiv-metal-final``).
 
 The faults of the level's checks were run and each was caught:

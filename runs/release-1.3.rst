@@ -55,7 +55,7 @@ faults                          687 s   every fault run fails for its planted re
 The fault runs are release 1.2's and the base's new ones: the spare
 distance check without the west islands, the stage check with a moved
 spare and a missing revision tie, the clock check with a 50 ps hold aim,
-and the revision proof against revision 0x01, which does not pass (eqcheck
+and the revision proof against revision 0x01, which does not pass (the proof
 ends undecided, which the check counts as a failure).
 
 =============================  ==========  ==========  ==========  ==========  ==========

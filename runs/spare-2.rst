@@ -138,7 +138,7 @@ caught: ``check-spares-fault`` (islands west of 60 um removed, 80 items
 failed), ``spare-stage-fault`` (a spare moved by one site and a revision
 tie removed, 3 faults), ``check-clocks-spare-fault`` (a hold aim of 50 ps,
 failed in both modes) and ``revision-metal-fault``. The last compares the
-moved netlist with the RTL of revision 0x01 and must not pass; eqcheck
+moved netlist with the RTL of revision 0x01 and must not pass; the proof
 ended undecided (exit 2), which the check counts as a failure, and named
 no differing output, since the bit shows only after a register read. The
 derivative's faults of the shared checks (banned cells, equivalence,
