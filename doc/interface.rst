@@ -14,8 +14,9 @@ it only in the ID and in what a REG_READ that waits returns, given in
 `Releases 1.1 to 1.3`_. Release 1.0's two closures differ further in the
 reply order and in the data word of CMD_ERROR, given in `Release 1.0`_.
 The fast grade of release 1.5 is release 1.4's function at 1.2288 GHz, and
-differs only in its clocks and in how a host must pace its input, given in
-`Fast grade`_.
+differs only in its clocks, in how a host must pace its input, given in
+`Fast grade`_, and in its status queue of six packets, given in `Transmit
+output`_.
 
 Ports
 -----
@@ -91,12 +92,22 @@ the two streams by ``tuser[2]``.
 Status packets leave in the order in which they were raised, and replies
 leave in command order (see `Reply order`_). A packet raised at edge X
 enters the status queue at edge X + 1, and its head can be loaded into the
-output register at edge X + 2 at the earliest. The queue holds four
-packets. If it is full, a new packet is dropped and the ``STATE`` register's
-``dropped`` bit is set until the next reset. Each configuration beat raises
-at most one status and takes an input slot that a sample would otherwise
-use, which frees an output cycle, so the queue does not fill in normal
-operation.
+output register at edge X + 2 at the earliest. A status beat is loaded in
+every cycle in which no sample is loaded and a packet waits. A packet keeps
+its place until its data word is loaded into the output register, and a
+packet that enters at that edge still finds it there.
+
+The fast grade's queue holds six packets, the most that any input this
+description allows can hold there at one edge (the specification, Fast
+grade, Status queue), so it drops no packet. The queue of releases 1.0 to
+1.4 holds four. Well-formed packets need at most three places, but a
+configuration beat frees the output cycle of the sample whose slot it takes
+only 13 cycles later, while its status needs two. A run of beats that are
+each rejected, such as single beats with ``tlast`` at every input slot right
+after samples at every slot, therefore fills those four places, and a
+status raised then, such as an update's own, is dropped. If the queue is
+full, a new packet is dropped and the ``STATE`` register's ``dropped`` bit
+is set until the next reset.
 
 Configuration packets
 ---------------------
@@ -558,8 +569,10 @@ the update controller due at one edge           later. A reply of the packet dec
                                                 update's status. STATE shows the end from the edge at which
                                                 the status was due, so a REG_DATA of STATE that waited shows
                                                 the update ended
-A status packet raised while the queue is full  It is dropped and ``STATE.dropped`` is set at the next edge. The
-                                                replies that leave are still in command order
+A status packet raised while the queue is full  Releases 1.0 to 1.4 only, after a run of rejected beats (see
+                                                `Transmit output`_). It is dropped and ``STATE.dropped`` is set
+                                                at the next edge. The replies that leave are still in command
+                                                order
 A status packet and a sample in one cycle       The sample leaves, the status waits
 A sample and a set change of its probe          The sample uses the old or the new set whole (see
                                                 `Coefficient sets`_)
@@ -613,7 +626,8 @@ Fast grade
 
 The fast grade (release 1.5) carries four probes at 153.6 Msps each. It is
 release 1.4's design with the same ports, pins, registers, ID (0xFD500002),
-replies and timing in cycles, run at other clock rates:
+replies and timing in cycles, run at other clock rates, and with a status
+queue of six packets (see `Transmit output`_):
 
 ==========================  ====================  ====================
 Item                        Release 1.4           Fast grade
@@ -626,6 +640,7 @@ Forward latency             13 cycles, 13 ns      13 cycles, 10.6 ns
 Minimum ``rst_n``           48 cycles, 48 ns      48 cycles, 39.1 ns
 Minimum ``fb_rst_n``        6 cycles, 48.8 ns     6 cycles, 39.1 ns
 One probe's update          53.2 us               43.1 us
+Status queue                4 packets             6 packets
 ==========================  ====================  ====================
 
 The input and output budgets stay in nanoseconds (see the integration

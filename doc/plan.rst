@@ -1939,11 +1939,14 @@ limits), build folder ``build/fast/`` and ``make fast``. The six released
 closures stay as they are.
 
 The function is release 1.4's: the frozen RTL with ``eco/rtl.patch``,
-``eco/revision.patch`` and ``eco/metal.patch``, so the ID reads 0xFD500002.
-Ports, pin edges, pin order and positions, outline, macros, the forward
-latency of 13 cycles and every register are release 1.4's. What differs is
-the clocks, the constraints in ``constraints/fast``, one routed-repair
-setting, and the testbench's two clock periods and its source pacing.
+``eco/revision.patch`` and ``eco/metal.patch``, so the ID reads 0xFD500002,
+with one change, a status queue of six packets in place of four
+(``eco/status.patch``, `Status queue`_). Ports, pin edges, pin order and
+positions, outline, macros, the forward latency of 13 cycles and every other
+register are release 1.4's. What differs is the queue, the clocks, the
+constraints in ``constraints/fast``, one routed-repair setting, and the
+testbench's two clock periods, its source pacing and its runs of rejected
+beats.
 Figures marked fast-place-0 and fast-place-1 come from the two trials in
 ``runs/fast-place-0.rst`` and ``runs/fast-place-1.rst``.
 
@@ -2037,8 +2040,8 @@ After routing and extraction the flow's own worst setup slack at SS is
 grade's testbench was complete) read +44.0 ps at SS and +13.9 ps of hold at
 FF in the functional mode. No end is under the routing margin that the
 trials could not recover, so no path calls for a change of RTL: the grade
-adds no pipeline stage, no flop and no cycle, and the forward latency stays
-13 cycles for every probe.
+adds no pipeline stage and no cycle for timing, and the forward latency
+stays 13 cycles for every probe.
 
 Had a path in the forward path stayed over budget, the specification's
 fallback was a fourteenth stage, identical for every probe: a register
@@ -2072,6 +2075,57 @@ workload's configuration beats, so even a perfect host gets at most
 no configuration. The grade reads 613.34 Msps. The goal stays in the
 configuration as the specification gives it, and its miss is listed in
 ``signoff/pending`` with this reason.
+
+Status queue
+~~~~~~~~~~~~
+
+The status queue holds six packets, where the closures of releases 1.0 to
+1.4 hold four. A packet keeps its place until its data word is loaded into
+the output register, and a status word is loaded at every edge at which no
+sample is loaded and a packet waits. A configuration beat takes the slot of
+a sample, but the output cycle that this frees comes 13 cycles later, and a
+status needs two. Six places are the most that legal input needs at one
+edge:
+
+- A run of beats that each raise a status, one at every slot (single
+  configuration beats with ``tlast``, each rejected with CMD_ERROR reason
+  1), right after samples at every slot, gains a status word every two
+  cycles for as long as the samples taken before the run still leave. Once
+  they have left, the output loads a word in every cycle and the run raises
+  one in every cycle, so the queue keeps what it gained for as long as the
+  run lasts, up to three packets.
+- A reply of the update controller and a reply of the packet decoder kept
+  behind it are raised at consecutive edges (interface description, Reply
+  order), which is one packet more than the run's pace. The run can follow
+  them straight away: with a REVERT whose argument beat is taken at edge a,
+  samples at the five slots from a + 4, and a single beat at a + 14, SET_DONE
+  is raised at a + 15, that beat's CMD_ERROR at a + 16, and the next beat is
+  taken at a + 17. Behind that pair the run builds four packets.
+- The update's own status (UPDATE_DONE, UPDATE_FAIL or ALIGN_RESULT) is
+  raised without a beat of the run to pay for it, and can be raised in the
+  same cycle as a CMD_ERROR of the run. Four packets in the queue and two
+  that enter at one edge need six places (with the REVERT above, a capture
+  timeout T at a + 26 and single beats at every slot from a + 17 to T - 1).
+
+``model/status_queue.py`` searches every input that the interface
+description allows, edge by edge: at each slot nothing, a sample, a single
+beat with ``tlast``, or a command beat, and in an open packet an argument
+beat for the decoder with or without a reply, an argument beat for the
+controller with its reply at r, r + 3, r + 12 or r + 20 or none, or a
+sample that breaks the packet; decoder replies kept while the controller
+owes one; and the update's status at any edge, one edge late where it meets
+a reply of the controller. No input needs more than six places. Without the
+update's status the most is five, and five also for single beats after
+samples with no command for the controller, which is what a queue of four
+drops. Well-formed packets alone need at most three, so the closures of
+releases 1.0 to 1.4 drop a status only in a run of rejected beats. Only
+cycles count here, so the figures hold at 1.0 GHz as at this grade, where
+samples fill every slot in normal operation. The model's tests hold the
+depth in ``eco/status.patch`` to the search.
+
+The two places cost 128 flops with their clock gates, the six-way select of
+the head and a count register, in the transmit side next to the output
+register.
 
 Constraints
 ~~~~~~~~~~~
@@ -2167,7 +2221,13 @@ Verification
 
 - The testbench patch ``eco/tb_fast.patch``, applied after the locked
   patches and ``eco/tb_wait.patch``, runs the core at 0.8138 ns and the
-  sample clock at 6.510 ns and keeps every check. Sign-off runs all its
+  sample clock at 6.510 ns and keeps every check. ``eco/tb_status.patch``
+  on top adds runs of rejected beats across an update's status to
+  ``cmd_error`` (the eight beats from T - 11, five from T - 9, and the
+  six-place input behind a REVERT), and ``state_wait``'s run of malformed
+  beats from T - 30 to T + 10 now requires the UPDATE_FAIL 8 to leave and
+  ``dropped`` to stay clear. The same testbench on release 1.4's RTL must
+  fail on each of these (``fast-bench-status-fault``). Sign-off runs all its
   runs on the RTL and, in its gate simulation, on the final netlist, with
   coverage and mutants.
 - The latency goal is at most 14 cycles, the same for every probe, and one
