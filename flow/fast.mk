@@ -10,7 +10,7 @@ FAST_SETUP := $(SPARE_SETUP) flow/fast.tcl $(FAST_CONSTRAINTS)
 FAST_SOURCES := $(FAST)/src
 FAST_SOURCES_DONE := $(FAST_SOURCES)/done
 FAST_DESIGN := $(FAST)/design.json
-FAST_PATCHES := eco/tb_fast.patch
+FAST_PATCHES := eco/status.patch eco/tb_fast.patch eco/tb_status.patch
 FAST_SOURCES_INPUTS := $(FAST_PATCHES) flow/fast.mk $(FAST_CONSTRAINTS) $(metal_sources_inputs)
 FAST_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(FAST_DESIGN)'))['files']))")
 
@@ -19,9 +19,10 @@ $(FAST)/hash/sources.sha256: $(FAST_SOURCES_INPUTS) FORCE
 	@sha256sum $(FAST_SOURCES_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "fast sources: inputs changed"; fi
 
-# Copies of release 1.4's RTL and testbench, with the grade's testbench
-# patch on top. The design file names them and the grade's clocks and
-# constraints. The trial placement takes FAST_PATCHES empty, since it runs
+# Copies of release 1.4's RTL and testbench, with the grade's patches on
+# top: the status queue of six packets, the testbench's clocks and pacing,
+# and its runs of rejected beats. The design file names them and the grade's
+# clocks and constraints. The trial placement takes FAST_PATCHES empty, since it runs
 # no testbench.
 fast-sources: $(FAST_SOURCES_DONE)
 $(FAST_SOURCES_DONE): $(FAST)/hash/sources.sha256 $(METAL_SOURCES_DONE)

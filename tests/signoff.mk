@@ -209,9 +209,9 @@ PART_MAKE = $(MAKE) --no-print-directory
 SIGNOFF_PARTS_DIR ?= build/signoff/parts
 
 define signoff_plan
-prepare kit      kit                       kit $(KIT_UPDATE)/eco/kit.sha256 functional-sources spare-sources metal-sources
+prepare kit      kit                       kit $(KIT_UPDATE)/eco/kit.sha256 functional-sources spare-sources metal-sources fast-sources
 
-old layout build/kit_update/inputs.sha256 $(KIT_UPDATE)/eco/kit.sha256 $(FUNCTIONAL)/hash/sources.sha256 $(SPARE)/hash/sources.sha256 $(METAL)/hash/sources.sha256
+old layout build/kit_update/inputs.sha256 $(KIT_UPDATE)/eco/kit.sha256 $(FUNCTIONAL)/hash/sources.sha256 $(SPARE)/hash/sources.sha256 $(METAL)/hash/sources.sha256 $(FAST)/hash/sources.sha256
 layout  frozen   layout                    gds views handoff-original flow-ci
 layout  frozen   kit-update                kit-update handoff-kit-update eco-frozen-start kit-update-synth
 layout  frozen   functional                functional handoff-functional functional-synth
@@ -219,6 +219,7 @@ layout  compact  compact                   compact handoff-compact
 layout  spare    spare                     spare handoff-spare
 layout  spare    metal                     metal handoff-metal handoff-metal-spares metal-sources metal-synth
 layout  spare    faults-bench-metal        metal-bench-fault metal-bench-wait-fault
+layout  spare    faults-bench-fast         fast-bench-status-fault
 layout  fast     fast                      fast handoff-fast fast-sources fast-synth
 layout  bench    faults-bench              functional-bench-fault
 
