@@ -16,7 +16,7 @@ write places count modulo six, and a count register gives the occupancy.
  
 -  // Queue occupancy, four packets
 +  // Queue occupancy. Six places hold the most that legal input can raise
-+  // before the output drains it (the specification, Fast grade, Status queue).
++  // before the output drains it.
 +  localparam int PLACES = 6;
 +
    logic [2:0] write_ptr;

@@ -1,38 +1,4 @@
-"""Status queue occupancy: the most places that any legal input needs.
-
-The search walks every input that the interface description allows, edge
-by edge, and keeps the largest number of packets that the queue must hold
-at one edge: the packets in it, whose data word has not yet been loaded into
-the output register, plus those that enter at that edge. It follows the
-interface description (Transmit input, Transmit output, Configuration
-packets, Reply order) and the specification (Fast grade, Status queue):
-
-* A beat can be taken at every other edge. After the argument beat of a
-  command for the update controller, taken at edge a, the next beat can be
-  taken at a + 4 (edge r = a + 3). The controller's reply is raised at
-  r + d, with d = 0 (a refused command, or a COEF_READ of the active set),
-  3 (a COEF_READ of another set), 12 (REVERT) or 20 (COMMIT), or there is
-  none (COEF_WRITE, UPDATE or ALIGN_CHECK accepted). It serves one command
-  at a time.
-* The packet decoder raises its reply at the edge after the beat that
-  completes or breaks a packet. While the controller owes a reply (from the
-  edge after the argument beat to the edge at which it raises it), the
-  decoder keeps its reply and no beat is taken; it raises it one edge after
-  the controller's, and the next beat can be taken one edge later.
-* A sample taken at edge t is loaded into the output register at t + 13.
-  A status word is loaded at every edge with no sample while a packet
-  waits. A packet raised at edge X enters the queue at X + 1.
-* The update's own status (UPDATE_DONE, UPDATE_FAIL or ALIGN_RESULT) can be
-  raised at any edge, one at a time, and one edge later where it meets a
-  reply of the controller.
-
-Beats at a slot: nothing, a sample, a single configuration beat with tlast
-(rejected, one CMD_ERROR), a command beat that opens a packet, and with a
-packet open an argument beat for the decoder (with or without a reply), an
-argument beat for the controller, or a sample, which breaks the packet with
-a CMD_ERROR of its own. The search is exhaustive over these, since the
-state after each edge is finite.
-"""
+"""Status queue depth search"""
 
 LATENCY = 13
 CONTROLLER_DELAYS = (0, 3, 12, 20, None)
@@ -52,9 +18,9 @@ def controller_beat(delay):
 
 
 def search(update_statuses=1, beats_allowed=None, delays=CONTROLLER_DELAYS, cap=16):
-    """Return (places, witness): the most places needed at one edge, and the
-    beats of one input that needs them, edge by edge, with '+U' where the
-    update's status is raised."""
+    """Return the most places that one edge needs, and the beats of an input
+    that needs them, edge by edge, with '+U' where the update's status is
+    raised. Every state after an edge is kept once, so the walk ends."""
     allowed = set(beats_allowed) if beats_allowed is not None else None
 
     def ok(beat):
