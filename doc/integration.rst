@@ -134,6 +134,8 @@ a two-flop synchronizer on both edges in every clock domain it enters. Hold
 ``rst_n`` low for at least 48 ``clk`` cycles and ``fb_rst_n`` for at least 6
 ``fb_clk`` cycles, both with the clocks running. ``s_axis_tready`` falls
 within 4 cycles of ``rst_n`` and rises within 5 cycles of its release.
+``fb_clk`` may stop only while ``fb_rst_n`` is low. Start it at least 6
+``fb_clk`` cycles before you release ``fb_rst_n``.
 
 Scan
 ----

@@ -219,7 +219,10 @@ Bits     Field       Reset  Meaning
 [5:4]    probe       0      Probe of the running UPDATE or ALIGN_CHECK, or else of
                             the last one
 [8]      fb_live     0      The feedback side is out of reset and the core has seen
-                            its release (see `Resets`_)
+                            its release. Set by the third ``clk`` edge after the
+                            fifth ``fb_clk`` edge that follows the later of the two
+                            releases, and cleared by the fourth ``clk`` edge after
+                            ``fb_rst_n`` falls
 [9]      dropped     0      A status packet was dropped since reset
 [15:12]  result      0      Outcome of the last UPDATE or ALIGN_CHECK, 0 for
                             UPDATE_DONE or ALIGN_RESULT, else the UPDATE_FAIL
@@ -306,8 +309,12 @@ reason  Cause                                 Data word
 6       Feedback side reset during the quiet  Zero
         wait or the capture
 7       Gap in the feedback samples           Index of the first pair after the gap
-8       Capture timeout                       Pairs captured
+8       Capture timeout                       Pairs captured by edge T - 3, where
+                                              T is the edge that raises the status
 ======  ====================================  ==================================
+
+A pair counts as captured by edge T - 3 when its z was loaded into the
+output register, and its y left the FIFO, at edge T - 3 or earlier.
 
 ALIGN_RESULT reason holds the lag as 0, 1 (+1) or 3 (-1).
 
@@ -355,13 +362,17 @@ UPDATE command (see `Transmit input`_), and the phases run as follows:
 1. Quiet wait, from edge r. The capture starts at edge S, the later of
    r + 1,024 and b + 1,025, where b is the edge that took the last
    configuration beat since the command. The wait thus needs 1,024 cycles in
-   which no configuration beat is taken.
+   which no configuration beat is taken. A beat taken at edge S itself does
+   not restart the wait.
 2. Capture. z(0) is the first sample of probe p that the output register
    loads at edge S or later, and cycle t0 is the cycle in which z(0) is in
    the output register. Number f(0), f(1), ... the feedback samples that
-   leave the feedback FIFO in cycle t0 + ``FB_PHASE`` or later. Then
-   y(n) = f(``FB_ALIGN`` + n), so with ``FB_ALIGN`` = 0 the first of them is
-   y(0). The capture fails with reason 7 if ``fb_valid`` was low for a
+   leave the feedback FIFO in cycle t0 + ``FB_PHASE`` or later. A feedback
+   sample that the input register takes at ``fb_clk`` edge k leaves the FIFO
+   in the cycle that starts at the third ``clk`` edge after ``fb_clk`` edge
+   k + 1, or at the fourth where the first synchronizer flop resolves late.
+   Then y(n) = f(``FB_ALIGN`` + n), so with ``FB_ALIGN`` = 0 the first of
+   them is y(0). The capture fails with reason 7 if ``fb_valid`` was low for a
    ``fb_clk`` cycle between y(0) and the last captured y, and with reason 6
    if the core sees the feedback side enter reset during the quiet wait or
    the capture. UPDATE_FAIL with reason 8 is raised at edge r + 16,384 (one
@@ -398,7 +409,9 @@ lost delays the following samples by one slot and the spare slots drain that
 delay in about 118 cycles each. The configuration traffic of the 1,024
 cycles before the capture starts (edge S) may therefore cost at most nine
 slots, counting the slots lost after the last configuration beat, or the
-pairs can slip and the alignment check will end the update. The costs are:
+pairs can slip and the alignment check will end the update. Traffic before
+that window counts too, less one slot for every 118 cycles between it and
+edge S. The costs are:
 
 =======================================================  ==================
 Traffic                                                  Slots
@@ -428,11 +441,12 @@ packet, whose two CMD_ERROR statuses leave in the order of their beats. The
 reply to a command never leaves before the reply to an earlier command.
 
 UPDATE_DONE, UPDATE_FAIL and ALIGN_RESULT end an UPDATE or ALIGN_CHECK and
-are outside this rule. They come 1,024 to about 16,500 cycles after the
-command, or later when the swap waits, and holding every later reply that long
-would stop the REG_READ of STATE by which a host follows an update, and every
-other configuration packet, for as long. They leave in the order raised, as
-every status does. An UPDATE or ALIGN_CHECK that is refused gets a CMD_ERROR,
+are outside this rule. They come 1,024 cycles after the command at the
+earliest, within 60,000 cycles for UPDATE, and for ALIGN_CHECK at edge
+r + 17,179 at the latest (plan, Cycle budget). Holding every later reply
+that long would stop the REG_READ of STATE by which a host follows an
+update, and every other configuration packet, for as long. They leave in
+the order raised, as every status does. An UPDATE or ALIGN_CHECK that is refused gets a CMD_ERROR,
 which is a reply and keeps the rule.
 
 The update controller serves its commands one at a time in arrival order, so
@@ -546,9 +560,12 @@ COEF_READ of any set of the probe under         Served. The reply is the word fr
 update                                          update controller takes the command before the swap starts,
                                                 and from after it otherwise. The swap is never interrupted
 The update's swap and a waiting command         The swap goes first. It starts once the solve has ended and
-                                                the update controller is free
+                                                the update controller is free. The command is taken two edges
+                                                after the set is loaded, and that edge is its edge r
 Two commands for the update controller          Served one at a time in arrival order. The second waits, with
-                                                ``tready`` low, until the first has finished
+                                                ``tready`` low, until the first has finished. A command that
+                                                waits behind a COMMIT, a REVERT or an update's swap is taken
+                                                two edges after the set is loaded, and that edge is its edge r
 A reply of the packet decoder and a reply of    The controller's reply leaves first. The decoder keeps its reply,
 the update controller to an earlier command     with ``tready`` low, until the edge after the controller raises
                                                 its reply (see `Reply order`_). The controller raises CMD_ERROR
@@ -597,7 +614,9 @@ every register of a domain enters and leaves reset on a clock edge of that
 domain. ``rst_n`` must be held low for at least 48 ``clk`` cycles, and
 ``fb_rst_n`` for at least 6 ``fb_clk`` cycles. Both figures are derived in the
 plan. The read side of the feedback FIFO is also held in reset for as long as
-the core sees the feedback side in reset.
+the core sees the feedback side in reset. ``fb_clk`` may stop only while
+``fb_rst_n`` is low. Start it at least 6 ``fb_clk`` cycles before you release
+``fb_rst_n``.
 
 =======================  ==========================================================================
 Event                    Effect
@@ -610,7 +629,8 @@ Event                    Effect
                          release. The pipeline, the status queue, the registers and the active sets
                          return to their reset values. Any update, any command that waits or
                          runs, and any reply that waits in the packet decoder end without a status.
-                         The feedback FIFO is cleared on both sides
+                         A COEF_WRITE, COMMIT or REVERT that runs or waits then may have written
+                         part of the coefficient memory. The feedback FIFO is cleared on both sides
 ``rst_n`` high           ``s_axis_tready`` rises within 5 cycles, and the first beat it takes is
                          processed normally
 ``fb_rst_n`` low alone   Feedback samples are dropped and the FIFO is cleared on both sides. An

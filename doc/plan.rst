@@ -291,14 +291,36 @@ Capture          10,435    10,435     (1 + 1,279) x 8.14 + 15 + 1
 Alignment check  816       544        3 or 2 passes of (256 + 16)
 Accumulation     41,480    20,740     40 or 20 passes of (1,021 + 16)
 Solve            3,000     3,000      At most
-Swap             40        40         About
-Total            56,795    35,783
+Swap             50        50         At most, behind a COMMIT
+Total            56,805    35,793
 ===============  ========  =========  ====================================
 
-With one lane the update leaves 3,205 cycles (5.3%) of the specification's
-60,000. More lanes shorten only the check and the accumulation. ``NUM_LANES``
-is 1 for now. It is set once, after the first synthesis, from the cell
-counts by unit, and the decision is recorded with the run that made it.
+With one lane the update leaves 3,195 cycles (5.3%) of the specification's
+60,000. More lanes shorten only the check and the accumulation. The
+specification's limit scales the accumulation's share with the lane count,
+so with two lanes that share halves and the limit is 60,000 - 20,740 =
+39,260 cycles, of which the 35,793 above leave 3,467. ``NUM_LANES`` is 1
+for now. It is set once, after the first synthesis, from the cell counts by
+unit, and the decision is recorded with the run that made it.
+
+The check and the accumulation take fixed times, which the RTL gives
+exactly and the table bounds. Counted from the edge that writes the last
+pair, the check ends after 795 cycles with one lane (536 with two), since a
+pass streams all 260 pairs, and the accumulation takes 40,975 cycles more
+(20,497 with two). The swap takes 29 cycles from the end of the solve, and
+up to 21 more when it waits for a command that the update controller took
+no later than that edge: 21 behind a COMMIT, 13 behind a REVERT, 4 behind a
+COEF_READ of the shadow or last-good set and 1 behind any other. These are
+counted from the RTL. In the fast grade's testbench (the workload,
+``state_wait``, ``meet`` and ``extremes`` runs) every update with nothing
+in the swap's way raises UPDATE_DONE 43,749 cycles after y(1023) reaches
+the block, which is the sum of these counts, the FIFO's 12 cycles and the
+solve's 1,938.
+
+A capture that writes its last pair at edge r + 16,383 still escapes the
+timeout, so ALIGN_RESULT is raised at edge r + 17,178 at the latest with one
+lane (r + 16,919 with two), or one edge later where it meets a reply of the
+update controller.
 
 The workload run of the testbench measures the update time, which is the
 data word of UPDATE_DONE. It counts from the edge at which

@@ -162,14 +162,14 @@ Q2.12 LSB.
 Accuracy
 --------
 
-Before the final rounding the result is within 0.07 LSB of the
-double-precision solution of the same R and r with the same loading
-(``R_ii (1 + LOADING / 2^16)`` on the diagonal). The table gives the largest
-distance of any real or imaginary part over 100 inputs a row, from a run of
-``python3 -m pytest -s model/test_solver.py``. The drive is complex Gaussian at
-the given rms in Q1.15, and the feedback is ``0.8 x - 0.1 x |x|^2 + 0.05 x(n-1)``
-in Q1.15. This is the test of finding DR-10 of the design review, and it holds
-every part within 0.75 LSB.
+The table gives the largest distance of any real or imaginary part of the
+rounded result from the double-precision solution of the same R and r with
+the same loading (``R_ii (1 + LOADING / 2^16)`` on the diagonal), over 100
+inputs a row, from a run of ``python3 -m pytest -s model/test_solver.py``.
+The drive is complex Gaussian at the given rms in Q1.15, and the feedback is
+``0.8 x - 0.1 x |x|^2 + 0.05 x(n-1)`` in Q1.15. This is the test of
+finding DR-10 of the design review, and it holds every part within
+0.75 LSB.
 
 =====  ========  ====================  ====================
 rms    LOADING   Order 1, LSB          Order 3, LSB
