@@ -7,6 +7,10 @@ consecutive edges, then a configuration beat at every slot that each raises
 a status, and the update's own status raised in the same cycle as one of
 those replies (the specification, Fast grade, Status queue). The read and
 write places count modulo six, and a count register gives the occupancy.
+The head is selected by comparing the read place with each place, so that
+the two unused codes read place 0 and no select reaches past the array. A
+select past the array would leave its value to synthesis, and the
+equivalence proof against the RTL then finds no pairing of the registers.
 
 --- a/rtl/stream_tx.sv
 +++ b/rtl/stream_tx.sv
@@ -72,13 +76,22 @@ write places count modulo six, and a count register gives the occupancy.
      assign entry_enable = from_rx | from_upd | rst;
  
      clock_gate u_gate_entry (
-@@ -85,19 +94,22 @@
+@@ -85,19 +94,31 @@
    logic [31:0] status_word;
  
    assign send_status = ~conv_valid & ~empty;
 -  assign packet = entries[64*read_ptr[1:0] +: 64];
 +  assign pop = send_status & second_word;
-+  assign packet = entries[64*read_ptr +: 64];
++
++  // Head packet. The two codes past the last place read place 0, so that
++  // no select leaves the array.
++  always_comb begin
++    packet = entries[63:0];
++    for (int k = 1; k < PLACES; k++) begin
++      if (read_ptr == 3'(k)) packet = entries[64*k +: 64];
++    end
++  end
++
    assign status_word = second_word ? packet[31:0] : packet[63:32];
  
    always_ff @(posedge clk) begin

@@ -89,6 +89,13 @@ if {[info exists scan_reorder] && $scan_reorder} {
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Repair setup again where the settings ask for it. Hold padding of the
+# reset ports' scan-shift paths can land on the data pin of a register whose
+# functional path is near its budget.
+if {[info exists setup_after_hold] && $setup_after_hold} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+
 # Pad short scan hops to a hold margin of their own, where the settings
 # give one. A flop's QN straight into the next scan input is the closest
 # hold check of the design, and a delay buffer there costs no functional
