@@ -204,24 +204,26 @@ for pin), so it takes release 1.4's spot. Its views and spare map are in
 clock. The port budgets stay in nanoseconds: 400 ps for the transmit
 input, 550 ps for the transmit output and ``s_axis_tready``, and 3.7 ns for
 the feedback input, each from the mean arrival at the port registers,
-which lie within 6.0 ps of it (``check-clocks-fast``):
+which lie within 10.4 ps of it (``check-clocks-fast``, run fast-3):
 
 ==========  ======  ==============
 Clock       Corner  Mean arrival
 ==========  ======  ==============
-``clk``     SS      223.7 ps
-``clk``     TT      162.7 ps
-``clk``     FF      128.6 ps
-``fb_clk``  SS      124.8 ps
-``fb_clk``  TT      90.7 ps
-``fb_clk``  FF      71.9 ps
+``clk``     SS      235.2 ps
+``clk``     TT      171.2 ps
+``clk``     FF      135.5 ps
+``fb_clk``  SS      108.8 ps
+``fb_clk``  TT      78.8 ps
+``fb_clk``  FF      62.3 ps
 ==========  ======  ==============
 
 At this grade four probes at full rate fill every input slot, so each
 configuration beat costs one sample's slot, which your fabric must hold
 back or give back before an update's capture, as the interface
 description's section Fast grade sets out. Size the fabric's buffer for
-the configuration traffic that you send while all four probes stream.
+the configuration traffic that you send while all four probes stream. The
+grade's status queue holds six packets, which no input that the interface
+allows can fill, so no status is lost and ``STATE.dropped`` stays clear.
 The minimum reset lengths stay 48 ``clk`` and 6 ``fb_clk`` cycles (39.1 ns
 each), and the forward latency 13 cycles (10.6 ns).
 

@@ -1966,9 +1966,10 @@ with one change, a status queue of six packets in place of four
 (``eco/status.patch``, `Status queue`_). Ports, pin edges, pin order and
 positions, outline, macros, the forward latency of 13 cycles and every other
 register are release 1.4's. What differs is the queue, the clocks, the
-constraints in ``constraints/fast``, one routed-repair setting, and the
-testbench's two clock periods, its source pacing and its runs of rejected
-beats.
+constraints in ``constraints/fast``, two repair settings (a second setup
+repair after the tree stage's hold repair, and the reset synchronizers'
+routed hold target), and the testbench's two clock periods, its source
+pacing and its runs of rejected beats.
 Figures marked fast-place-0 and fast-place-1 come from the two trials in
 ``runs/fast-place-0.rst`` and ``runs/fast-place-1.rst``.
 
@@ -2147,7 +2148,19 @@ depth in ``eco/status.patch`` to the search.
 
 The two places cost 128 flops with their clock gates, the six-way select of
 the head and a count register, in the transmit side next to the output
-register.
+register. The head is selected by comparing the read place with each place,
+and the two unused codes read place 0, so that no select reaches past the
+six places, whose value the language would leave to synthesis and the
+equivalence proof could not follow.
+
+The status words of the update controller take the core's copy of
+``fb_rst_n`` in their data path, and in scan shift that copy is the port
+itself, so their data pins need 40 to 80 ps of hold padding at FF. With the
+six-place queue's netlist the padding left two of them 14.4 and 11.7 ps
+over budget on the global routes, since the tree stage repaired setup
+before hold. The grade's settings therefore repair setup once more after
+hold (``setup_after_hold``), which leaves +29.7 ps at global route and
++37.7 ps in the flow's own timing of the final layout.
 
 Constraints
 ~~~~~~~~~~~
@@ -2195,15 +2208,15 @@ Cells
 ==============  ============  ============  ============  ============
 Unit            Base placed   Grade placed  Base final    Grade final
 ==============  ============  ============  ============  ============
-Whole block     51,126        52,009        55,895        56,966
+Whole block     51,126        52,578        55,895        57,382
 ==============  ============  ============  ============  ============
 
-The grade's placed count is fast-place-1's, 1.7% more than the spare-cell
-base's, and the SLVT share as placed is 4.6% against 3.8%. Finished, the
-grade has 1,071 cells (1.9%) more than the base (run fast-1) and an SLVT
-share of 7.3% against 4.3%; run fast-1's record gives the counts and the
-growth by unit, the most in the correlator, the basis generator and the
-transmit side. No stage uses a banned cell.
+The grade places 2.8% more cells than the spare-cell base, and finishes
+with 1,487 more (2.7%) and an SLVT share of 6.1% against 4.3% (run
+fast-3). Of that, 589 final cells are the queue's two places in the
+transmit side; the faster clock accounts for the rest, the most in the
+correlator, the basis generator and the update controller. Run fast-3's
+record gives the counts by unit. No stage uses a banned cell.
 
 Clock tree, power and IR
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2230,12 +2243,12 @@ Spares and revision
 
 The islands are the base's: 54 on ``clk`` over the core and 4 on
 ``fb_clk`` by the FIFO, 1,102 spares and 58 ties (148.8 um2). That is 1.7%
-of the grade's final standard-cell area (8,722.9 um2 in the layout of
-fast-place-1's commit), and every unit of 100 registers or more holds
-islands. The spare flops are scanned and take part in the leaf restitch
+of the grade's final standard-cell area (8,808.9 um2, run fast-3), and
+every unit of 100 registers or more holds islands. The spare flops are scanned and take part in the leaf restitch
 like every other flop. On the grade's routed layout every register lies
-within 22.1 um of a spare gate of each kind (OAI22), within 21.5 um of a spare flop
-on ``clk`` and within 18.7 um of one on ``fb_clk`` (``check-spares-fast``). The revision
+within 22.2 um of a spare gate of each kind (AOI21 and OAI22), within
+21.4 um of a spare flop on ``clk`` and within 18.0 um of one on ``fb_clk``
+(``check-spares-fast``, run fast-3). The revision
 ties stand at 34.5, 53.0 um with value 0x02.
 
 Verification

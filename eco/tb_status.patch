@@ -226,7 +226,7 @@ keep the table in its columns.
  
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -268,12 +268,13 @@
+@@ -268,17 +268,18 @@
                  after the decoder's raise edge, which after a COMMIT gives 20
                  cycles of ``tready`` low. Statuses raised at the edge of a capture
                  timeout: SET_DONE with a REG_READ waiting for it, COEF_DATA, and a
@@ -246,6 +246,12 @@ keep the table in its columns.
                  must return the word from before the swap if it leaves ahead of
                  UPDATE_DONE, and from after it otherwise. Last, ``rst_n`` falls
                  while a REG_READ waits behind a COMMIT, and neither reply may
+                 leave.
+-``cmd_error``   Every CMD_ERROR reason with bits [21:16] of the reported beat set,   0.9 s
++``cmd_error``   Every CMD_ERROR reason with bits [21:16] of the reported beat set,   1.1 s
+                 in the patterns 0x2A, 0x15 and 0x3F. From the decoder: ``tlast``
+                 on the command beat and an argument without ``tlast`` (1), a
+                 sample between command and argument (2) and the argument beat
 @@ -295,7 +296,14 @@
                  ALIGN_CHECK and UPDATE with the bits set are served as without
                  them, and the data words of REG_DATA, COEF_DATA (of words with

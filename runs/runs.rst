@@ -30,4 +30,7 @@ fpl-0      c770a48  placement  -30.6      -    +5.6     -          -           5
 fpl-1      71ba32f  placement  -3.3       -    +5.9     -          -           52,009  11,581    fast-place-1 (fast grade, release 1.4's outline)
 fast-1     c5975c6  sign-off   +44.0      0    +13.9    0          0           56,966  8,723     fast-1 (fast grade, recorded, OPEN: throughput)
 metal-2    c5975c6  sign-off   +61.1      0    +11.5    0          0           55,895  8,620     metal-2 (longer state_wait, record unchanged, PASS)
+fast-2     30c70ab  sign-off   +52.8      0    +14.0    0          0           57,877  8,856     fast-2 (six-place queue, OPEN: throughput; own proof undecided)
+fgr-1      eb59cc9  global rt  -14.4      -26  +2.2     0          -           -       -         fast-3 (head select place by place, setup_after_hold off, stopped)
+fast-3     eb59cc9  sign-off   +44.7      0    +12.0    0          0           57,382  8,809     fast-3 (fast grade, recorded, OPEN: throughput)
 =========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================

@@ -66,19 +66,19 @@ feldspar_dpd_eco2,wire_length_um,274141
 feldspar_dpd_fast,bench_latency_cycles,13
 feldspar_dpd_fast,bench_throughput_msps,613.337
 feldspar_dpd_fast,bench_update_cycles,53022
-feldspar_dpd_fast,cell_area_um2,8723.07
+feldspar_dpd_fast,cell_area_um2,8808.9
 feldspar_dpd_fast,core_area_um2,17837.8
 feldspar_dpd_fast,die_area_um2,19190.9
 feldspar_dpd_fast,excepted_endpoints,176
 feldspar_dpd_fast,exceptions,16
-feldspar_dpd_fast,hold_slack_ns,0.013916
+feldspar_dpd_fast,hold_slack_ns,0.012017
 feldspar_dpd_fast,max_delays_ns,1.8138
 feldspar_dpd_fast,period_ns,0.8138
-feldspar_dpd_fast,power_mw,62.737
-feldspar_dpd_fast,setup_slack_ns,0.04401
-feldspar_dpd_fast,synth_cells,48400
-feldspar_dpd_fast,timed_endpoints,35588
-feldspar_dpd_fast,wire_length_um,294861
+feldspar_dpd_fast,power_mw,62.592
+feldspar_dpd_fast,setup_slack_ns,0.04473
+feldspar_dpd_fast,synth_cells,48921
+feldspar_dpd_fast,timed_endpoints,36116
+feldspar_dpd_fast,wire_length_um,295844
 feldspar_dpd_metal,bench_latency_cycles,13
 feldspar_dpd_metal,bench_throughput_msps,491.521
 feldspar_dpd_metal,bench_update_cycles,53164
