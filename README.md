@@ -271,8 +271,10 @@ to its RTL and the scan shift simulation. The floorplan check, the stage
 check of banned cells, equivalence and the scan shift each also run once
 on a seeded fault that they must catch. The spare-cell base's flow and
 stage fault, which CI ran up to release 1.4, are left to `make signoff`.
-A trial of `.ci/run` on a clean clone of commit 4d9c6b2 with an empty HOME
-passed its 23 steps in 20 minutes on this machine.
+A trial of `.ci/run` on a clean clone of commit c3ba56d with an empty HOME
+passed its 23 steps in 28 minutes on this machine, and its synthesized
+netlist and placed DEF of the fast grade were byte for byte those of run
+fast-3.
 
 CI leaves to `make signoff`: the frozen RTL's bench, coverage, mutants and
 four-state runs, since `rtl/` and `tb/` are frozen and `tb/` is locked; the
