@@ -176,6 +176,12 @@ ci-signoff:
 ci-signoff-functional: functional-sources kit
 	timeout 3600 signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_JOBS_FUNCTIONAL) --only lock,design,bench,coverage,mutants --out build/signoff/ci_functional
 
+# The status queue repair's configuration reads its design file, and its
+# testbench runs on its RTL, the runs of rejected beats among them
+.PHONY: ci-signoff-queue
+ci-signoff-queue: queue-sources kit
+	timeout 3600 signoff run signoff/$(DESIGN)_queue.toml -j $(SIGNOFF_JOBS_FUNCTIONAL) --only lock,design,bench --out build/signoff/ci_queue
+
 # Every CI step, run through even after a failure
 ci:
 	bash scripts/ci.sh
@@ -197,6 +203,7 @@ include flow/compact.mk
 include flow/spare.mk
 include eco/metal.mk
 include flow/fast.mk
+include flow/queue.mk
 include eco/checks.mk
 
 # Equivalence, scan shift and four-state netlist checks
@@ -206,6 +213,7 @@ include tests/derivative.mk
 include tests/compact.mk
 include tests/spare.mk
 include tests/metal.mk
+include tests/queue.mk
 include tests/fast.mk
 
 # Testbench of the functional ECO on the frozen RTL

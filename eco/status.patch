@@ -5,12 +5,13 @@ hold in the queue at one edge: samples at every input slot, then a reply of
 the update controller and a packet decoder's reply held behind it at
 consecutive edges, then a configuration beat at every slot that each raises
 a status, and the update's own status raised in the same cycle as one of
-those replies (the specification, Fast grade, Status queue). The read and
-write places count modulo six, and a count register gives the occupancy.
-The head is selected by comparing the read place with each place, so that
-the two unused codes read place 0 and no select reaches past the array. A
-select past the array would leave its value to synthesis, and the
-equivalence proof against the RTL then finds no pairing of the registers.
+those replies (the specification, Status queue repair, Status queue). The
+read and write places count modulo six, and a count register gives the
+occupancy. The head is selected by comparing the read place with each
+place, so that the two unused codes read place 0 and no select reaches past
+the array. A select past the array would leave its value to synthesis, and
+the equivalence proof against the RTL then finds no pairing of the
+registers.
 
 --- a/rtl/stream_tx.sv
 +++ b/rtl/stream_tx.sv

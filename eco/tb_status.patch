@@ -1,17 +1,18 @@
 Runs of rejected beats across an update's status
 
-The fast grade's status queue holds six packets. cmd_error ends with three
-runs of single configuration beats with tlast, each rejected with CMD_ERROR
-reason 1, after samples at every input slot, across the capture timeout T of
-an UPDATE without feedback: eight beats from T - 11, five from T - 9, and a
+Release 1.5's status queue holds six packets, at 1.0 GHz and in the fast
+grade alike, and this patch serves both. cmd_error ends with three runs of
+single configuration beats with tlast, each rejected with CMD_ERROR reason
+1, after samples at every input slot, across the capture timeout T of an
+UPDATE without feedback: eight beats from T - 11, five from T - 9, and a
 beat at T - 12 kept behind the SET_DONE of a REVERT whose argument beat is
 taken at T - 26, then eight more from T - 9, where the UPDATE_FAIL 8 meets
 the CMD_ERROR of the beat at T - 1. That last input needs all six places
-(the specification, Fast grade, Status queue). Every CMD_ERROR and the
-UPDATE_FAIL 8 must leave, in the order raised, which the output monitor
-holds to their raise edges, and STATE.dropped must stay clear. Where the
-run needs the other parity of input slots, a COMMIT with a REG_READ of
-LOADING behind it moves them by one cycle after the quiet wait.
+(the specification, Status queue repair, Status queue). Every CMD_ERROR and
+the UPDATE_FAIL 8 must leave, in the order raised, which the output monitor
+holds to their raise edges, and STATE.dropped must stay clear. Where the run
+needs the other parity of input slots, a COMMIT with a REG_READ of LOADING
+behind it moves them by one cycle after the quiet wait.
 
 state_wait's run of malformed beats from 30 edges before a capture timeout
 to 10 after it no longer fills the queue: its UPDATE_FAIL 8 must leave, and
@@ -298,9 +299,9 @@ keep the table in its columns.
 -A status packet raised while the queue is full is driven by ``state_wait``,
 -which fills the queue with malformed beats until an UPDATE_FAIL 8 is
 -dropped, and then reads ``dropped`` in STATE.
-+The runs of rejected beats in ``cmd_error`` and ``state_wait`` drive the
-+inputs that fill the status queue the most, and both fail on release 1.4's
-+queue of four packets (``make fast-bench-status-fault``).
++The runs of rejected beats in ``cmd_error`` and ``state_wait`` fill the
++status queue the most, and fail on release 1.4's queue of four packets
++(``make queue-bench-status-fault``, ``make fast-bench-status-fault``).
  
  Reply order
  -----------

@@ -82,9 +82,9 @@ proc target {name wanted measured since} {
 # Read the layout
 source flow/settings.tcl
 
-# The derivatives start at 62% and 63%, and the fast grade like the base, by
-# the same definition
-set variant_utilization {released 0.56 compact 0.62 spare 0.63 fast 0.63}
+# The derivatives start at 62% and 63%, and the fast grade and the status
+# queue repair like the base, by the same definition
+set variant_utilization {released 0.56 compact 0.62 spare 0.63 fast 0.63 queue 0.63}
 if {![dict exists $variant_utilization $variant]} {
   puts "check_floorplan: FAIL, no starting utilization is set for the variant $variant"
   puts "0 passed, 1 failed"

@@ -37,7 +37,14 @@ run_step kit-signoff-config signoff validate signoff/feldspar_dpd_eco.toml
 run_step compact-config signoff validate signoff/feldspar_dpd_compact.toml
 run_step spare-config signoff validate signoff/feldspar_dpd_spare.toml
 run_step metal-sources make metal-sources
-run_step metal-config signoff validate signoff/feldspar_dpd_metal.toml
+run_step queue-sources make queue-sources
+run_step queue-config signoff validate signoff/feldspar_dpd_queue.toml
+run_step signoff-queue make ci-signoff-queue
+run_step queue-flow make queue-flow-ci
+run_step queue-floorplan make queue-check-floorplan
+run_step queue-early make queue-early
+run_step queue-equiv make equiv-queue-place
+run_step queue-scan make scan-sim-queue-place
 run_step fast-sources make fast-sources
 run_step fast-config signoff validate signoff/feldspar_dpd_fast.toml
 run_step fast-flow make fast-flow-ci

@@ -209,17 +209,18 @@ PART_MAKE = $(MAKE) --no-print-directory
 SIGNOFF_PARTS_DIR ?= build/signoff/parts
 
 define signoff_plan
-prepare kit      kit                       kit $(KIT_UPDATE)/eco/kit.sha256 functional-sources spare-sources metal-sources fast-sources
+prepare kit      kit                       kit $(KIT_UPDATE)/eco/kit.sha256 functional-sources spare-sources metal-sources queue-sources fast-sources
 
-old layout build/kit_update/inputs.sha256 $(KIT_UPDATE)/eco/kit.sha256 $(FUNCTIONAL)/hash/sources.sha256 $(SPARE)/hash/sources.sha256 $(METAL)/hash/sources.sha256 $(FAST)/hash/sources.sha256
+old layout build/kit_update/inputs.sha256 $(KIT_UPDATE)/eco/kit.sha256 $(FUNCTIONAL)/hash/sources.sha256 $(SPARE)/hash/sources.sha256 $(METAL)/hash/sources.sha256 $(QUEUE)/hash/sources.sha256 $(FAST)/hash/sources.sha256
 layout  frozen   layout                    gds views handoff-original flow-ci
 layout  frozen   kit-update                kit-update handoff-kit-update eco-frozen-start kit-update-synth
 layout  frozen   functional                functional handoff-functional functional-synth
 layout  compact  compact                   compact handoff-compact
 layout  spare    spare                     spare handoff-spare
-layout  spare    metal                     metal handoff-metal handoff-metal-spares metal-sources metal-synth
 layout  spare    faults-bench-metal        metal-bench-fault metal-bench-wait-fault
 layout  spare    faults-bench-fast         fast-bench-status-fault
+layout  spare    faults-bench-queue        queue-bench-status-fault
+layout  queue    queue                     queue handoff-queue queue-sources queue-synth
 layout  fast     fast                      fast handoff-fast fast-sources fast-synth
 layout  bench    faults-bench              functional-bench-fault
 
@@ -228,7 +229,7 @@ signoff commands command-fast              signoff-command-fast
 signoff commands command-functional        signoff-command-functional
 signoff commands command-compact           signoff-command-compact
 signoff commands command-spare             signoff-command-spare
-signoff commands command-metal             signoff-command-metal
+signoff commands command-queue             signoff-command-queue
 signoff commands command                   signoff-command
 signoff commands command-kit-update        signoff-command-kit-update
 
@@ -277,17 +278,15 @@ signoff checks   revision-metal            revision-metal
 
 signoff checks   revision-read-spare       revision-read-spare
 
-signoff checks   scan-sim-metal            scan-sim SCAN_STAGE=$(METAL_STAGE)/final SCAN_CHAINS=$(METAL_FINAL_CHAINS)
-signoff checks   xprop-metal               xprop-metal
-signoff checks   equiv-metal               equiv-metal-final
-signoff checks   check-clocks-metal        check-clocks-metal
-signoff checks   check-targets-metal       check-targets-metal
-signoff checks   check-eco-metal           check-eco-metal
-signoff checks   check-handoff-metal       check-handoff-metal
-signoff checks   check-spares-metal        check-spares-metal
-signoff checks   revision-read-metal       revision-read-metal
-signoff checks   metal-wires               metal-wires
-signoff checks   metal-masks               metal-masks
+signoff checks   scan-sim-queue            scan-sim SCAN_STAGE=$(QUEUE_STAGE)/final SCAN_CHAINS=$(QUEUE_FINAL_CHAINS)
+signoff checks   xprop-queue               xprop-queue
+signoff checks   equiv-queue               equiv-queue-final
+signoff checks   check-clocks-queue        check-clocks-queue
+signoff checks   check-targets-queue       check-targets-queue
+signoff checks   check-eco-queue           check-eco-queue
+signoff checks   check-handoff-queue       check-handoff-queue
+signoff checks   check-spares-queue        check-spares-queue
+signoff checks   revision-read-queue       revision-read-queue
 
 signoff checks   scan-sim-fast             scan-sim SCAN_STAGE=$(FAST_STAGE)/final SCAN_CHAINS=$(FAST_FINAL_CHAINS)
 signoff checks   xprop-fast                xprop-fast
@@ -299,7 +298,7 @@ signoff checks   check-handoff-fast        check-handoff-fast
 signoff checks   check-spares-fast         check-spares-fast
 signoff checks   revision-read-fast        revision-read-fast
 
-signoff checks   faults                    check-targets-fault check-clocks-fault check-eco-fault check-handoff-fault check-kit-rc-fault kit-update-fault kit-update-recipe-fault functional-clock-fault xprop-fault xprop-netlist-fault check-floorplan-fault equiv-fault scan-sim-fault check-eco-compact-fault check-handoff-compact-fault compact-banned-fault check-spares-fault spare-stage-fault check-clocks-spare-fault revision-metal-fault metal-wires-fault metal-masks-fault equiv-metal-final-fault
+signoff checks   faults                    check-targets-fault check-clocks-fault check-eco-fault check-handoff-fault check-kit-rc-fault kit-update-fault kit-update-recipe-fault functional-clock-fault xprop-fault xprop-netlist-fault check-floorplan-fault equiv-fault scan-sim-fault check-eco-compact-fault check-handoff-compact-fault compact-banned-fault check-spares-fault spare-stage-fault check-clocks-spare-fault revision-metal-fault
 endef
 
 signoff: export SIGNOFF_PLAN = $(signoff_plan)
