@@ -95,6 +95,22 @@ feldspar_dpd_metal,setup_slack_ns,0.061072
 feldspar_dpd_metal,synth_cells,47947
 feldspar_dpd_metal,timed_endpoints,35588
 feldspar_dpd_metal,wire_length_um,291442
+feldspar_dpd_queue,bench_latency_cycles,13
+feldspar_dpd_queue,bench_throughput_msps,491.521
+feldspar_dpd_queue,bench_update_cycles,53164
+feldspar_dpd_queue,cell_area_um2,8814.56
+feldspar_dpd_queue,core_area_um2,17837.8
+feldspar_dpd_queue,die_area_um2,19190.9
+feldspar_dpd_queue,excepted_endpoints,176
+feldspar_dpd_queue,exceptions,16
+feldspar_dpd_queue,hold_slack_ns,0.011647
+feldspar_dpd_queue,max_delays_ns,1
+feldspar_dpd_queue,period_ns,1
+feldspar_dpd_queue,power_mw,53.3928
+feldspar_dpd_queue,setup_slack_ns,0.072381
+feldspar_dpd_queue,synth_cells,49158
+feldspar_dpd_queue,timed_endpoints,36116
+feldspar_dpd_queue,wire_length_um,298090
 feldspar_dpd_spare,bench_latency_cycles,13
 feldspar_dpd_spare,bench_throughput_msps,491.521
 feldspar_dpd_spare,bench_update_cycles,53164
