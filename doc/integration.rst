@@ -3,10 +3,13 @@ Feldspar-DPD integration notes
 
 Feldspar-DPD is a hard block on ASAP7 that predistorts four interleaved
 probe streams at 1.0 GHz and learns its coefficients from a feedback stream
-at 122.88 MHz. Release 1.5 adds the fast grade, a new tape-out base of
-release 1.4's function at 1.2288 GHz with the feedback clock at 153.6 MHz,
-in release 1.4's outline with its pins in the same places (see Fast
-grade). Release 1.4 added the metal-only ECO, the spare-cell base with
+at 122.88 MHz. Release 1.5 repairs the status queue, which in releases
+1.0 to 1.4 can lose a status in a run of rejected configuration beats. It
+hands off two new tape-out bases of release 1.4's function with a status
+queue of six packets, both in release 1.4's outline with its pins in the
+same places: the status queue repair at 1.0 GHz (see Status queue repair)
+and the fast grade at 1.2288 GHz with the feedback clock at 153.6 MHz (see
+Fast grade). Release 1.4 added the metal-only ECO, the spare-cell base with
 a change in its metal and via layers alone, in which a REG_READ of STATE
 that waits behind a COMMIT returns STATE as it is when its reply leaves.
 Release 1.3 added the spare-cell base, the compact derivative with spare
@@ -33,9 +36,10 @@ Views
 
 ``make handoff`` builds the three released closures from a clean checkout
 and writes their views, and ``make handoff-compact``, ``make handoff-spare``,
-``make handoff-metal`` and ``make fast handoff-fast`` those of the
-derivative, the base, the metal-only ECO and the fast grade, one folder per
-closure with the same file names:
+``make queue handoff-queue`` and ``make fast handoff-fast`` those of the
+derivative, the base, the status queue repair and the fast grade, one
+folder per closure with the same file names. The metal-only ECO's views
+(``make handoff-metal``) are built at commit cfdc2df, release 1.4.
 
 =====================  ==========================================
 Closure                Folder
@@ -45,7 +49,8 @@ Kit update             ``build/handoff/kit_update/``
 Functional ECO         ``build/handoff/functional/``
 Compact derivative     ``build/handoff/compact/``
 Spare-cell base        ``build/handoff/spare/``
-Metal-only ECO         ``build/handoff/metal/``
+Metal-only ECO         ``build/handoff/metal/`` (commit cfdc2df)
+Status queue repair    ``build/handoff/queue/``
 Fast grade             ``build/handoff/fast/``
 =====================  ==========================================
 
@@ -192,14 +197,44 @@ spacing rule. Replace each black box with the macro's own layout before you
 stream out the chip, and check the spacing there, because nothing inside a
 real macro has been checked.
 
+Status queue repair
+-------------------
+
+The status queue repair is release 1.4's function with a status queue of
+six packets, closed again at 1.0 GHz as the spare-cell base, from
+synthesis on. Its outline, pins, pin order and pin positions, layers, power
+grid, macros and spare islands are the base's, which release 1.4 kept
+(``check-handoff-queue`` compares its hand-off with the base's pin for
+pin), so it takes release 1.4's spot and hook-up. Its cells, clock tree
+and timing models are its own. Its views and spare map are in
+``build/handoff/queue/``. The port budgets are the base's, each from the
+mean arrival at the port registers, which lie within 11.7 ps of it
+(``check-clocks-queue``, run queue-1):
+
+==========  ======  ==============
+Clock       Corner  Mean arrival
+==========  ======  ==============
+``clk``     SS      242.7 ps
+``clk``     TT      176.5 ps
+``clk``     FF      139.4 ps
+``fb_clk``  SS      104.5 ps
+``fb_clk``  TT      75.6 ps
+``fb_clk``  FF      59.8 ps
+==========  ======  ==============
+
+No input that the interface allows fills the six places, so no status is
+lost and ``STATE.dropped`` stays clear. Every other behaviour is release
+1.4's, and the ID reads 0xFD500002 as in release 1.4, so software cannot
+tell the two apart by the ID. A host of release 1.4 needs no change.
+
 Fast grade
 ----------
 
 The fast grade runs ``clk`` at 1.2288 GHz (813.8 ps) and ``fb_clk`` at
 153.6 MHz (6.510 ns), and both at 100 MHz in scan shift. Its outline, pins,
 pin order and pin positions, layers, power grid and macros are release
-1.4's (``check-handoff-fast`` compares its hand-off with release 1.4's pin
-for pin), so it takes release 1.4's spot. Its views and spare map are in
+1.4's (``check-handoff-fast`` compares its hand-off with the base's pin for
+pin, which release 1.4 kept), so it takes release 1.4's spot. Its views and spare map are in
 ``build/handoff/fast/``, and the timing models are those of the faster
 clock. The port budgets stay in nanoseconds: 400 ps for the transmit
 input, 550 ps for the transmit output and ``s_axis_tready``, and 3.7 ns for
@@ -222,8 +257,8 @@ configuration beat costs one sample's slot, which your fabric must hold
 back or give back before an update's capture, as the interface
 description's section Fast grade sets out. Size the fabric's buffer for
 the configuration traffic that you send while all four probes stream. The
-grade's status queue holds six packets, which no input that the interface
-allows can fill, so no status is lost and ``STATE.dropped`` stays clear.
+grade's status queue holds six packets like the status queue repair's, so
+no status is lost and ``STATE.dropped`` stays clear.
 The minimum reset lengths stay 48 ``clk`` and 6 ``fb_clk`` cycles (39.1 ns
 each), and the forward latency 13 cycles (10.6 ns).
 
@@ -365,10 +400,13 @@ that a REG_READ of STATE sent straight after a COMMIT shows an update that
 has ended as ended (interface description, Reply order). Every other
 behaviour is release 1.3's. Its cells, their places, the outline, pins,
 pin order and the power grid are the base's, so it takes the base's spot
-and hook-up unchanged: ``make check-handoff-metal`` finds its abstract and
-pin file equal to the base's. Its views are in ``build/handoff/metal/``
-(``make handoff-metal``), with the spare map, whose last column marks each
-spare free or used.
+and hook-up unchanged: ``make check-handoff-metal`` found its abstract and
+pin file equal to the base's. Its views are built in
+``build/handoff/metal/`` (``make handoff-metal`` at commit cfdc2df), with
+the spare map, whose last column marks each spare free or used. Its status
+queue holds four packets, like those of releases 1.0 to 1.3, and a run of
+rejected configuration beats right after samples at every input slot can
+lose a status there; release 1.5 repairs it (see Status queue repair).
 
 The change uses three spare gates of island ``spare_c16`` (a NOR2, an AND2
 and an OR2) and the revision ties of bits 0 and 1, and it changes the masks

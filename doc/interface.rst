@@ -7,16 +7,17 @@ result on one AXI4-Stream output. Configuration packets ride in-band on the
 input, and status packets return in-band on the output. A feedback port takes
 the observation receiver's samples for the indirect-learning update.
 
-This description is that of release 1.4, the metal-only ECO of the
-spare-cell base, whose ID reads 0xFD500002. Releases 1.1 to 1.3 (the
-functional ECO, the compact derivative and the spare-cell base) differ from
-it only in the ID and in what a REG_READ that waits returns, given in
-`Releases 1.1 to 1.3`_. Release 1.0's two closures differ further in the
-reply order and in the data word of CMD_ERROR, given in `Release 1.0`_.
-The fast grade of release 1.5 is release 1.4's function at 1.2288 GHz, and
-differs only in its clocks, in how a host must pace its input, given in
-`Fast grade`_, and in its status queue of six packets, given in `Transmit
-output`_.
+This description is that of release 1.5: the status queue repair, which
+closes release 1.4's function again at 1.0 GHz with a status queue of six
+packets, and whose ID reads 0xFD500002, and the fast grade, the same
+function at 1.2288 GHz, which differs only in its clocks and in how a host
+must pace its input, given in `Fast grade`_. Release 1.4, the metal-only
+ECO of the spare-cell base, differs only in its status queue of four
+packets, given in `Release 1.4`_. Releases 1.1 to 1.3 (the functional ECO,
+the compact derivative and the spare-cell base) differ further in the ID
+and in what a REG_READ that waits returns, given in `Releases 1.1 to 1.3`_.
+Release 1.0's two closures differ further in the reply order and in the
+data word of CMD_ERROR, given in `Release 1.0`_.
 
 Ports
 -----
@@ -97,17 +98,14 @@ every cycle in which no sample is loaded and a packet waits. A packet keeps
 its place until its data word is loaded into the output register, and a
 packet that enters at that edge still finds it there.
 
-The fast grade's queue holds six packets, the most that any input this
-description allows can hold there at one edge (the specification, Fast
-grade, Status queue), so it drops no packet. The queue of releases 1.0 to
-1.4 holds four. Well-formed packets need at most three places, but a
+The queue holds six packets, the most that any input this description
+allows can hold there at one edge (the specification, Fast grade, Status
+queue), so no status is lost. Well-formed packets need at most three
+places. A run of beats that are each rejected needs more, because a
 configuration beat frees the output cycle of the sample whose slot it takes
-only 13 cycles later, while its status needs two. A run of beats that are
-each rejected, such as single beats with ``tlast`` at every input slot right
-after samples at every slot, therefore fills those four places, and a
-status raised then, such as an update's own, is dropped. If the queue is
-full, a new packet is dropped and the ``STATE`` register's ``dropped`` bit
-is set until the next reset.
+only 13 cycles later, while its status needs two. The ``STATE`` register's
+``dropped`` bit would be set until the next reset by a packet that finds
+the queue full, which no such input brings about.
 
 Configuration packets
 ---------------------
@@ -586,10 +584,9 @@ the update controller due at one edge           later. A reply of the packet dec
                                                 update's status. STATE shows the end from the edge at which
                                                 the status was due, so a REG_DATA of STATE that waited shows
                                                 the update ended
-A status packet raised while the queue is full  Releases 1.0 to 1.4 only, after a run of rejected beats (see
-                                                `Transmit output`_). It is dropped and ``STATE.dropped`` is set
-                                                at the next edge. The replies that leave are still in command
-                                                order
+A status packet raised while the queue is full  Does not arise: no input that this description allows fills
+                                                the six places (see `Transmit output`_). Release 1.4 and earlier
+                                                can lose a status here (see `Release 1.4`_)
 A status packet and a sample in one cycle       The sample leaves, the status waits
 A sample and a set change of its probe          The sample uses the old or the new set whole (see
                                                 `Coefficient sets`_)
@@ -645,12 +642,12 @@ Fast grade
 ----------
 
 The fast grade (release 1.5) carries four probes at 153.6 Msps each. It is
-release 1.4's design with the same ports, pins, registers, ID (0xFD500002),
-replies and timing in cycles, run at other clock rates, and with a status
-queue of six packets (see `Transmit output`_):
+the status queue repair's design with the same ports, pins, registers, ID
+(0xFD500002), status queue, replies and timing in cycles, run at other
+clock rates:
 
 ==========================  ====================  ====================
-Item                        Release 1.4           Fast grade
+Item                        1.0 GHz closures      Fast grade
 ==========================  ====================  ====================
 ``clk``                     1.0 GHz               1.2288 GHz
 ``fb_clk``                  122.88 MHz            153.6 MHz
@@ -660,7 +657,6 @@ Forward latency             13 cycles, 13 ns      13 cycles, 10.6 ns
 Minimum ``rst_n``           48 cycles, 48 ns      48 cycles, 39.1 ns
 Minimum ``fb_rst_n``        6 cycles, 48.8 ns     6 cycles, 39.1 ns
 One probe's update          53.2 us               43.1 us
-Status queue                4 packets             6 packets
 ==========================  ====================  ====================
 
 The input and output budgets stay in nanoseconds (see the integration
@@ -687,11 +683,24 @@ below 614.4 Msps by the configuration traffic. On the testbench's workload,
 whose window holds 49 configuration beats, it is 613.34 Msps against the
 specification's 614.4 Msps, which is listed as open.
 
+Release 1.4
+-----------
+
+Release 1.4, the metal-only ECO of the spare-cell base, behaves as
+described above except that its status queue holds four packets, and so do
+those of releases 1.0 to 1.3. A run of beats that are each rejected, such
+as single beats with ``tlast`` at every input slot right after samples at
+every slot, can fill those four places. A status raised then, such as an
+update's own, is lost: the packet is dropped, ``STATE.dropped`` is set at
+the next edge, and the replies that leave are still in command order. This
+is a defect of releases 1.0 to 1.4, which release 1.5 repairs. On those
+releases a host that sends only well-formed packets loses no status.
+
 Releases 1.1 to 1.3
 -------------------
 
 The functional ECO (release 1.1), the compact derivative (release 1.2) and
-the spare-cell base (release 1.3) behave as described above except in two
+the spare-cell base (release 1.3) behave as release 1.4 except in two
 points:
 
 * ID reads 0xFD500001 (revision 0x01).

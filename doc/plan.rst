@@ -1773,7 +1773,9 @@ as a change in the metal and via layers alone. It is the level
 build folder ``build/metal/`` and ``make metal``, and it starts from the
 base's final routed database, which ``make spare`` rebuilds exactly (its
 record check passes). No cell is added, removed, moved or resized. The five
-released closures stay as they are.
+released closures stay as they are. Release 1.5's status queue repair
+carries this change in its RTL, and the ECO's steps left the build: they
+run at commit cfdc2df (`Status queue repair`_).
 
 The change
 ~~~~~~~~~~
@@ -1948,6 +1950,150 @@ Verification
   and mode, targets, banned cells, spare distance and the hand-off views
   are checked on the level as on the base.
 
+Status queue repair
+-------------------
+
+In releases 1.0 to 1.4 the status queue holds four packets, and a run of
+configuration beats that are each rejected, sent right after samples at
+every input slot, can fill it, so that a status raised then, an update's
+own among them, is lost. Input that the interface description allows must
+lose no status, so release 1.5 repairs the 1.0 GHz line: the level
+``feldspar_dpd_queue``, configuration ``signoff/feldspar_dpd_queue.toml``
+(which includes the specification's locked limits unchanged), build folder
+``build/queue/`` and ``make queue``. The released closures stay as they are.
+
+Function
+~~~~~~~~
+
+The function is release 1.4's (the frozen RTL with ``eco/rtl.patch``,
+``eco/revision.patch`` and ``eco/metal.patch``) with one change, the status
+queue of six packets of ``eco/status.patch`` (`Status queue`_). The fast
+grade carries the same RTL. The ID stays 0xFD500002, the revision that
+release 1.4 and the fast grade read, so the ID does not tell this closure
+from release 1.4. Every register, reply and timing in cycles but the
+queue's depth is release 1.4's.
+
+A metal-only change on release 1.4 cannot carry the repair. The two new
+places add 131 registers to the transmit side, with their clock gates, a
+six-way select of the head and a count register (694 cells in run
+queue-1), where the base holds two spare flops in each of its 58 islands,
+116 in all. The repair is therefore a new closure of the spare-cell base
+from synthesis on, with the base's settings
+(``flow/spare.tcl``) and release 1.4's revision ties (``flow/queue.tcl``):
+the same outline, macro row, pins and their positions, power grid, spare
+islands and constraints, at 1.0 GHz on the kit copy.
+
+The metal-only ECO of release 1.4 is not a step of this closure. Its
+scripts (``eco/metal.tcl`` and the layout steps and checks in
+``eco/metal_eco.mk`` and ``tests/metal_eco.mk``) stay in the tree but
+leave the build, and run at commit cfdc2df, release 1.4. Release 1.4's
+RTL and testbench copies (``make metal-sources``) stay in the build, since
+the repair and the fast grade are built from them.
+
+Status queue
+~~~~~~~~~~~~
+
+The status queue holds six packets in both closures of release 1.5, the
+status queue repair and the fast grade, where the closures of releases 1.0
+to 1.4 hold four. A packet keeps its place until its data word is loaded into
+the output register, and a status word is loaded at every edge at which no
+sample is loaded and a packet waits. A configuration beat takes the slot of
+a sample, but the output cycle that this frees comes 13 cycles later, and a
+status needs two. Six places are the most that legal input needs at one
+edge:
+
+- A run of beats that each raise a status, one at every slot (single
+  configuration beats with ``tlast``, each rejected with CMD_ERROR reason
+  1), right after samples at every slot, gains a status word every two
+  cycles for as long as the samples taken before the run still leave. Once
+  they have left, the output loads a word in every cycle and the run raises
+  one in every cycle, so the queue keeps what it gained for as long as the
+  run lasts, up to three packets.
+- A reply of the update controller and a reply of the packet decoder kept
+  behind it are raised at consecutive edges (interface description, Reply
+  order), which is one packet more than the run's pace. The run can follow
+  them straight away: with a REVERT whose argument beat is taken at edge a,
+  samples at the five slots from a + 4, and a single beat at a + 14, SET_DONE
+  is raised at a + 15, that beat's CMD_ERROR at a + 16, and the next beat is
+  taken at a + 17. Behind that pair the run builds four packets.
+- The update's own status (UPDATE_DONE, UPDATE_FAIL or ALIGN_RESULT) is
+  raised without a beat of the run to pay for it, and can be raised in the
+  same cycle as a CMD_ERROR of the run. Four packets in the queue and two
+  that enter at one edge need six places (with the REVERT above, a capture
+  timeout T at a + 26 and single beats at every slot from a + 17 to T - 1).
+
+``model/status_queue.py`` searches every input that the interface
+description allows, edge by edge: at each slot nothing, a sample, a single
+beat with ``tlast``, or a command beat, and in an open packet an argument
+beat for the decoder with or without a reply, an argument beat for the
+controller with its reply at r, r + 3, r + 12 or r + 20 or none, or a
+sample that breaks the packet; decoder replies kept while the controller
+owes one; and the update's status at any edge, one edge late where it meets
+a reply of the controller. No input needs more than six places. Without the
+update's status the most is five, and five also for single beats after
+samples with no command for the controller, which is what a queue of four
+drops. Well-formed packets alone need at most three, so the closures of
+releases 1.0 to 1.4 lose a status only in a run of rejected beats, which is
+their defect. Only cycles count here, so the figures hold at 1.0 GHz as at
+the fast grade. The model's tests hold the depth in ``eco/status.patch`` to
+the search.
+
+The two places cost 128 flops with their clock gates, the six-way select of
+the head and a count register, in the transmit side next to the output
+register. The head is selected by comparing the read place with each place,
+and the two unused codes read place 0, so that no select reaches past the
+six places, whose value the language would leave to synthesis and the
+equivalence proof could not follow.
+
+Layout
+~~~~~~
+
+Figures in this section come from run queue-1 (``runs/queue-1.rst``). The
+base's settings served unchanged: the layout ran its stages once each,
+global routing ended without overflow and detailed routing without a
+violation, and no path needed a change of RTL or of the settings.
+
+=================================  ===============  ===============
+Figure                             Base (spare-2)   Repair (queue-1)
+=================================  ===============  ===============
+Setup slack at SS                  +61.1 ps         +72.4 ps
+Hold slack at FF                   +11.8 ps         +11.6 ps
+Cells after synthesis              48,000           49,158
+Cells placed, final                51,126, 55,895   52,371, 58,175
+Starting, final utilization        62.8%, 67.0%     63.4%, 68.1%
+Standard-cell area                 8,620 um2        8,815 um2
+Power on the workload, TT          53.24 mW         53.39 mW
+Static IR drop                     1.35%            1.35%
+=================================  ===============  ===============
+
+The queue adds 694 cells to the transmit side; the other units end with
+1,586 more than the base's at the same registers, from the level's own
+synthesis and repair. The worst setup path runs in the solver's
+multiplier, and the worst hold is an input port's register at FF. The
+spare islands are the base's (148.8 um2, 1.7% of the repair's
+standard-cell area of 8,815 um2), and every register
+lies within 22.0 um of a spare gate of each kind, 21.2 um of a spare flop
+on ``clk`` and 18.8 um of one on ``fb_clk`` (``check-spares-queue``).
+
+Verification
+~~~~~~~~~~~~
+
+- The testbench is release 1.4's (the locked patches with
+  ``eco/tb_metal.patch`` and ``eco/tb_wait.patch``) with
+  ``eco/tb_status.patch`` on top, which the fast grade also applies. It
+  adds to ``cmd_error`` the three runs of rejected beats across an update's
+  status (eight single beats from T - 11, five from T - 9, and the
+  six-place input behind a REVERT), and ``state_wait``'s run of malformed
+  beats from T - 30 to T + 10 now requires the UPDATE_FAIL 8 to leave and
+  ``dropped`` to stay clear. The same testbench on release 1.4's RTL at
+  1.0 GHz must fail in each of those runs on a lost status
+  (``queue-bench-status-fault``). Sign-off runs every run on the RTL and, in
+  its gate simulation, on the final netlist, with coverage and mutants.
+- Scan shift through every chain, four-state reset, equivalence of the
+  final netlist to the RTL, clocks at every corner and mode, targets,
+  banned cells, spare distance, the hand-off against the base's and the ID
+  read run on the level as on the base.
+
 Fast grade
 ----------
 
@@ -1963,7 +2109,7 @@ closures stay as they are.
 The function is release 1.4's: the frozen RTL with ``eco/rtl.patch``,
 ``eco/revision.patch`` and ``eco/metal.patch``, so the ID reads 0xFD500002,
 with one change, a status queue of six packets in place of four
-(``eco/status.patch``, `Status queue`_). Ports, pin edges, pin order and
+(``eco/status.patch``, see `Status queue repair`_). Ports, pin edges, pin order and
 positions, outline, macros, the forward latency of 13 cycles and every other
 register are release 1.4's. What differs is the queue, the clocks, the
 constraints in ``constraints/fast``, two repair settings (a second setup
@@ -2099,59 +2245,12 @@ no configuration. The grade reads 613.34 Msps. The goal stays in the
 configuration as the specification gives it, and its miss is listed in
 ``signoff/pending`` with this reason.
 
-Status queue
-~~~~~~~~~~~~
+Status words at this clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The status queue holds six packets, where the closures of releases 1.0 to
-1.4 hold four. A packet keeps its place until its data word is loaded into
-the output register, and a status word is loaded at every edge at which no
-sample is loaded and a packet waits. A configuration beat takes the slot of
-a sample, but the output cycle that this frees comes 13 cycles later, and a
-status needs two. Six places are the most that legal input needs at one
-edge:
-
-- A run of beats that each raise a status, one at every slot (single
-  configuration beats with ``tlast``, each rejected with CMD_ERROR reason
-  1), right after samples at every slot, gains a status word every two
-  cycles for as long as the samples taken before the run still leave. Once
-  they have left, the output loads a word in every cycle and the run raises
-  one in every cycle, so the queue keeps what it gained for as long as the
-  run lasts, up to three packets.
-- A reply of the update controller and a reply of the packet decoder kept
-  behind it are raised at consecutive edges (interface description, Reply
-  order), which is one packet more than the run's pace. The run can follow
-  them straight away: with a REVERT whose argument beat is taken at edge a,
-  samples at the five slots from a + 4, and a single beat at a + 14, SET_DONE
-  is raised at a + 15, that beat's CMD_ERROR at a + 16, and the next beat is
-  taken at a + 17. Behind that pair the run builds four packets.
-- The update's own status (UPDATE_DONE, UPDATE_FAIL or ALIGN_RESULT) is
-  raised without a beat of the run to pay for it, and can be raised in the
-  same cycle as a CMD_ERROR of the run. Four packets in the queue and two
-  that enter at one edge need six places (with the REVERT above, a capture
-  timeout T at a + 26 and single beats at every slot from a + 17 to T - 1).
-
-``model/status_queue.py`` searches every input that the interface
-description allows, edge by edge: at each slot nothing, a sample, a single
-beat with ``tlast``, or a command beat, and in an open packet an argument
-beat for the decoder with or without a reply, an argument beat for the
-controller with its reply at r, r + 3, r + 12 or r + 20 or none, or a
-sample that breaks the packet; decoder replies kept while the controller
-owes one; and the update's status at any edge, one edge late where it meets
-a reply of the controller. No input needs more than six places. Without the
-update's status the most is five, and five also for single beats after
-samples with no command for the controller, which is what a queue of four
-drops. Well-formed packets alone need at most three, so the closures of
-releases 1.0 to 1.4 drop a status only in a run of rejected beats. Only
-cycles count here, so the figures hold at 1.0 GHz as at this grade, where
-samples fill every slot in normal operation. The model's tests hold the
-depth in ``eco/status.patch`` to the search.
-
-The two places cost 128 flops with their clock gates, the six-way select of
-the head and a count register, in the transmit side next to the output
-register. The head is selected by comparing the read place with each place,
-and the two unused codes read place 0, so that no select reaches past the
-six places, whose value the language would leave to synthesis and the
-equivalence proof could not follow.
+The grade holds the status queue repair's queue of six packets (see
+`Status queue repair`_), whose derivation counts cycles only and so holds at
+this clock too, where samples fill every slot in normal operation.
 
 The status words of the update controller take the core's copy of
 ``fb_rst_n`` in their data path, and in scan shift that copy is the port
@@ -2270,5 +2369,5 @@ Verification
   53,022 cycles.
 - Scan shift through every chain, four-state reset, equivalence of the
   final netlist to the RTL, clocks at every corner and mode, targets,
-  banned cells, spare distance, the hand-off against release 1.4's and the
-  ID read run on the grade as on the base.
+  banned cells, spare distance, the hand-off against the base's (which
+  release 1.4 kept) and the ID read run on the grade as on the base.

@@ -7,8 +7,10 @@ AXI4-Stream input, and retrains one probe at a time by indirect learning from
 the observation receiver's feedback. Each closure is flat, on the ASAP7 kit at
 1.0 GHz at the slow corner, with about 50,000 cells and six SRAM macros.
 
-The project holds seven closures of the block, each a sign-off level of
-its own. Six run the core at 1.0 GHz; the fast grade runs it at 1.2288 GHz:
+The project holds eight closures of the block, each a sign-off level of
+its own. Seven run the core at 1.0 GHz; the fast grade runs it at 1.2288 GHz.
+The build makes and signs off seven of them; the metal-only ECO's steps
+left it with release 1.5 and run at commit cfdc2df:
 
 | Level | Closure | Release | Built from | Die | Signed off in |
 |---|---|---|---|---|---|
@@ -17,25 +19,53 @@ its own. Six run the core at 1.0 GHz; the fast grade runs it at 1.2288 GHz:
 | `feldspar_dpd_eco2` | Functional ECO | 1.1 | ECO of the kit update's routed database, patched RTL | the same | eco2-1 |
 | `feldspar_dpd_compact` | Compact derivative | 1.2 | patched RTL, synthesis and layout on the kit copy | 157.950 x 121.500 um | compact-2 |
 | `feldspar_dpd_spare` | Spare-cell base | 1.3 | patched RTL with the revision patch, synthesis and layout on the kit copy, with spare cells | the same | spare-2 |
-| `feldspar_dpd_metal` | Metal-only ECO | 1.4 | change in metal and vias alone on the base's routed database, on three spare gates | the same | metal-1, and metal-2 with the longer `state_wait` (PASS, record unchanged) |
+| `feldspar_dpd_metal` | Metal-only ECO | 1.4 | change in metal and vias alone on the base's routed database, on three spare gates (steps at commit cfdc2df) | the same | metal-1, and metal-2 with the longer `state_wait` (PASS, record unchanged) |
+| `feldspar_dpd_queue` | Status queue repair | 1.5 (in progress) | release 1.4's RTL with a status queue of six packets, synthesis and layout on the kit copy as the base, with spare cells | the same | queue-1 (SIGNOFF PASS) |
 | `feldspar_dpd_fast` | Fast grade | 1.5 (in progress) | release 1.4's RTL with a status queue of six packets, synthesis and layout on the kit copy at 1.2288 GHz, with spare cells | the same | not signed off: fast-3 ends SIGNOFF OPEN on the throughput goal |
 
-Release 1.5, in progress, adds the fast grade: release 1.4's function,
-with a deeper status queue, closed at 1.2288 GHz with the feedback clock at 153.6 MHz, for an emulator
-that carries four probes at 153.6 Msps each, as a new tape-out base. It
-keeps release 1.4's outline, pins and their positions, spare islands,
-revision 0x02 and its 13-cycle latency (no path of the trials fast-place-0
-and fast-place-1 needed a change of RTL for timing). It differs in its
-clocks and constraints (`constraints/fast`), two repair settings, its
-testbench's clocks and pacing (`eco/tb_fast.patch`), and its status queue,
-which holds six packets in place of four (`eco/status.patch`). Six is the
+Release 1.5, in progress, repairs the status queue of the 1.0 GHz line and
+adds the fast grade. In releases 1.0 to 1.4 the status queue holds four
+packets, and a run of rejected configuration beats right after samples at
+every input slot can fill it, so that a status raised then, such as an
+update's own, is lost with `STATE.dropped` set. Release 1.5's function is
+release 1.4's with a queue of six packets (`eco/status.patch`). Six is the
 most that any input the interface allows can hold there at one edge, which
-the plan derives (Fast grade, Status queue) and `model/status_queue.py`
-finds by a search over every such input. With four places, a run of
-rejected configuration beats right after samples at every slot can drop a
-status, such as an update's own. `eco/tb_status.patch` drives such runs in
-`cmd_error` and `state_wait`, and `make fast-bench-status-fault` shows each
-of them losing a status on release 1.4's RTL. Its configuration is
+the plan derives (Status queue repair, Status queue) and
+`model/status_queue.py` finds by a search over every such input.
+`eco/tb_status.patch` drives such runs in `cmd_error` and `state_wait`,
+and `make queue-bench-status-fault` and `make fast-bench-status-fault` show
+each of them losing a status on release 1.4's RTL, at 1.0 GHz and at
+1.2288 GHz.
+
+The status queue repair closes that function at 1.0 GHz as a new closure
+of the spare-cell base from synthesis on, since a metal-only change cannot
+add the two places (128 flops with their select and count). It keeps the
+base's outline, pins and their positions, power grid, spare islands,
+constraints and settings, release 1.4's revision ties (ID 0xFD500002) and
+the 13-cycle latency. Its configuration is
+`signoff/feldspar_dpd_queue.toml`, with the specification's locked limits
+unchanged, and `make queue handoff-queue` builds it and its views with the
+spare map into `build/queue/` and `build/handoff/queue/`. It is signed off
+in run queue-1 (commit 58584a7, SIGNOFF PASS with the limits unchanged,
+recorded in `runs/signoff.csv`): setup +72.4 ps at SS, hold +11.6 ps at FF,
+58,175 cells, 53.39 mW, and every status of the runs of rejected beats
+leaves in the bench and in the gate simulation of the final netlist
+(`runs/queue-1.rst`).
+
+The metal-only ECO is no step of the status queue repair: its script `eco/metal.tcl` and its
+layout steps and checks (`eco/metal_eco.mk`, `tests/metal_eco.mk`,
+`signoff/feldspar_dpd_metal.toml`) stay in the tree, outside the build and
+CI, and run at commit cfdc2df (release 1.4). Release 1.4's RTL and
+testbench copies (`make metal-sources`) stay in the build.
+
+The fast grade closes the same function at 1.2288 GHz with the feedback
+clock at 153.6 MHz, for an emulator that carries four probes at 153.6 Msps
+each, as a new tape-out base. It keeps release 1.4's outline, pins and
+their positions, spare islands, revision 0x02 and its 13-cycle latency (no
+path of the trials fast-place-0 and fast-place-1 needed a change of RTL for
+timing). It differs from the status queue repair in its clocks and
+constraints (`constraints/fast`), two repair settings and its testbench's
+clocks and pacing (`eco/tb_fast.patch`). Its configuration is
 `signoff/feldspar_dpd_fast.toml`, with the grade's own locked limits, and
 `make fast handoff-fast` builds it and its views into `build/fast/` and
 `build/handoff/fast/`. Every sign-off check passes in run fast-3 (commit
@@ -57,8 +87,9 @@ an update running after its UPDATE_FAIL (review finding ER-5). The change
 and moves revision bits 0 and 1 to their other ties (ID 0xFD500002). No
 cell is added, removed, moved or resized; twelve nets are routed again,
 and six masks change (V1, M2, V2, M3, V3, M4). Its configuration is
-`signoff/feldspar_dpd_metal.toml`, and `make metal` runs the ECO script
-(`eco/metal.tcl`) on the base's final database into `build/metal/`. It is
+`signoff/feldspar_dpd_metal.toml`, and at commit cfdc2df `make metal` runs
+the ECO script (`eco/metal.tcl`) on the base's final database into
+`build/metal/`. It is
 signed off in run metal-1 (commit c52544d, SIGNOFF PASS, recorded in
 `runs/signoff.csv`).
 
@@ -119,48 +150,50 @@ from commit dc30bda, run eco2-1 from commit f225d58, runs
 compact-place-1 and compact-2 from commits dee5325 and ec76cf6, runs
 spare-place-1 and spare-2 from commits 8205ea6 and 2fa8d5a, run metal-1
 from commit c52544d, run fast-place-1 from commit 71ba32f, and run fast-3
-from commit eb59cc9. The own
+from commit eb59cc9, and run queue-1 from commit 58584a7. The own
 clock check's figures were read on the same layouts. "Placed"
 figures use estimated wires and ideal clocks.
 
-| Target | Specification | Original | Kit update | Functional ECO | Compact derivative | Spare-cell base | Metal-only ECO | Fast grade | Run |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Core clock at SS, func and shift | 1.0 GHz (fast grade 1.2288 GHz), setup slack not negative | +59.9 ps | +49.5 ps (raised capacitance) | +49.7 ps (raised capacitance) | +64.9 ps (raised capacitance) | +61.1 ps (raised capacitance) | +61.1 ps (raised capacitance) | +44.7 ps at 1.2288 GHz (raised capacitance) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3 |
-| Hold, every mode and corner | not negative | +6.5 ps (FF) | +6.6 ps (FF) | +6.6 ps (FF) | +11.6 ps (FF, shift), +13.7 ps (FF, func) | +11.8 ps (FF, shift), +13.5 ps (FF, func) | +11.5 ps (FF, shift), +13.5 ps (FF, func) | +12.0 ps (FF, shift), +13.8 ps (FF, func) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3 |
-| Setup slack kept for the kit update | at least 30 ps at SS | +59.9 ps | - | - | - (built on the updated kit) | - (built on the updated kit) | - (built on the updated kit) | - (built on the updated kit) | signoff-5, fast-3 |
-| Throughput | at least 491.52 Msps (fast grade 614.4 Msps) | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 613.34 Msps against the grade's 614.4 Msps: open (see below) | bench workload in each, fast-3 |
-| Latency, input register to output register | at most 14 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | bench workload in each, fast-3 |
-| One probe's update | at most 60,000 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,022 cycles | bench workload in each, fast-3 |
-| Cells | about 50,000 as placed | 50,832 placed, 55,216 final | 55,222 final | 55,243 final | 50,857 placed, 58,389 final | 51,126 placed, 55,895 final | 55,895 final, the base's cells | 52,578 placed, 57,382 final | place-1, signoff-5, kit-update-1, eco2-1, compact-place-1, compact-2, spare-place-1, spare-2 , metal-1, fast-3 |
-| SLVT share of cells | at most 35% | 7.6% | 7.6% | 7.6% | 4.1% | 4.3% | 4.3% | 6.1% | check-targets on each, fast-3 |
-| Starting utilization | 56%; 62% for the derivative | 56.0% (59.6% final) | 59.6% final | 59.6% final | 62.2% (67.3% final) | 62.8% (67.0% final) | the base's (67.0% final) | 63.5% (68.1% final) | place-1, compact-place-1, check-targets, compact-2, spare-place-1, spare-2 , metal-1, fast-3 |
-| Outline | 1.3:1 die, at most 21,300 um2 | die 166.374 x 127.980 um (1.3000:1, 21,293 um2), core 160.650 x 123.660 um | the same, frozen | the same, frozen | die 157.950 x 121.500 um (1.3000:1, 19,191 um2), core 152.226 x 117.180 um | the derivative's | the base's, frozen | release 1.4's (19,191 um2) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3 |
-| Pin edges | in west, out east, feedback south | as specified | the same pins and order | the same pins and order | the same pins and order, new positions | the derivative's pins, order and positions | the base's pins, order and positions, frozen | release 1.4's pins, order and positions | check-targets, check-handoff, fast-3 |
-| Signal layers | M1 to M7, M8 and M9 power | as specified | as specified, M8 and M9 frozen | as specified, M8 and M9 frozen | as specified | as specified | as specified, V4 to M9 frozen | as specified | check-targets, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3 |
-| Clock slew at TT | at most 60 ps (own check: every tree pin at TT) | 34.9 ps (own check 44.7 ps; 54.7 at SS, 40.5 at FF) | 35.3 ps (own check 46.3 ps; 56.7 at SS, 42.0 at FF) | 35.3 ps (own check 46.3 ps; 56.7 at SS, 42.0 at FF) | 39.6 ps (own check 45.3 ps; 58.4 at SS, 42.7 at FF) | 32.1 ps (own check 49.3 ps; 58.5 at SS, 46.0 at FF) | 32.1 ps (own check 49.3 ps; 58.5 at SS, 46.0 at FF) | 37.2 ps (own check 47.5 ps; 54.8 at SS, 44.7 at FF) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2; check-clocks on each , metal-1, fast-3 |
-| Port registers near the mean clock arrival | within 30 ps | 6.7 ps | 7.3 ps | 7.4 ps | 13.8 ps | 10.6 ps | 10.7 ps | 11.3 ps (own check 10.4 ps) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3 |
-| Setup and hold uncertainty, port budgets | as specified | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes, against the grade's limits | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3 |
-| Static IR drop | at most 2% per rail | 1.35% | 1.35% | 1.35% | 1.35% | 1.35% | 1.35% | 1.49% | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3 |
-| DRC, LVS | no class beyond a stock block's | none | none | none | none | none | none | none | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.2% and 98.0%; 90% and 75% to 80% (see below) | the same | 98.3% and 98.2%; 90% and 75% to 80% (patched RTL) | the same as the functional ECO | 98.3% and 98.2%; 93% and 75% to 80% (patched RTL with the revision patch) | 98.3% and 98.2%; 90% and 75% to 80% (changed RTL); 98.4% and 98.3% in metal-2 | 98.3% and 98.2%; 93% and 80% (the grade's testbench) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3 |
-| Banned cells | none after the kit update | 6 instances | none | none | none at any stage | none at any stage | none | none at any stage | check-eco, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3 |
-| Macros, pins, power grid | unchanged by the ECOs | - | unchanged | unchanged | new outline, same grid pitches | the derivative's outline and pins, M7 pairs over each macro | the base's, frozen with its cells, places, clock tree and layers V4 to M9 | the base's outline, pins and grid, M7 pairs over each macro | frozen, check-eco, compact-2, spare-2 , metal-1, fast-3 |
-| ECO size | three times the change (plan) | - | 12 added, 0 moved, 36 nets | 21 added, 0 moved, 49 nets | - (a new closure) | - (a new closure) | 0 added, removed, resized or moved; 12 nets routed again (sign-off counts 10), 3 spares used | - (a new closure) | kit-update-1, eco2-1 , metal-1, fast-3 |
-| Masks changed by the ECO | metal and vias alone (plan) | - | - | - | - | - | 6: V1, M2, V2, M3, V3, M4 | - | metal-masks on metal-1, fast-3 |
-| Spare cells | 1% to 2% of the standard-cell area, islands in every unit, fb_clk islands by the FIFO | - | - | - | - | 1,102 spares and 58 ties in 58 islands (148.8 um2, 1.7%), 4 on fb_clk; every unit of 100 registers or more holds islands | 1,099 free, 3 used (marked in the spare map) | the base's: 1,102 spares and 58 ties in 58 islands (148.8 um2, 1.7%), 4 on fb_clk | spare-place-1, check-spares , check-spares-metal, fast-3 |
-| Distance from a register to the nearest spare | at most 25 um (plan) | - | - | - | - | 22.2 um (gates), 21.4 um (flops on clk), 17.5 um (flops on fb_clk) | 22.2 um with the used spares left out (OR2 21.8 um, AND2 21.7 um) | 22.2 um (gates), 21.4 um (flops on clk), 18.0 um (flops on fb_clk) | check-spares on spare-2 , check-spares-metal, fast-3 |
-| Revision byte | any value by a metal change; reads 0xFD500001 (0xFD500002 in release 1.4) | constant | constant | constant | constant | tie pairs; bit 3 moved in metal proved equal to revision 0x09 | 0x02 by bits 0 and 1 moved in metal; reads 0xFD500002 | tie pairs, 0x02; reads 0xFD500002 | revision-metal, bench workload , revision-read-metal, state_wait, fast-3 |
+| Target | Specification | Original | Kit update | Functional ECO | Compact derivative | Spare-cell base | Metal-only ECO | Status queue repair | Fast grade | Run |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock at SS, func and shift | 1.0 GHz (fast grade 1.2288 GHz), setup slack not negative | +59.9 ps | +49.5 ps (raised capacitance) | +49.7 ps (raised capacitance) | +64.9 ps (raised capacitance) | +61.1 ps (raised capacitance) | +61.1 ps (raised capacitance) | +72.4 ps (raised capacitance) | +44.7 ps at 1.2288 GHz (raised capacitance) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3, queue-1 |
+| Hold, every mode and corner | not negative | +6.5 ps (FF) | +6.6 ps (FF) | +6.6 ps (FF) | +11.6 ps (FF, shift), +13.7 ps (FF, func) | +11.8 ps (FF, shift), +13.5 ps (FF, func) | +11.5 ps (FF, shift), +13.5 ps (FF, func) | +11.6 ps (FF, shift and func) | +12.0 ps (FF, shift), +13.8 ps (FF, func) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3, queue-1 |
+| Setup slack kept for the kit update | at least 30 ps at SS | +59.9 ps | - | - | - (built on the updated kit) | - (built on the updated kit) | - (built on the updated kit) | - (built on the updated kit) | - (built on the updated kit) | signoff-5, fast-3, queue-1 |
+| Throughput | at least 491.52 Msps (fast grade 614.4 Msps) | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 491.52 Msps | 613.34 Msps against the grade's 614.4 Msps: open (see below) | bench workload in each, fast-3, queue-1 |
+| Latency, input register to output register | at most 14 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | bench workload in each, fast-3, queue-1 |
+| One probe's update | at most 60,000 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,164 cycles | 53,022 cycles | bench workload in each, fast-3, queue-1 |
+| Cells | about 50,000 as placed | 50,832 placed, 55,216 final | 55,222 final | 55,243 final | 50,857 placed, 58,389 final | 51,126 placed, 55,895 final | 55,895 final, the base's cells | 52,371 placed, 58,175 final | 52,578 placed, 57,382 final | place-1, signoff-5, kit-update-1, eco2-1, compact-place-1, compact-2, spare-place-1, spare-2 , metal-1, fast-3, queue-1 |
+| SLVT share of cells | at most 35% | 7.6% | 7.6% | 7.6% | 4.1% | 4.3% | 4.3% | 5.0% | 6.1% | check-targets on each, fast-3, queue-1 |
+| Starting utilization | 56%; 62% for the derivative | 56.0% (59.6% final) | 59.6% final | 59.6% final | 62.2% (67.3% final) | 62.8% (67.0% final) | the base's (67.0% final) | 63.4% (68.1% final) | 63.5% (68.1% final) | place-1, compact-place-1, check-targets, compact-2, spare-place-1, spare-2 , metal-1, fast-3, queue-1 |
+| Outline | 1.3:1 die, at most 21,300 um2 | die 166.374 x 127.980 um (1.3000:1, 21,293 um2), core 160.650 x 123.660 um | the same, frozen | the same, frozen | die 157.950 x 121.500 um (1.3000:1, 19,191 um2), core 152.226 x 117.180 um | the derivative's | the base's, frozen | the base's (19,191 um2) | release 1.4's (19,191 um2) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3, queue-1 |
+| Pin edges | in west, out east, feedback south | as specified | the same pins and order | the same pins and order | the same pins and order, new positions | the derivative's pins, order and positions | the base's pins, order and positions, frozen | the base's pins, order and positions | release 1.4's pins, order and positions | check-targets, check-handoff, fast-3, queue-1 |
+| Signal layers | M1 to M7, M8 and M9 power | as specified | as specified, M8 and M9 frozen | as specified, M8 and M9 frozen | as specified | as specified | as specified, V4 to M9 frozen | as specified | as specified | check-targets, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3, queue-1 |
+| Clock slew at TT | at most 60 ps (own check: every tree pin at TT) | 34.9 ps (own check 44.7 ps; 54.7 at SS, 40.5 at FF) | 35.3 ps (own check 46.3 ps; 56.7 at SS, 42.0 at FF) | 35.3 ps (own check 46.3 ps; 56.7 at SS, 42.0 at FF) | 39.6 ps (own check 45.3 ps; 58.4 at SS, 42.7 at FF) | 32.1 ps (own check 49.3 ps; 58.5 at SS, 46.0 at FF) | 32.1 ps (own check 49.3 ps; 58.5 at SS, 46.0 at FF) | 32.2 ps (own check 52.4 ps; 71.7 at SS, 48.8 at FF) | 37.2 ps (own check 47.5 ps; 54.8 at SS, 44.7 at FF) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2; check-clocks on each , metal-1, fast-3, queue-1 |
+| Port registers near the mean clock arrival | within 30 ps | 6.7 ps | 7.3 ps | 7.4 ps | 13.8 ps | 10.6 ps | 10.7 ps | 11.6 ps (own check 11.7 ps) | 11.3 ps (own check 10.4 ps) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3, queue-1 |
+| Setup and hold uncertainty, port budgets | as specified | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes | sdc check passes, against the grade's limits | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3, queue-1 |
+| Static IR drop | at most 2% per rail | 1.35% | 1.35% | 1.35% | 1.35% | 1.35% | 1.35% | 1.35% | 1.49% | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3, queue-1 |
+| DRC, LVS | no class beyond a stock block's | none | none | none | none | none | none | none | none | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3, queue-1 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.2% and 98.0%; 90% and 75% to 80% (see below) | the same | 98.3% and 98.2%; 90% and 75% to 80% (patched RTL) | the same as the functional ECO | 98.3% and 98.2%; 93% and 75% to 80% (patched RTL with the revision patch) | 98.3% and 98.2%; 90% and 75% to 80% (changed RTL); 98.4% and 98.3% in metal-2 | 98.3% and 98.2%; 93% and 80% (release 1.5's RTL and testbench) | 98.3% and 98.2%; 93% and 80% (the grade's testbench) | signoff-5, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3, queue-1 |
+| Banned cells | none after the kit update | 6 instances | none | none | none at any stage | none at any stage | none | none at any stage | none at any stage | check-eco, kit-update-1, eco2-1, compact-2, spare-2 , metal-1, fast-3, queue-1 |
+| Macros, pins, power grid | unchanged by the ECOs | - | unchanged | unchanged | new outline, same grid pitches | the derivative's outline and pins, M7 pairs over each macro | the base's, frozen with its cells, places, clock tree and layers V4 to M9 | the base's outline, pins and grid, M7 pairs over each macro | the base's outline, pins and grid, M7 pairs over each macro | frozen, check-eco, compact-2, spare-2 , metal-1, fast-3, queue-1 |
+| ECO size | three times the change (plan) | - | 12 added, 0 moved, 36 nets | 21 added, 0 moved, 49 nets | - (a new closure) | - (a new closure) | 0 added, removed, resized or moved; 12 nets routed again (sign-off counts 10), 3 spares used | - (a new closure) | - (a new closure) | kit-update-1, eco2-1 , metal-1, fast-3, queue-1 |
+| Masks changed by the ECO | metal and vias alone (plan) | - | - | - | - | - | 6: V1, M2, V2, M3, V3, M4 | - | - | metal-masks on metal-1, fast-3, queue-1 |
+| Spare cells | 1% to 2% of the standard-cell area, islands in every unit, fb_clk islands by the FIFO | - | - | - | - | 1,102 spares and 58 ties in 58 islands (148.8 um2, 1.7%), 4 on fb_clk; every unit of 100 registers or more holds islands | 1,099 free, 3 used (marked in the spare map) | the base's: 1,102 spares and 58 ties in 58 islands, 4 on fb_clk | the base's: 1,102 spares and 58 ties in 58 islands (148.8 um2, 1.7%), 4 on fb_clk | spare-place-1, check-spares , check-spares-metal, fast-3, queue-1 |
+| Distance from a register to the nearest spare | at most 25 um (plan) | - | - | - | - | 22.2 um (gates), 21.4 um (flops on clk), 17.5 um (flops on fb_clk) | 22.2 um with the used spares left out (OR2 21.8 um, AND2 21.7 um) | 22.0 um (gates), 21.2 um (flops on clk), 18.8 um (flops on fb_clk) | 22.2 um (gates), 21.4 um (flops on clk), 18.0 um (flops on fb_clk) | check-spares on spare-2 , check-spares-metal, fast-3, queue-1 |
+| Revision byte | any value by a metal change; reads 0xFD500001 (0xFD500002 in releases 1.4 and 1.5) | constant | constant | constant | constant | tie pairs; bit 3 moved in metal proved equal to revision 0x09 | 0x02 by bits 0 and 1 moved in metal; reads 0xFD500002 | tie pairs, 0x02; reads 0xFD500002 | tie pairs, 0x02; reads 0xFD500002 | revision-metal, bench workload , revision-read-metal, state_wait, fast-3, queue-1 |
 
 On the workload at TT the original draws 53.03 mW, the kit update 53.18 mW,
 the functional ECO 53.19 mW, the compact derivative 52.69 mW, the
-spare-cell base and the metal-only ECO 53.24 mW each, and the fast grade
-62.59 mW at 1.2288 GHz (38.6 mW of it in the macros, run fast-3). Sign-off
+spare-cell base and the metal-only ECO 53.24 mW each, the status queue
+repair 53.39 mW (run queue-1), and the fast grade 62.59 mW at 1.2288 GHz
+(38.6 mW of it in the macros, run fast-3). Sign-off
 adds the specification's 3 mW for each macro to the power that the SRAM
 views give, so the six macros take 34.9 mW in every closure and the
 standard cells 18.1 mW (original: 5.94 mW sequential, 9.38 mW
 combinational, 2.77 mW clock), 18.3 mW (functional ECO), 17.8 mW
 (derivative: 5.95, 9.41 and 2.39 mW) and 18.3 mW (base: 6.17, 9.32 and
-2.83 mW, the clock tree reaching the spare flops), and the IR analysis
+2.83 mW, the clock tree reaching the spare flops) and 18.5 mW (status
+queue repair: 6.10, 9.43 and 2.94 mW), and the IR analysis
 carries both shares. In the base the worst drop stays 1.35% at `coef`'s
 supply pin, while the largest at `cap_y1`, which had no M7 strap over it,
 falls from 8.4 to 3.0 mV (run spare-2). Power, IR drop and timing through the SRAMs rest on typical-only
@@ -201,19 +234,23 @@ out, which gives 75%. Both figures pass the specification's 70%.
   waits (`eco/tb_wait.patch`). A status dropped inside a wait cannot
   happen, and a REG_READ straight behind a COEF_READ does not wait, so
   neither is driven; ALIGN_RESULT and the UPDATE_FAIL reasons other than 6
-  and 8 ending inside a wait are not driven. At the fast grade no allowed
+  and 8 ending inside a wait are not driven. In release 1.5 no allowed
   input sets `dropped`, so it is read only clear and the logic that sets
   it is not driven.
-- The status queue of releases 1.0 to 1.4 holds four packets. A run of
-  rejected configuration beats right after samples at every input slot
-  can fill it, and a status raised then, an update's own among them, is
-  dropped with `STATE.dropped` set. Well-formed packets need at most three
-  places, so a host that sends only well-formed packets loses none. The
-  fast grade holds six, the most that any allowed input needs.
-- The fast grade's depth of six rests on a search over a model of the
+- The released closures of releases 1.0 to 1.4 keep their status queue of
+  four packets, a defect that release 1.5 repairs: a run of rejected
+  configuration beats right after samples at every input slot can fill it,
+  and a status raised then, an update's own among them, is lost with
+  `STATE.dropped` set. A host of those releases that sends only
+  well-formed packets loses none, since those need at most three places.
+- Release 1.5's depth of six rests on a search over a model of the
   interface description's timing (`model/status_queue.py`), not on a proof
   over the RTL. The testbench drives the inputs that the search finds
-  worst, and a queue of five fails there (run fast-2).
+  worst, and a queue of five fails there (run fast-2, at the fast grade).
+- The status queue repair reads ID 0xFD500002, release 1.4's, so software
+  cannot tell by the ID whether a block can lose a status in a run of
+  rejected beats. The revision ties allow another value, which would be a
+  change of the documented ID and is not made.
 - The fast grade is open, not signed off: its workload throughput reads
   613.34 Msps against the specification's 614.4 Msps, since at 1.2288 GHz
   the block's input slots equal what four probes at 153.6 Msps send, and
@@ -223,10 +260,12 @@ out, which gives 75%. Both figures pass the specification's 70%.
   every slot that its configuration traffic costs before an update's
   capture; the testbench drives this for the nine slots of three packets
   and the command only.
-- No release run has been made with the fast grade yet. From release
-  1.4's parts, run fast-3 (44 minutes) and the grade's testbench fault run
-  (about 9 minutes, in a layout lane), `make signoff` over the seven levels
-  should take about 3.7 hours here.
+- No release run of release 1.5 has been made yet. From release 1.4's
+  parts, with the metal-only ECO's part replaced by the status queue
+  repair's (run queue-1, 43 minutes) and the fast grade's (run
+  fast-3, 44 minutes), and the two testbench fault runs (about 9 minutes
+  each, in a layout lane), `make signoff` over the seven levels should
+  take about 3.7 hours here.
 - A metal-only fix must route its own antenna protection by layer changes,
   since the kit has no antenna rules and its library no diode cell.
 - The base's tightest global-route spot reads 102% of what detailed
@@ -262,14 +301,16 @@ for the status queue's depth and its check of the queue patch), the solver's uni
 testbench, the patches applied to copies of the RTL and testbench with the
 four-state reset check of the patched RTL and its sign-off subset (bench with
 the `cmd_error` run, coverage and mutants), the kit copy of the late update,
-checks that the ECO, derivative, base and metal configurations read, the
-metal-only ECO's and the fast grade's patches applied to copies of the RTL
-and testbench with a check that the grade's configuration reads, and the
-fast grade's flow through global placement with its floorplan check, its
-early sign-off run on the placed layout, equivalence of the placed netlist
-to its RTL and the scan shift simulation. The floorplan check, the stage
-check of banned cells, equivalence and the scan shift each also run once
-on a seeded fault that they must catch. The spare-cell base's flow and
+checks that the ECO, derivative and base configurations read, release 1.4's
+patches and release 1.5's applied to copies of the RTL and testbench with
+checks that the status queue repair's and the fast grade's configurations
+read, the status queue repair's sign-off subset (bench with every run, the
+runs of rejected beats among them), and the flows of both levels through
+global placement with their floorplan checks, early sign-off runs on the
+placed layouts, equivalence of the placed netlists to their RTL and the
+scan shift simulations. The floorplan check, the stage check of banned
+cells, equivalence and the scan shift each also run once on a seeded fault
+that they must catch, on the fast grade. The spare-cell base's flow and
 stage fault, which CI ran up to release 1.4, are left to `make signoff`.
 A trial of `.ci/run` on a clean clone of commit c3ba56d with an empty HOME
 passed its 23 steps in 28 minutes on this machine, and its synthesized
@@ -281,15 +322,17 @@ four-state runs, since `rtl/` and `tb/` are frozen and `tb/` is locked; the
 original flow with its floorplan, equivalence, scan and four-state checks and
 their faults; the whole sign-off command on the seven configurations, with
 `state_wait` on the changed RTL and in gate simulation; the kit update, the
-functional ECO, the derivative, the base, the metal-only ECO and the fast
-grade with their hand-off views; the scan shift, four-state and equivalence
-checks of the six final netlists; the clock, target, ECO and hand-off
-checks of the six layouts, the spare distances, the ID reads, and the
-metal-only ECO's wiring and mask comparisons with the base; and the fault
-runs of those checks, of the ECOs' guards, of the kit copy's capacitance
-check, of the patched testbench on release 1.0's RTL, of the metal
-testbench on the base's RTL and of the fast grade's testbench on release
-1.4's RTL (`make fast-bench-status-fault`).
+functional ECO, the derivative, the base, the status queue repair and the
+fast grade with their hand-off views; the scan shift, four-state and
+equivalence checks of the final netlists; the clock, target, ECO and
+hand-off checks of the layouts, the spare distances and the ID reads; and
+the fault runs of those checks, of the ECOs' guards, of the kit copy's
+capacitance check, of the patched testbench on release 1.0's RTL, of
+release 1.4's testbench on the base's RTL and of release 1.5's testbench on
+release 1.4's RTL at both clocks (`make queue-bench-status-fault` and `make
+fast-bench-status-fault`). The metal-only ECO's layout, views and checks
+(wiring and masks against the base's among them) are no longer part of
+`make signoff` or CI, and run at commit cfdc2df.
 
 `make` runs synthesis and the layout to the final routed database and GDS,
 the kit update's ECO on that database (`build/kit_update/`), the functional
@@ -300,9 +343,8 @@ Liberty for SS, TT and FF, netlist, SPEF for each corner, SDC for each mode
 and the pin order). `make compact handoff-compact` builds the derivative and
 its views (`build/handoff/compact/`), and `make spare handoff-spare` the
 base and its views with the spare map (`build/handoff/spare/`), and `make
-metal handoff-metal handoff-metal-spares` the metal-only ECO and its views
-with the spare map marking the used spares (`build/handoff/metal/`), and
-`make fast handoff-fast` the fast grade and its views with the spare map
+queue handoff-queue` the status queue repair and its views with the spare
+map (`build/handoff/queue/`), and `make fast handoff-fast` the fast grade and its views with the spare map
 (`build/handoff/fast/`). `make signoff` runs the whole sign-off on the
 seven configurations and the project's own checks on the seven layouts;
 `SIGNOFF_FLAGS=--release` makes it a release run. Every result is rebuilt
