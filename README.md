@@ -260,6 +260,13 @@ out, which gives 75%. Both figures pass the specification's 70%.
   every slot that its configuration traffic costs before an update's
   capture; the testbench drives this for the nine slots of three packets
   and the command only.
+- `make signoff` has not been run whole since its plan changed for
+  release 1.5 (the status queue repair's lane, command, checks and
+  testbench fault run added, the metal-only ECO's taken out). Each new
+  part ran on its own for run queue-1, and `check-handoff-fast` passed
+  against its new reference, the base's hand-off. The fast grade's
+  testbench fault run, now a template that the repair shares, was not
+  run again.
 - No release run of release 1.5 has been made yet. From release 1.4's
   parts, with the metal-only ECO's part replaced by the status queue
   repair's (run queue-1, 43 minutes) and the fast grade's (run
@@ -312,10 +319,10 @@ scan shift simulations. The floorplan check, the stage check of banned
 cells, equivalence and the scan shift each also run once on a seeded fault
 that they must catch, on the fast grade. The spare-cell base's flow and
 stage fault, which CI ran up to release 1.4, are left to `make signoff`.
-A trial of `.ci/run` on a clean clone of commit c3ba56d with an empty HOME
-passed its 23 steps in 28 minutes on this machine, and its synthesized
-netlist and placed DEF of the fast grade were byte for byte those of run
-fast-3.
+A trial of `.ci/run` on a clean clone of commit 58584a7 with an empty HOME
+passed its 30 steps in 36 minutes on this machine, and its synthesized
+netlist and placed DEF of the status queue repair were byte for byte those
+of run queue-1.
 
 CI leaves to `make signoff`: the frozen RTL's bench, coverage, mutants and
 four-state runs, since `rtl/` and `tb/` are frozen and `tb/` is locked; the
