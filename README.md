@@ -263,10 +263,10 @@ out, which gives 75%. Both figures pass the specification's 70%.
 - `make signoff` has not been run whole since its plan changed for
   release 1.5 (the status queue repair's lane, command, checks and
   testbench fault run added, the metal-only ECO's taken out). Each new
-  part ran on its own for run queue-1, and `check-handoff-fast` passed
-  against its new reference, the base's hand-off. The fast grade's
-  testbench fault run, now a template that the repair shares, was not
-  run again.
+  part ran on its own for run queue-1, `check-handoff-fast` passed
+  against its new reference, the base's hand-off, and
+  `fast-bench-status-fault`, now a template that the repair shares,
+  passed again.
 - No release run of release 1.5 has been made yet. From release 1.4's
   parts, with the metal-only ECO's part replaced by the status queue
   repair's (run queue-1, 43 minutes) and the fast grade's (run
