@@ -99,8 +99,8 @@ its place until its data word is loaded into the output register, and a
 packet that enters at that edge still finds it there.
 
 The queue holds six packets, the most that any input this description
-allows can hold there at one edge (the specification, Fast grade, Status
-queue), so no status is lost. Well-formed packets need at most three
+allows can hold there at one edge (the specification, Status queue
+repair, Status queue), so no status is lost. Well-formed packets need at most three
 places. A run of beats that are each rejected needs more, because a
 configuration beat frees the output cycle of the sample whose slot it takes
 only 13 cycles later, while its status needs two. The ``STATE`` register's
