@@ -34,4 +34,5 @@ fast-2     30c70ab  sign-off   +52.8      0    +14.0    0          0           5
 fgr-1      eb59cc9  global rt  -14.4      -26  +2.2     0          -           -       -         fast-3 (head select place by place, setup_after_hold off, stopped)
 fast-3     eb59cc9  sign-off   +44.7      0    +12.0    0          0           57,382  8,809     fast-3 (fast grade, recorded, OPEN: throughput)
 queue-1    58584a7  sign-off   +72.4      0    +11.6    0          0           58,175  8,815     queue-1 (status queue repair, recorded, PASS)
+plan-1     49fb3f0  sign-off   +72.4      0    +11.6    0          0           58,175  8,815     make signoff, 77 of 77 parts, seven levels (not a release run)
 =========  =======  =========  =========  ===  =======  =========  ==========  ======  ========  =================================================

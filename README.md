@@ -260,13 +260,13 @@ out, which gives 75%. Both figures pass the specification's 70%.
   every slot that its configuration traffic costs before an update's
   capture; the testbench drives this for the nine slots of three packets
   and the command only.
-- `make signoff` has not been run whole since its plan changed for
-  release 1.5 (the status queue repair's lane, command, checks and
-  testbench fault run added, the metal-only ECO's taken out). Each new
-  part ran on its own for run queue-1, `check-handoff-fast` passed
-  against its new reference, the base's hand-off, and
-  `fast-bench-status-fault`, now a template that the repair shares,
-  passed again.
+- `make signoff` with release 1.5's plan (the status queue repair's lane,
+  command, checks and testbench fault run added, the metal-only ECO's
+  taken out) ran once at commit 49fb3f0 in a build folder that already
+  held the fast grade, the base and the repair: all 77 parts passed, in
+  225 minutes, with SIGNOFF PASS on six levels and SIGNOFF OPEN on
+  the fast grade's throughput item alone, each record matching
+  `runs/signoff.csv`. It was not a release run and did not start empty.
 - No release run of release 1.5 has been made yet. From release 1.4's
   parts, with the metal-only ECO's part replaced by the status queue
   repair's (run queue-1, 43 minutes) and the fast grade's (run
